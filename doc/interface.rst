@@ -145,7 +145,7 @@ The configuration gives a template of 15 rows j = 0 to 14, each with an enable e
      - 0 if V <= VAR_FLOOR; otherwise m if D > 0, -m if D < 0, 0 if D = 0
      - 16 bits signed
 
-Software sets AREA_RATIO to N_d x 2^16 / 225 rounded, where N_d is the number of template pixels, the sum of 2 w_j + 1 over the enabled rows, so that D has zero mean over a flat box. A position is scored when 7 <= x <= W - 8 and 7 <= y <= H - 8, that is when its whole box lies in the frame. Other positions have no score.
+Software sets AREA_RATIO to N_d x 2^16 / 225 rounded, where N_d is the number of template pixels, the sum of 2 w_j + 1 over the enabled rows, so that D has zero mean over a flat box. The full template of 225 pixels would need 65,536 and takes 65,535. A disk of radius r enables the rows with abs(j - 7) <= r, each with the half-width floor(sqrt(r^2 - (j - 7)^2)), which gives 49 pixels at radius 4 and 149 at radius 7. A position is scored when 7 <= x <= W - 8 and 7 <= y <= H - 8, that is when its whole box lies in the frame. Other positions have no score.
 
 Peaks
 -----
@@ -165,7 +165,7 @@ Each peak gets a parabolic subpixel offset in x and in y, in units of 1/64 pixel
    * - dy
      - (s(x, y + 1) - s(x, y - 1)) x 64 / (2 x (2c - s(x, y - 1) - s(x, y + 1)))
 
-The peak rules keep both denominators positive and both offsets within -32 to 32.
+The peak rules keep both denominators positive and both offsets within -32 to 32. On a plateau of equal scores only the top-left position can be a peak, and a field of zeros gives no peak whatever the threshold.
 
 Records
 -------
