@@ -106,7 +106,7 @@ A frame is W x H pixels in raster order, where W is even, from 32 to 512, and H 
 
 The block counts beats and rows itself. A frame starts with an accepted beat whose pix_tuser is 1 while no frame is in progress, and ends with its (W/2 x H)th accepted beat. Beats accepted while no frame is in progress and whose pix_tuser is 0 are discarded. pix_tlast is not needed to delimit rows. It is compared with the count, and a frame in which pix_tlast was 1 on a beat that is not the last of its row, or 0 on the last beat of a row, has its line error flag set. A beat with pix_tuser = 1 inside a frame is taken as an ordinary pixel beat of that frame, and the frame's frame error flag is set. Both flags appear in the frame's end-of-frame record and as sticky bits of STATUS.
 
-pix_tready is low while core_rst_n is low, after a core reset until the configuration has been loaded (see Resets), and from a BIST start until BIST ends. At all other times it is high: the pixel port never waits on the peak port. At full rate a 512 x 64 frame takes 16,384 cycles, and frames may follow each other with no idle cycle.
+pix_tready is low while core_rst_n is low, after a core reset until the configuration has been loaded (see Resets), and from a BIST request until BIST ends or the request is refused (see Memory BIST). At all other times it is high, and the pixel port never waits on the peak port. At full rate a 512 x 64 frame takes 16,384 cycles, and frames may follow each other with no idle cycle.
 
 Scores
 ------
@@ -345,7 +345,7 @@ Bits of the RW registers that no field uses read as 0. Values outside the stated
      - FRAME_ERROR
      - sticky: a frame had a frame error
 
-Status bits 2 to 5 and 8 to 9 come from the core clock domain and reach STATUS within three ring_clk cycles. CLEAR_FLAGS clears bits 6 to 9. A flag that is set in the same ring_clk cycle as a CLEAR_FLAGS stays set.
+Status bits 0 to 5 and 8 to 9 depend on the core clock domain and follow it within three ring_clk cycles. CLEAR_FLAGS clears bits 6 to 9. A flag that is set in the same ring_clk cycle as a CLEAR_FLAGS stays set.
 
 Configuration banks
 -------------------
