@@ -215,7 +215,7 @@ Peaks leave in raster order of (y, x). A frame's records are followed by exactly
 
 The first frame after a core reset is frame 0, and each later frame adds one, modulo 2^16.
 
-The peak FIFO has 16 entries, one of which is kept for end-of-frame records. A peak enters the FIFO when fewer than 15 entries are in use, and is otherwise dropped and counted. An end-of-frame record enters when fewer than 16 entries are in use. When all 16 are in use, the newest entry is always an end-of-frame record, and the new end-of-frame record is merged into it: the frame number becomes the new one, the counts add and the flags are ORed. The record at the output of the FIFO (peak_tvalid high) never changes before peak_tready takes it. peak_tdata and peak_tlast are stable while peak_tvalid is high and peak_tready is low, as AXI4-Stream requires.
+The peak FIFO has 16 entries, one of which is kept for end-of-frame records. A peak enters the FIFO when fewer than 15 entries are in use, and is otherwise dropped and counted. An end-of-frame record enters when fewer than 16 entries are in use. Entries are counted at the start of a cycle, and an entry whose record peak_tready takes is free again two cycles later. When all 16 are in use, the newest entry is always an end-of-frame record, and the new end-of-frame record is merged into it: the frame number becomes the new one, the counts add and the flags are ORed. The record at the output of the FIFO (peak_tvalid high) never changes before peak_tready takes it. peak_tdata and peak_tlast are stable while peak_tvalid is high and peak_tready is low, as AXI4-Stream requires.
 
 Register ring
 -------------
