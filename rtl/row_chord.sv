@@ -1,0 +1,57 @@
+// Row prefix and chord
+
+module row_chord
+  import assabet_pkg::*;
+(
+  input  logic                              clk,
+
+  // pixel pair that enters the prefix at the next edge
+  input  logic                              valid,
+  input  logic                              row_start,
+  input  logic [LANES-1:0][PIXEL_BITS-1:0]  pixel,
+  input  logic [2:0]                        half_width,
+
+  // chords two edges after the prefix
+  output logic [LANES-1:0][15:0]            chord
+);
+
+  // prefix[i] is P(2c - 15 + i) for the latest pair c, modulo 2^16
+  logic [15:0]            prefix [17];
+  logic [15:0]            base;
+  logic [2:0]             width;
+  logic [LANES-1:0][15:0] upper;
+  logic [LANES-1:0][15:0] lower;
+
+  assign base = row_start ? 16'd0 : prefix[16];
+
+  // add the pair and shift the history by one pair
+  // Restart at each row so that an unknown power-up value never lasts. The zero
+  // base is kept as P(-1), the only value before the row that a centre reads.
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      for (int i = 0; i < 14; i++) begin
+        prefix[i] <= prefix[i + 2];
+      end
+      prefix[14] <= base;
+      prefix[15] <= base + {4'd0, pixel[0]};
+      prefix[16] <= base + {4'd0, pixel[0]} + {4'd0, pixel[1]};
+      width      <= half_width;
+    end
+  end
+
+  // select chord ends by half-width
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      upper[l] <= prefix[8 + l + int'(width)];
+      lower[l] <= prefix[7 + l - int'(width)];
+    end
+  end
+
+  // take the difference
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      chord[l] <= upper[l] - lower[l];
+    end
+  end
+
+endmodule
