@@ -383,7 +383,7 @@ Resets
    * - both low together
      - As both rows above; after both rise the core loads the reset values.
 
-A reset must stay low for at least 4 ring_clk cycles and 8 core_clk cycles, 200 ns at the specified clocks, so that the other domain sees it and both ends of every crossing are cleared. Each domain sees the other domain's reset through a synchronizer, so a reset of one domain never changes a flip-flop of the other domain asynchronously. The first ring packet may start in the first ring_clk cycle after ring_rst_n rises, and the first beat is accepted in the first cycle in which pix_tready is high.
+A reset must stay low for at least 4 ring_clk cycles and 8 core_clk cycles, 200 ns at the specified clocks, so that the other domain sees it and both ends of every crossing are cleared. Each domain sees the other domain's reset through a synchronizer, so a reset of one domain never changes a flip-flop of the other domain asynchronously. The release of ring_rst_n passes through a two-flop synchronizer, so the first byte of the first ring packet may be sampled at the fourth rising edge of ring_clk after ring_rst_n rises, and earlier bytes are neither served nor forwarded. The first beat is accepted in the first cycle in which pix_tready is high.
 
 In test mode (test_mode = 1) both resets act directly from their pins, and the ring domain runs on core_clk. Test mode is for scan only and is not combined with function or BIST.
 

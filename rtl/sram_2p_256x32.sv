@@ -91,7 +91,7 @@ module sram_2p_256x32
 
   // The kit's model returns the old word when both ports address one word
   // in one cycle, while the macro does not define the result, so flag it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(macro_write && macro_read && (macro_write_addr == macro_read_addr)))
         else $error("sram_2p_256x32: both ports on word %0d in one cycle", macro_write_addr);
