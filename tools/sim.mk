@@ -1,0 +1,84 @@
+# Simulation rules of the Assabet-NCC build
+
+SIM_THREADS := 4
+SIM_SEED := 1
+SIMULATOR := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+             --timescale 1ns/1ps -nospecify +define+FUNCTIONAL
+
+# kit models of the cells and the SRAM macro
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_KIT_MODELS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# RTL in the order of the design description, if there is one
+ifneq ($(wildcard design.json),)
+SIM_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+SIM_RTL_FILES = $(RTL_FILES)
+endif
+
+XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_BENCH := $(SIM_KIT_MODELS) tb/xcheck_tb.sv --top xcheck_tb
+SCAN_SIM_DIR = $(BUILD)/scan_sim
+SCAN_BENCH := $(SIM_KIT_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb
+SCAN_NETLIST = $(PLACE_DIR)/$(DESIGN).v
+SCAN_CUT_CHAIN := 5
+
+# Run the simulator with its output shown and kept in $(2), and fail on its
+# exit code, which is 1 after any $error or failed assertion.
+define run_sim
+	@mkdir -p $(dir $(2))
+	@{ $(SIMULATOR) $(1); echo $$? > $(2).status; } 2>&1 | tee $(2)
+	@test "$$(cat $(2).status)" = 0
+endef
+
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest
+
+# four-state reset check
+xcheck: xcheck-rtl xcheck-synth
+
+xcheck-rtl: $(SIM_RTL_FILES) tb/xcheck_tb.sv
+	$(call run_sim,$(SIM_RTL_FILES) $(XCHECK_BENCH),$(XCHECK_DIR)/rtl.log)
+	@grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/rtl.log
+
+xcheck-synth: $(SYNTH_DIR)/$(DESIGN).v tb/xcheck_tb.sv
+	$(call run_sim,$< $(XCHECK_BENCH),$(XCHECK_DIR)/synth.log)
+	@grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/synth.log
+
+# The same bench without a core reset must report FAIL.
+xcheck-selftest: $(SIM_RTL_FILES) tb/xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	-$(SIMULATOR) $(SIM_RTL_FILES) $(XCHECK_BENCH) +no_core_reset > $(XCHECK_DIR)/selftest.log 2>&1
+	@grep -E '^(xcheck|XCHECK)' $(XCHECK_DIR)/selftest.log
+	@if grep -q '^XCHECK FAIL$$' $(XCHECK_DIR)/selftest.log; then \
+	    echo "xcheck-selftest: PASS, the check failed without a core reset"; \
+	else \
+	    echo "xcheck-selftest: FAIL, the check passed without a core reset"; exit 1; \
+	fi
+
+# scan shift simulation of the stitched netlist
+scan-sim: $(PLACE_DIR)/$(DESIGN).def tb/scan_shift_tb.sv scripts/scan_chains.py
+	@mkdir -p $(SCAN_SIM_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --lengths $(SCAN_SIM_DIR)/chains.txt
+	$(call run_sim,$(SCAN_NETLIST) $(SCAN_BENCH) +chains=$(SCAN_SIM_DIR)/chains.txt,$(SCAN_SIM_DIR)/scan.log)
+	@grep -q '^SCAN SHIFT PASS$$' $(SCAN_SIM_DIR)/scan.log
+
+# A copy with one chain cut must fail the trace, and its shift with the
+# lengths of the intact netlist must fail as well.
+scan-sim-selftest: $(PLACE_DIR)/$(DESIGN).def tb/scan_shift_tb.sv scripts/scan_chains.py
+	@mkdir -p $(SCAN_SIM_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --lengths $(SCAN_SIM_DIR)/intact.txt \
+	    --cut $(SCAN_CUT_CHAIN) --output $(SCAN_SIM_DIR)/cut.v
+	@if python3 scripts/scan_chains.py $(SCAN_SIM_DIR)/cut.v; then \
+	    echo "scan-sim-selftest: FAIL, the trace passed the cut chain"; exit 1; \
+	fi
+	-$(SIMULATOR) $(SCAN_SIM_DIR)/cut.v $(SCAN_BENCH) +chains=$(SCAN_SIM_DIR)/intact.txt \
+	    > $(SCAN_SIM_DIR)/selftest.log 2>&1
+	@grep -E '^(scan_shift|SCAN SHIFT)' $(SCAN_SIM_DIR)/selftest.log
+	@if grep -q '^SCAN SHIFT FAIL$$' $(SCAN_SIM_DIR)/selftest.log; then \
+	    echo "scan-sim-selftest: PASS, the trace and the shift both failed on chain $(SCAN_CUT_CHAIN) cut"; \
+	else \
+	    echo "scan-sim-selftest: FAIL, the shift passed the cut chain"; exit 1; \
+	fi
