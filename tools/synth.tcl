@@ -1,0 +1,37 @@
+# Synthesis of assabet_ncc
+
+source flow/settings.tcl
+set top $::env(DESIGN)
+set out $::env(SYNTH_DIR)
+
+# read the slow corner, standard cells first so that they set the units
+foreach lib $corner_libs(slow) {
+    read_liberty $lib
+}
+read_lef -tech $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+set_dont_use $dont_use_cells
+
+# Keep every register of the RTL under its own name and polarity, because the
+# register-level checks against the RTL cannot follow merged or inverted ones.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_thread_count $::env(THREADS)
+
+# A counting run keeps every module, so that cells can be counted by module.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES)} {
+    set_keep_hierarchy -all
+}
+
+# read the design
+read_rtl -top $top {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+synthesize
+report_results
+report_cell_usage > $out/cell_usage.rpt
+report_design_area > $out/area.rpt
+write_netlist $out/$top.v
