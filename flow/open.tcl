@@ -1,0 +1,50 @@
+# Session set-up of the layout stages
+
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+set design $::env(DESIGN)
+
+# libraries
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Read the constraints of one mode and the wire values. The flow times the
+# function mode unless SDC_MODE names another.
+proc load_constraints {} {
+    global rc_script dont_use_cells
+    read_sdc $::env(SDC_FILE)
+    source $rc_script
+    set_dont_use $dont_use_cells
+}
+
+# Save the stage as a database and as DEF.
+proc save_stage {folder} {
+    global design
+    write_db $folder/$design.odb
+    write_def $folder/$design.def
+    write_verilog $folder/$design.v
+}
+
+# Find the macros by master and give each its role from the instance path.
+proc macro_roles {} {
+    global sram_master macro_role_regex
+    set roles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        if {![regexp $macro_role_regex [$inst getName] -> kind index]} {
+            error "macro [$inst getName] has no role"
+        }
+        if {[dict exists $roles $kind$index]} {
+            error "macros [[dict get $roles $kind$index] getName] and [$inst getName] share the role $kind$index"
+        }
+        dict set roles $kind$index $inst
+    }
+    return $roles
+}

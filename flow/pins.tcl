@@ -1,0 +1,42 @@
+# Pin placement
+
+set die_box [$block getDieArea]
+set die_ux [expr {[$die_box xMax] / double($dbu)}]
+set die_uy [expr {[$die_box yMax] / double($dbu)}]
+
+# The pixel input enters at the gap in the middle of column A, next to pix_in.
+set gap_top [lindex $macro_box(lb5) 1]
+set gap_bottom [lindex $macro_box(lb4) 3]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$gap_bottom + $macro_halo}] [expr {$gap_top - $macro_halo}]] \
+    -pin_names {pix_tdata[*] pix_tvalid pix_tready pix_tuser pix_tlast}
+
+# The peak output leaves from the channel of the score-row pair.
+set channel_bottom [lindex $macro_box(sr2) 3]
+set channel_top [lindex $macro_box(sr1) 1]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $channel_bottom $channel_top] \
+    -pin_names {peak_tdata[*] peak_tvalid peak_tready peak_tlast}
+
+# The ring, the test controls and the core clock enter under the south end of
+# the spine and of column B, where the ring node, BIST and clock root sit.
+set spine_lx [lindex $macro_box(lb8) 2]
+set spine_ux [lindex $macro_box(lb9) 0]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $spine_lx $spine_ux] \
+    -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] test_mode scan_en}
+set column_b_middle [expr {([lindex $macro_box(lb15) 0] + [lindex $macro_box(lb15) 2]) / 2}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$column_b_middle - 40}] [expr {$column_b_middle + 40}]] \
+    -pin_names {core_clk core_rst_n}
+
+# Spread the scan pins over the south edge, each chain's input beside its
+# output, so that every chain can start and end in its own strip.
+set pin_width 0.2
+set pin_depth 0.8
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set strip [expr {$die_ux / $scan_chains}]
+    foreach {port share} {scan_in 0.4 scan_out 0.6} {
+        set x [expr {(round(($chain + $share) * $strip / $track_pitch_x)) * $track_pitch_x}]
+        place_pin -pin_name "${port}\[$chain\]" -layer $pin_layer_vertical -location [list $x [expr {$pin_depth / 2}]] \
+            -pin_size [list $pin_width $pin_depth]
+    }
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

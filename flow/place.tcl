@@ -1,0 +1,41 @@
+# Placement of assabet_ncc
+
+source flow/open.tcl
+set out $::env(PLACE_DIR)
+
+read_db $::env(FLOORPLAN_DIR)/$design.odb
+load_constraints
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+source flow/capture_flops.tcl
+
+# first placement, which orders the scan chains
+global_placement -density $place_density -skip_io
+source flow/scan_stitch.tcl
+
+# Give each tied pin a tie cell beside it, now that the loads have places;
+# the repair below merges neighbouring ones again.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# timing-driven placement of the stitched netlist
+global_placement -density $place_density -skip_io -timing_driven -incremental
+foreach inst $capture_flops {
+    $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -max_utilization $max_utilization
+detailed_placement
+
+# setup repair with placement wires at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+detailed_placement
+check_placement
+
+source flow/reports.tcl
+save_stage $out

@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed Assabet-NCC layout."""
+
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+
+SETTINGS = [
+    "tech_lef", "cell_lef", "sram_lef", "sram_master", "target_utilization",
+    "macro_halo", "macro_role_regex", "column_a", "column_b", "column_c",
+    "scan_chains", "signal_layers", "sync_first_stage_net",
+]
+ALLOWED_SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+UTILIZATION_TOLERANCE = 0.03
+
+
+def read_settings(path):
+    """Source the flow settings in tclsh and return the variables named above.
+
+    A list of lists (a macro column) comes back as a list of word lists."""
+    script = "source {%s}\n" % path
+    for name in SETTINGS:
+        if name.startswith("column_"):
+            script += "puts \"%s\\t[join [lmap item $%s {join $item \\x1f}] \\x1e]\"\n" % (name, name)
+        else:
+            script += "puts \"%s\\t$%s\"\n" % (name, name)
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    settings = {}
+    for line in text.rstrip("\n").split("\n"):
+        name, value = line.split("\t", 1)
+        items = [item.split("\x1f") for item in value.split("\x1e")]
+        settings[name] = items if name.startswith("column_") else value
+    return settings
+
+
+def read_lef(paths):
+    """Return the size and the pin directions of every macro in the LEF files."""
+    sizes = {}
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    outputs[macro] = set()
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, outputs
+
+
+def def_statements(path, section):
+    """Yield the statements of one DEF section, each as a list of words."""
+    inside = False
+    words = []
+    with open(path) as def_file:
+        for line in def_file:
+            stripped = line.strip()
+            if not inside:
+                if stripped.startswith(section + " "):
+                    inside = True
+                continue
+            if stripped.startswith("END " + section):
+                return
+            words.extend(stripped.split())
+            if stripped.endswith(";"):
+                yield words
+                words = []
+
+
+def read_def(path):
+    layout = {"components": {}, "pins": {}, "nets": {}, "rows": []}
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                layout["dbu"] = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(n) for n in re.findall(r"-?\d+", line)]
+                layout["die"] = numbers[:4] if len(numbers) == 4 else [numbers[0], numbers[1], numbers[4], numbers[5]]
+            elif line.startswith("ROW "):
+                words = line.split()
+                layout["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
+            elif line.startswith("COMPONENTS"):
+                break
+    for words in def_statements(path, "COMPONENTS"):
+        name, master = words[1], words[2]
+        place = None
+        if "PLACED" in words or "FIXED" in words:
+            at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
+            place = (float(words[at + 2]), float(words[at + 3]), words[at + 5])
+        layout["components"][name] = (master, place)
+    for words in def_statements(path, "PINS"):
+        name = words[1]
+        layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+        place = None
+        for keyword in ("PLACED", "FIXED"):
+            if keyword in words:
+                at = words.index(keyword)
+                place = (float(words[at + 2]), float(words[at + 3]))
+        layout["pins"][name] = (layer, place)
+    for words in def_statements(path, "NETS"):
+        name = words[1]
+        members = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            members.append((words[index + 1], words[index + 2]))
+            index += 4
+        layout["nets"][name] = members
+    return layout
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    failures = []
+
+    def check(ok, message):
+        print(("ok    " if ok else "FAIL  ") + message)
+        if not ok:
+            failures.append(message)
+
+    print("check_floorplan: reading the settings")
+    settings = read_settings(args.settings)
+    print("check_floorplan: reading the LEF views")
+    sizes, outputs = read_lef([settings["tech_lef"], settings["cell_lef"], settings["sram_lef"]])
+    print("check_floorplan: reading %s" % args.def_file)
+    layout = read_def(args.def_file)
+    dbu = layout["dbu"]
+    sram = settings["sram_master"]
+    halo = float(settings["macro_halo"])
+
+    # routing layers
+    low, high = settings["signal_layers"].split("-")
+    check(low in ALLOWED_SIGNAL_LAYERS and high in ALLOWED_SIGNAL_LAYERS
+          and ALLOWED_SIGNAL_LAYERS.index(low) <= ALLOWED_SIGNAL_LAYERS.index(high),
+          "signal layers %s lie within Metal1 to Metal5" % settings["signal_layers"])
+    check(high == "Metal5", "the highest signal layer is Metal5")
+    signal_pin_layers = {layer for name, (layer, place) in layout["pins"].items()
+                         if layer and name not in ("VDD", "VSS")}
+    check(signal_pin_layers <= set(ALLOWED_SIGNAL_LAYERS),
+          "signal pins on %s" % ", ".join(sorted(signal_pin_layers)))
+
+    # macros and their orientation
+    expected = {}
+    for column in ("column_a", "column_b", "column_c"):
+        for members in settings[column]:
+            if members == ["gap"]:
+                continue
+            expected[members[0]] = "N"
+            if len(members) == 2:
+                expected[members[1]] = "FS"
+    macros = {}
+    for name, (master, place) in layout["components"].items():
+        if master != sram:
+            continue
+        match = re.search(settings["macro_role_regex"], name)
+        check(match is not None, "macro %s has a role" % name)
+        if match:
+            macros[match.group(1) + match.group(2)] = (name, place)
+    check(len(macros) == 20 and set(macros) == set(expected),
+          "all %d macros found, one for each role" % len(macros))
+    for role in sorted(macros):
+        name, place = macros[role]
+        check(place is not None and place[2] == expected.get(role),
+              "macro %s is %s, as planned (%s)" % (role, place[2] if place else "unplaced", expected.get(role)))
+
+    # keep-outs
+    width, height = sizes[sram]
+    boxes = []
+    for name, place in macros.values():
+        x, y = place[0] / dbu, place[1] / dbu
+        boxes.append((x - halo, y - halo, x + width + halo, y + height + halo))
+    intruders = 0
+    cell_area = 0.0
+    for name, (master, place) in layout["components"].items():
+        if master == sram or master not in sizes:
+            continue
+        cell_width, cell_height = sizes[master]
+        cell_area += cell_width * cell_height
+        if place is None:
+            continue
+        x1, y1 = place[0] / dbu, place[1] / dbu
+        x2, y2 = x1 + cell_width, y1 + cell_height
+        for bx1, by1, bx2, by2 in boxes:
+            if x1 < bx2 - 1e-3 and x2 > bx1 + 1e-3 and y1 < by2 - 1e-3 and y2 > by1 + 1e-3:
+                intruders += 1
+                break
+    check(intruders == 0, "no cell within %.1f um of a macro (%d found)" % (halo, intruders))
+    unplaced = sum(1 for master, place in layout["components"].values() if place is None)
+    check(unplaced == 0, "every instance is placed (%d unplaced)" % unplaced)
+
+    # utilization of the core outside the macros
+    rows = layout["rows"]
+    core_x1 = min(r[0] for r in rows) / dbu
+    core_y1 = min(r[1] for r in rows) / dbu
+    core_x2 = max(r[0] + r[2] * r[3] for r in rows) / dbu
+    core_y2 = max(r[1] for r in rows) / dbu + sizes.get("CoreSite", (0.48, 3.78))[1]
+    core_area = (core_x2 - core_x1) * (core_y2 - core_y1)
+    free_area = core_area - len(macros) * width * height
+    utilization = cell_area / free_area
+    target = float(settings["target_utilization"])
+    check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+          "utilization %.1f%% of the core outside the macros, target %.0f%%" % (100 * utilization, 100 * target))
+
+    # pin sides
+    die_x1, die_y1, die_x2, die_y2 = [v / dbu for v in layout["die"]]
+    misplaced = []
+    for name, (layer, place) in layout["pins"].items():
+        if name in ("VDD", "VSS") or place is None:
+            continue
+        x, y = place[0] / dbu, place[1] / dbu
+        if name.startswith("pix_"):
+            side_ok = abs(x - die_x1) < 2.0
+        elif name.startswith("peak_"):
+            side_ok = abs(x - die_x2) < 2.0
+        else:
+            side_ok = abs(y - die_y1) < 2.0
+        if not side_ok:
+            misplaced.append(name)
+    check(not misplaced, "pins on their edges (pixel west, peak east, the rest south); %d misplaced %s"
+          % (len(misplaced), " ".join(misplaced[:5])))
+    unplaced_pins = [name for name, (layer, place) in layout["pins"].items() if place is None]
+    check(not unplaced_pins, "every pin is placed (%d unplaced)" % len(unplaced_pins))
+
+    # scan chains
+    net_of = {}
+    for net, members in layout["nets"].items():
+        for member in members:
+            net_of[member] = net
+
+    def follow(net, seen):
+        """Return the scan flops and ports that a net reaches, through buffers."""
+        found = []
+        for component, pin in layout["nets"].get(net, []):
+            if component == "PIN":
+                found.append(("PIN", pin))
+                continue
+            master = layout["components"][component][0]
+            if pin == "SCD":
+                found.append((component, pin))
+            elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
+                output = net_of.get((component, "Y" if master.startswith("sg13g2_inv") else "X"))
+                if output and output not in seen:
+                    seen.add(output)
+                    found.extend(follow(output, seen))
+        return found
+
+    chains = int(settings["scan_chains"])
+    complete = 0
+    lengths = []
+    synchronizers_on_chains = 0
+    for chain in range(chains):
+        start = "scan_in[%d]" % chain
+        end = "scan_out[%d]" % chain
+        net = net_of.get(("PIN", start))
+        length = 0
+        visited = set()
+        ok = False
+        while net:
+            reached = follow(net, {net})
+            flops = [c for c, p in reached if c != "PIN"]
+            ports = [p for c, p in reached if c == "PIN" and p != start]
+            if end in ports:
+                ok = True
+                break
+            if len(flops) != 1 or flops[0] in visited:
+                break
+            flop = flops[0]
+            visited.add(flop)
+            length += 1
+            net = net_of.get((flop, "Q"))
+            if net and fnmatch.fnmatchcase(net, settings["sync_first_stage_net"]):
+                synchronizers_on_chains += 1
+        lengths.append(length)
+        if ok:
+            complete += 1
+        for port in (start, end):
+            layer, place = layout["pins"].get(port, (None, None))
+            if place is None or abs(place[1] / dbu - die_y1) > 2.0:
+                ok = False
+        check(ok, "chain %d runs from %s through %d flops to %s at the south edge" % (chain, start, length, end))
+    check(complete == chains, "%d of %d scan chains complete" % (complete, chains))
+    check(synchronizers_on_chains == 0,
+          "no synchronizer first stage on a chain (%d found)" % synchronizers_on_chains)
+    if lengths:
+        check(max(lengths) - min(lengths) <= max(2, max(lengths) // 50),
+              "chain lengths %d to %d are balanced" % (min(lengths), max(lengths)))
+
+    if failures:
+        print("check_floorplan: FAIL, %d checks missed" % len(failures))
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,40 @@
+# Verification and sign-off targets of the Assabet-NCC build
+
+PYTHON ?= python3
+
+include tools/sim.mk
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: test ci model-test cases cases-check bench bench-ci signoff
+
+# reference model
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# Regenerate every case in a scratch folder and compare it with the
+# committed files, so a change of the generator cannot go unnoticed.
+cases-check:
+	@rm -rf $(BUILD)/cases-check
+	@mkdir -p $(BUILD)/cases-check
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases-check > $(BUILD)/cases-check.log
+	diff -r $(BUILD)/cases-check tests/cases
+	@echo "cases-check: PASS"
+
+# testbench on the RTL, with mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+# the checks of every landing
+ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci place check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest early
+
+test: ci
+
+# whole sign-off
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
