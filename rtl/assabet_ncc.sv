@@ -109,7 +109,11 @@ module assabet_ncc
     .rst_n_out (core_reset_n)
   );
 
-  reset_sync u_rst_sync_ring (
+  // The ring releases after three edges, so the first ring byte is taken at
+  // the fourth edge after ring_rst_n rises, as the interface specifies.
+  reset_sync #(
+    .STAGES (3)
+  ) u_rst_sync_ring (
     .clk       (ring_domain_clk),
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),

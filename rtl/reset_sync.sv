@@ -1,28 +1,27 @@
 // Reset synchronizer
 
-module reset_sync (
+module reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
   output logic rst_n_out
 );
 
-  logic first_stage;
-  logic second_stage;
+  logic [STAGES-1:0] stage;
 
-  // release after two edges
+  // release after STAGES edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
+      stage <= '0;
     end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
+      stage <= {stage[STAGES-2:0], 1'b1};
     end
   end
 
   // In test mode the pin drives the reset tree directly, so that the
   // tester controls every flop's reset during shift and capture.
-  assign rst_n_out = test_mode ? rst_n : second_stage;
+  assign rst_n_out = test_mode ? rst_n : stage[STAGES-1];
 
 endmodule
