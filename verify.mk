@@ -28,7 +28,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # the checks of every landing
 ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci place check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest early
@@ -38,3 +38,9 @@ test: ci
 # whole sign-off
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+
+# Layout picture of the README, scaled down from the latest layout's picture
+LAYOUT_PICTURE ?= $(PLACE_DIR)/$(DESIGN).png
+
+readme-picture: $(LAYOUT_PICTURE)
+	convert $< -resize 640x -strip -colors 64 doc/layout.png
