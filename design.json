@@ -64,19 +64,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload",
       "+test=stalls +seed=1",
-      "+test=frames +seed=1",
-      "+test=settings +seed=1",
-      "+test=resets +seed=1",
-      "+test=transfer_resets +seed=1",
-      "+test=bist +seed=1",
-      "+test=bist_race +seed=1",
-      "+test=overflow +seed=1",
-      "+test=gating +seed=1",
-      "+test=ring +seed=1"
+      "+test=frames +seed=2",
+      "+test=settings +seed=3",
+      "+test=resets +seed=4",
+      "+test=transfer_resets +seed=5",
+      "+test=bist",
+      "+test=bist_race +seed=6",
+      "+test=overflow +seed=7",
+      "+test=gating +seed=8",
+      "+test=ring +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
