@@ -103,21 +103,12 @@ set_input_delay {*}$ring -min 0.0 $ring_inputs
 set_output_delay {*}$ring -max 20.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
-# test ports, south edge
+# Test ports, south edge. The scan ports pass an AND with test_mode at
+# the chain ends, so they have timed paths in shift only.
 set_input_delay {*}$core -max 20.0 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 set_output_delay {*}$core -max 20.0 $test_outputs
 set_output_delay {*}$core -min 0.0 $test_outputs
-
-# Scan data moves only while scan_en is high, at the 25 MHz shift rate. In
-# function and BIST nothing samples scan_in or scan_out, so their port paths
-# get four core cycles, the length of one shift cycle rounded down.
-if {!$shift} {
-    set_multicycle_path 4 -setup -from [get_ports {scan_in[*]}]
-    set_multicycle_path 3 -hold -from [get_ports {scan_in[*]}]
-    set_multicycle_path 4 -setup -to [get_ports {scan_out[*]}]
-    set_multicycle_path 3 -hold -to [get_ports {scan_out[*]}]
-}
 
 # crossings
 # The core and ring clocks are asynchronous. Every crossing goes through a

@@ -29,57 +29,74 @@ set column_x(b) [expr {$column_x(a) + $macro_width + $spine}]
 set column_x(c) [expr {$core_ux - $column_edge_gap - $macro_width}]
 puts [format "macros: spine %.1f um, band %.1f um" $spine [expr {$channels - $spine}]]
 foreach column {a b c} {
-    set column_x($column) [expr {round($column_x($column) / $site_width) * $site_width}]
+    set column_x($column) [expr {floor($column_x($column) / $site_width + 1e-6) * $site_width}]
 }
 
-# Stack one column from the north edge down. A gap takes the height that the
-# macros leave; without one, that height stays free at the south end.
+# Place one macro and note its orientation and box.
+proc put_macro {role x y orient} {
+    global macro_of_role macro_orient macro_box macro_width macro_height
+    place_macro -macro_name $macro_of_role($role) -location [list $x $y] -orientation $orient
+    set macro_orient($role) $orient
+    set macro_box($role) [list $x $y [expr {$x + $macro_width}] [expr {$y + $macro_height}]]
+}
+
+# Stack the elements above a column's gap from the north edge down, and
+# those below it from the south edge up, so that the gap takes what is left
+# and rounding to rows does not push a macro out of the core. A single macro
+# below the gap is mirrored, so that its pins face the free area. A space
+# below the gap leaves free rows between two stacks.
 proc place_column {x elements} {
-    global macro_width macro_height channel_height back_gap macro_edge_margin
-    global core_ly core_uy row_height macro_of_role macro_orient macro_box
-    set used 0.0
-    set blocks 0
-    foreach element $elements {
-        switch [llength $element] {
-            2 { set used [expr {$used + 2 * $macro_height + $channel_height}]; incr blocks }
-            1 { if {$element ne "gap"} { set used [expr {$used + $macro_height}]; incr blocks } }
-        }
+    global macro_height channel_height back_gap macro_edge_margin core_ly core_uy row_height stack_space
+    set gap [lsearch -exact $elements gap]
+    if {$gap < 0} {
+        set north $elements
+        set south {}
+    } else {
+        set north [lrange $elements 0 [expr {$gap - 1}]]
+        set south [lrange $elements [expr {$gap + 1}] end]
     }
-    set free [expr {$core_uy - $core_ly - 2 * $macro_edge_margin - $used}]
-    set gaps [expr {[llength $elements] - $blocks}]
-    set joints [expr {$blocks - 1 - $gaps}]
-    set free [expr {$free - $joints * $back_gap}]
-    if {$free < 0} {
-        error "column at x $x needs [expr {-$free}] um more height"
-    }
+
     set top [expr {$core_uy - $macro_edge_margin}]
-    set previous ""
-    foreach element $elements {
-        if {$element eq "gap"} {
-            set top [expr {$top - $free}]
-            set previous gap
-            continue
-        }
-        if {$previous ne "" && $previous ne "gap"} {
+    foreach element $north {
+        if {$top < $core_uy - $macro_edge_margin} {
             set top [expr {$top - $back_gap}]
         }
-        set upper [lindex $element 0]
         set y [expr {floor(($top - $macro_height) / $row_height) * $row_height}]
-        place_macro -macro_name $macro_of_role($upper) -location [list $x $y] -orientation R0
-        set macro_orient($upper) R0
-        set macro_box($upper) [list $x $y [expr {$x + $macro_width}] [expr {$y + $macro_height}]]
-        set top $y
+        put_macro [lindex $element 0] $x $y R0
         if {[llength $element] == 2} {
-            set lower [lindex $element 1]
-            set y [expr {$top - $channel_height - $macro_height}]
-            set y [expr {floor($y / $row_height) * $row_height}]
-            place_macro -macro_name $macro_of_role($lower) -location [list $x $y] -orientation MX
-            set macro_orient($lower) MX
-            set macro_box($lower) [list $x $y [expr {$x + $macro_width}] [expr {$y + $macro_height}]]
-            set top $y
+            set y [expr {floor(($y - $channel_height - $macro_height) / $row_height) * $row_height}]
+            put_macro [lindex $element 1] $x $y MX
         }
-        set previous $element
+        set top $y
     }
+
+    set bottom [expr {$core_ly + $macro_edge_margin}]
+    set spaced 0
+    foreach element [lreverse $south] {
+        if {$element eq "space"} {
+            set bottom [expr {$bottom + $stack_space}]
+            set spaced 1
+            continue
+        }
+        if {$bottom > $core_ly + $macro_edge_margin && !$spaced} {
+            set bottom [expr {$bottom + $back_gap}]
+        }
+        set spaced 0
+        set y [expr {ceil($bottom / $row_height) * $row_height}]
+        if {[llength $element] == 2} {
+            put_macro [lindex $element 1] $x $y MX
+            set y [expr {ceil(($y + $macro_height + $channel_height) / $row_height) * $row_height}]
+            put_macro [lindex $element 0] $x $y R0
+        } else {
+            put_macro $element $x $y [expr {$element eq [lindex $south 0] ? "MX" : "R0"}]
+        }
+        set bottom [expr {$y + $macro_height}]
+    }
+
+    if {$bottom > $top} {
+        error "column at x $x needs [expr {$bottom - $top}] um more height"
+    }
+    puts [format "macros: column at x %.2f has a gap of %.1f um" $x [expr {$top - $bottom}]]
 }
 
 place_column $column_x(a) $column_a

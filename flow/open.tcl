@@ -15,13 +15,17 @@ foreach corner $corners {
     }
 }
 
-# Read the constraints of one mode and the wire values. The flow times the
-# function mode unless SDC_MODE names another.
+# Read the constraints of one mode and the wire values, then the layout
+# tool's own settings from the hook that the make include names. The flow
+# times the function mode unless SDC_MODE names another.
 proc load_constraints {} {
     global rc_script dont_use_cells
     read_sdc $::env(SDC_FILE)
     source $rc_script
     set_dont_use $dont_use_cells
+    if {[info exists ::env(LAYOUT_HOOK)]} {
+        source $::env(LAYOUT_HOOK)
+    }
 }
 
 # Save the stage as a database and as DEF.
@@ -47,4 +51,30 @@ proc macro_roles {} {
         dict set roles $kind$index $inst
     }
     return $roles
+}
+
+# Sum the overflow of a congestion report, in tracks.
+proc congestion_overflow {path} {
+    set overflow 0
+    if {[file exists $path]} {
+        set report [open $path]
+        foreach line [split [read $report] "\n"] {
+            if {[regexp {congestion:(\d+)} $line -> tracks]} {
+                incr overflow $tracks
+            }
+        }
+        close $report
+    }
+    return $overflow
+}
+
+# Extract the routed wires and give them to the timer at every corner. The
+# extraction alone does not reach the timer, so it goes through a SPEF file.
+proc extract_for_timing {spef} {
+    global rcx_rules corners
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
 }

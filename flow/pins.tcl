@@ -10,10 +10,12 @@ set gap_bottom [lindex $macro_box(lb4) 3]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$gap_bottom + $macro_halo}] [expr {$gap_top - $macro_halo}]] \
     -pin_names {pix_tdata[*] pix_tvalid pix_tready pix_tuser pix_tlast}
 
-# The peak output leaves from the channel of the score-row pair.
-set channel_bottom [lindex $macro_box(sr2) 3]
-set channel_top [lindex $macro_box(sr1) 1]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $channel_bottom $channel_top] \
+# The peak output leaves from the gap of column C, where the peak FIFO and
+# its output registers are placed. Pins beside the score-row pair sent every
+# port wire up the strip east of SR1.
+set peak_bottom [expr {[lindex $macro_box(cs3) 3] + $macro_halo}]
+set peak_top [expr {[lindex $macro_box(cs2) 1] - $macro_halo}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $peak_bottom $peak_top] \
     -pin_names {peak_tdata[*] peak_tvalid peak_tready peak_tlast}
 
 # The ring, the test controls and the core clock enter under the south end of

@@ -26,6 +26,13 @@ global_placement -density $place_density -skip_io -timing_driven -incremental
 foreach inst $capture_flops {
     $inst setPlacementStatus PLACED
 }
+
+# Move each scan input gate beside the first flop of its chain. The gate's
+# output is constant outside shift, which the repairs in function mode
+# pass by, so the long wire must be the one from the port.
+foreach {gate head} $scan_heads {
+    $gate setLocation {*}[$head getLocation]
+}
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -max_utilization $max_utilization

@@ -5,16 +5,19 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -format end > $out/setup_ends.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_checks -path_delay max -corner slow -through [get_pins */B_DOUT*] -format full_clock_expanded > $out/sram_read.rpt
 set wns [worst_slack -max -corner slow]
 set tns [total_negative_slack -max -corner slow]
 set hold [worst_slack -min -corner fast]
+set hold_slow [worst_slack -min -corner slow]
 
-# cell area and utilization
+# cell area and utilization, without fill
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -50,6 +53,7 @@ foreach {name x1 x2} $regions {
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     foreach {name x1 x2} $regions {
@@ -105,10 +109,11 @@ foreach {key value} [list \
     wns_ns [format %.3f $wns] \
     tns_ns [format %.3f $tns] \
     hold_ns [format %.3f $hold] \
+    hold_slow_ns [format %.3f $hold_slow] \
     scan_enable_nets [llength $tree_nets] \
     scan_enable_sinks $sinks \
     scan_enable_max_fanout $widest] {
     puts $summary "$key $value"
-    puts "placement: $key $value"
+    puts "[file tail $out]: $key $value"
 }
 close $summary

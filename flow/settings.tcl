@@ -42,17 +42,23 @@ set layer_adjustment 0.3
 set macro_halo 10.0
 set channel_height 180.0
 set back_gap 10.0
-set macro_edge_margin 15.0
+set macro_edge_margin 5.0
 set column_edge_gap 10.08
-set spine_width 200.0
-set band_width 160.0
+# The band carries the scores from the south end to the middle of column C,
+# so it is given the same share of the width as the spine.
+set spine_width 180.0
+set band_width 180.0
 set macro_role_regex {(lb|cs|sr)\\?\[(\d+)\\?\]}
 # Macros of each column from north to south. A pair is written {upper lower},
 # the upper macro at R0 and the lower one mirrored (MX), so that both face
-# their pins into the channel between them. A single macro faces south.
+# their pins into the channel between them. A single macro faces south, or
+# north below a gap. LB15 and CS3 stand below the gaps of their columns, and
+# CS3 a space above SR1, level with the channel of LB13 and LB14, so that the
+# stacks of columns B and C overlap as little as possible across the band.
 set column_a {{lb8 lb7} {lb6 lb5} gap {lb4 lb3} {lb2 lb1}}
-set column_b {{lb9 lb10} {lb11 lb12} {lb13 lb14} lb15}
-set column_c {{cs1 cs2} cs3 gap {sr1 sr2}}
+set column_b {{lb9 lb10} {lb11 lb12} {lb13 lb14} gap lb15}
+set column_c {{cs1 cs2} gap cs3 space {sr1 sr2}}
+set stack_space 230.0
 
 # pins
 set pin_layer_horizontal Metal3
@@ -68,7 +74,10 @@ set scan_flops {
 }
 # first stage of every sync_2ff and reset_sync, kept off the chains
 set sync_first_stage_net {*.first_stage}
+set scan_port_gate sg13g2_and2_1
 set scan_output_buffer sg13g2_buf_2
+# rows and strips in which the stitch sweeps each area
+set scan_band 60.0
 
 # power grid
 set rail_width 0.44
@@ -99,3 +108,33 @@ set south_outer_net VSS
 set place_density 0.70
 set setup_margin 0.0
 set max_utilization 80
+
+# clock tree
+# Leaves and every tree net keep within the library's fanout limit of 8. The
+# tree builder spaces its buffers by itself: a buffer distance of 160 um
+# made the tree 40 levels deep, against 12 without one.
+set max_fanout 8
+set cts_cluster_size 8
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_clock_buffer sg13g2_buf_8
+set macro_clock_levels 2
+set macro_clock_candidates 8
+set macro_clock_least_lead 0.15
+# The SRAM inputs hold data for up to 1.03 ns after their clock at the slow
+# corner, and estimated wires read that hold too well.
+set hold_margin 0.1
+
+# routing
+# Only Metal2 keeps a large reserve for the cell pins. The upper layers
+# carry no pins, and the channel mouths beside the spine need their tracks.
+set route_layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+set congestion_iterations 100
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+# sign-off's corner names, under which its parasitics are written
+set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}

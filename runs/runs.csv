@@ -2,3 +2,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 placement_1,placement,0.144,0.000,-0.179,,,1940858
 placement_2,placement,0.183,0.000,-0.154,,,1939944
 placement_3,placement and trial global route,0.188,0.000,-0.149,452,,1939071
+floorplan_2,placement and trial global route,0.187,0.000,-0.154,21,,1941214
+cts_1,clock tree with a buffer distance of 160 um,-0.216,-2.490,0.100,,,2024469
+cts_1,clock tree,0.218,0.000,0.100,,,2009392
+route_1,detailed routing,0.210,0.000,0.040,18,0,2014392
+route_1,ECO and sign-off timing,0.182,0.000,0.119,18,0,2027452

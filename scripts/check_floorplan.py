@@ -158,12 +158,17 @@ def main():
     # macros and their orientation
     expected = {}
     for column in ("column_a", "column_b", "column_c"):
+        previous = None
         for members in settings[column]:
             if members == ["gap"]:
+                previous = "gap"
                 continue
-            expected[members[0]] = "N"
+            if members == ["space"]:
+                continue
+            expected[members[0]] = "FS" if len(members) == 1 and previous == "gap" else "N"
             if len(members) == 2:
                 expected[members[1]] = "FS"
+            previous = members
     macros = {}
     for name, (master, place) in layout["components"].items():
         if master != sram:
@@ -244,7 +249,8 @@ def main():
             net_of[member] = net
 
     def follow(net, seen):
-        """Return the scan flops and ports that a net reaches, through buffers."""
+        """Return the scan flops and ports that a net reaches, through buffers
+        and the test_mode gates at the chain ends."""
         found = []
         for component, pin in layout["nets"].get(net, []):
             if component == "PIN":
@@ -253,7 +259,7 @@ def main():
             master = layout["components"][component][0]
             if pin == "SCD":
                 found.append((component, pin))
-            elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
+            elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv", "sg13g2_and2")):
                 output = net_of.get((component, "Y" if master.startswith("sg13g2_inv") else "X"))
                 if output and output not in seen:
                     seen.add(output)

@@ -1,0 +1,125 @@
+# ECO of the routed assabet_ncc
+
+source flow/open.tcl
+set out $::env(ECO_DIR)
+set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
+
+# Start from the final database if the last timing sign-off run read it,
+# so that its parasitics fit, else from the routed one. A pass in shift
+# mode follows the pass in function mode and starts from its result.
+set final $::env(FINAL_DIR)/$design.odb
+set spef_files {}
+foreach {corner name} $signoff_corners {
+    set path $::env(SIGNOFF_TIMING_DIR)/parasitics/$name.spef
+    if {[file exists $path] && [file exists $final] && [file mtime $path] > [file mtime $final]
+        && [file mtime $final] > [file mtime $::env(ROUTE_DIR)/$design.odb]} {
+        dict set spef_files $corner $path
+    }
+}
+if {$mode ne "func"} {
+    set start $out/$design.odb
+    set spef_files {}
+} elseif {[dict size $spef_files] == [llength $corners]} {
+    set start $final
+} else {
+    set start $::env(ROUTE_DIR)/$design.odb
+    set spef_files {}
+}
+puts "eco: $mode mode, starting from $start"
+read_db $start
+set ::clock_tree_built 1
+load_constraints
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# time on sign-off's parasitics or on an extraction of its own
+if {[dict size $spef_files]} {
+    dict for {corner path} $spef_files {
+        read_spef -corner $corner $path
+        puts "eco: $corner parasitics from $path"
+    }
+} else {
+    extract_for_timing $out/$design.spef
+    puts "eco: parasitics extracted here"
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: $mode mode before repair, setup %.3f ns, hold %.3f ns, %d slew, load or fanout violations" \
+    $setup $hold $electrical]
+
+# note every net's pins and every cell's place
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Repair only what fails, so that an ECO with nothing to do changes nothing.
+remove_fillers
+global_route -start_incremental
+if {$electrical > 0} {
+    repair_design -max_utilization $max_utilization
+}
+if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+}
+if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
+detailed_placement
+
+# Take the wires off every net whose pins changed or moved, so that the
+# router draws them again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+puts "eco: global route overflow [congestion_overflow $out/congestion.rpt] tracks"
+
+# fill and route the touched nets
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+
+save_stage $out

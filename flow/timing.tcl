@@ -1,0 +1,16 @@
+# Timing of a routed stage on extracted wires
+
+source flow/open.tcl
+set out $::env(STAGE_DIR)
+
+# Time the saved database in a session of its own, so that no estimate of
+# the stage itself is left among the extracted wires.
+read_db $out/$design.odb
+set ::clock_tree_built 1
+load_constraints
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+extract_for_timing $out/$design.spef
+
+source flow/reports.tcl
+source flow/route_reports.tcl
