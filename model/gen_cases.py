@@ -66,6 +66,37 @@ def quantize(image):
     return np.clip(np.rint(image), 0, 4095).astype(np.int64)
 
 
+def line_image(width, height, lines, rng, background, noise):
+    image = rng.normal(background, noise, (height, width))
+    for x, y, bright, above, below in lines:
+        image[y, x - 7:x + 8] += bright
+        image[y - 1, x - 7:x + 8] -= above
+        image[y + 1, x - 7:x + 8] -= below
+    return quantize(image)
+
+
+def line_config(width, height, direction, threshold, gain):
+    # Enable row 7 alone, 15 wide, for a horizontal line, or all 15 rows one wide for a vertical one
+    if direction == "vertical":
+        enables, half_widths = (True,) * model.ROWS, (0,) * model.ROWS
+    else:
+        enables = tuple(j == model.HALF for j in range(model.ROWS))
+        half_widths = tuple(7 if j == model.HALF else 0 for j in range(model.ROWS))
+    return model.Config(width, height, enables, half_widths, model.area_ratio_for(15), gain, 0, threshold)
+
+
+def fit_denominators(pixels, config):
+    scores = model.score_field(pixels, config)["s"]
+    denominators = []
+    for peak in model.find_peaks(scores, config):
+        row, column = peak.y - model.HALF, peak.x - model.HALF
+        centre = 2 * int(scores[row, column])
+        horizontal = int(scores[row, column - 1]) + int(scores[row, column + 1])
+        vertical = int(scores[row - 1, column]) + int(scores[row + 1, column])
+        denominators.append((2 * (centre - horizontal), 2 * (centre - vertical)))
+    return denominators
+
+
 def clean_beats(pixels):
     height, width = pixels.shape
     beats = []
@@ -300,8 +331,47 @@ def stalls_case():
     return case
 
 
+def extremes_case():
+    case = Case("extremes", [
+        "Extreme subpixel fits: a 64 x 32 frame scored with a horizontal line template (row 7",
+        "alone, 15 wide), then a 32 x 64 frame scored with a vertical one (all 15 rows, one wide).",
+        "Each frame holds bright 15-pixel lines on a noisy background, each between two flanking",
+        "lines of random level, mostly darker than the background. With GAIN 28000 the peak scores",
+        "reach +32767 while dark flanks score far below zero, so that the fit denominators",
+        "2 x (2c - left - right) across the lines exceed 131,072. Offsets of both signs occur, and",
+        "fainter lines give peaks of moderate height.",
+    ])
+    rng = np.random.default_rng(1911)
+
+    # Lay nine lines on three staggered rows, and transpose the vertical frame
+    for number, (direction, axis) in enumerate((("horizontal", "y"), ("vertical", "x"))):
+        lines = []
+        for row, y in enumerate((10, 16, 22)):
+            for x in (13, 31, 49):
+                bright = rng.uniform(300, 1800)
+                lines.append((x + 3 * (row % 2), y, bright, rng.uniform(-0.6, 1.4) * bright,
+                              rng.uniform(-0.6, 1.4) * bright))
+        pixels = line_image(64, 32, lines, rng, 2048, 20)
+        if direction == "vertical":
+            pixels = pixels.T.copy()
+        height, width = pixels.shape
+        config = line_config(width, height, direction, threshold=800, gain=28000)
+        case.frames.append(FrameSpec(pixels, config))
+
+        # Report the largest denominators and count those across the lines above 2^17
+        denominators = fit_denominators(pixels, config)
+        across = [pair[1 if axis == "y" else 0] for pair in denominators]
+        above = sum(value > 1 << 17 for value in across)
+        if above < 3:
+            raise RuntimeError(f"extremes: frame {number} has {above} denominators above 131,072 in {axis}")
+        case.notes.append(f"Frame {number}: the largest fit denominators are {max(pair[0] for pair in denominators):,} "
+                          f"in x and {max(pair[1] for pair in denominators):,} in y. {above} of its "
+                          f"{len(denominators)} peaks have denominators above 131,072 in {axis}.")
+    return case
+
+
 CASES = (workload_case, small_case, templates_case, settings_case, malformed_case, overflow_case,
-         flat_case, stalls_case)
+         flat_case, stalls_case, extremes_case)
 
 
 # Files
