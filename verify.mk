@@ -31,16 +31,16 @@ bench-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # the checks of every landing
-ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci place check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest early
+ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci final check-floorplan check-floorplan-selftest check-route check-route-selftest scan-sim scan-sim-selftest early
 
 test: ci
 
 # whole sign-off
-signoff: place
+signoff: final scan-sim scan-sim-selftest xcheck xcheck-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
 
 # Layout picture of the README, scaled down from the latest layout's picture
-LAYOUT_PICTURE ?= $(PLACE_DIR)/$(DESIGN).png
+LAYOUT_PICTURE ?= $(ROUTE_DIR)/$(DESIGN).png
 
 readme-picture: $(LAYOUT_PICTURE)
 	convert $< -resize 640x -strip -colors 64 doc/layout.png

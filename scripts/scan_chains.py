@@ -15,9 +15,12 @@ TOKEN = re.compile(
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
 
 # Cells that pass the scan bit through unchanged or inverted: buffers, delay
-# cells, inverters and lockup latches. A latch adds no shift cycle.
+# cells, inverters, lockup latches and the test_mode gates at the chain ends,
+# whose other input is 1 in shift. A latch adds no shift cycle.
 PASS_CELLS = [
     (re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$"), "A", "X", False, False),
+    (re.compile(r"sg13g2_and2_\d+$"), "A", "X", False, False),
+    (re.compile(r"sg13g2_and2_\d+$"), "B", "X", False, False),
     (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True, False),
     (re.compile(r"sg13g2_dl[hl]r?q?_\d+$"), "D", "Q", False, True),
     (re.compile(r"sg13g2_dl[hl]r_\d+$"), "D", "Q_N", True, True),
