@@ -23,7 +23,7 @@ XCHECK_DIR = $(BUILD)/xcheck
 XCHECK_BENCH := $(SIM_KIT_MODELS) tb/xcheck_tb.sv --top xcheck_tb
 SCAN_SIM_DIR = $(BUILD)/scan_sim
 SCAN_BENCH := $(SIM_KIT_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb
-SCAN_NETLIST = $(PLACE_DIR)/$(DESIGN).v
+SCAN_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 SCAN_CUT_CHAIN := 5
 
 # Run the simulator with its output shown and kept in $(2), and fail on its
@@ -59,7 +59,7 @@ xcheck-selftest: $(SIM_RTL_FILES) tb/xcheck_tb.sv
 	fi
 
 # scan shift simulation of the stitched netlist
-scan-sim: $(PLACE_DIR)/$(DESIGN).def tb/scan_shift_tb.sv scripts/scan_chains.py
+scan-sim: $(FINAL_DIR)/$(DESIGN).gds tb/scan_shift_tb.sv scripts/scan_chains.py
 	@mkdir -p $(SCAN_SIM_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --lengths $(SCAN_SIM_DIR)/chains.txt
 	$(call run_sim,$(SCAN_NETLIST) $(SCAN_BENCH) +chains=$(SCAN_SIM_DIR)/chains.txt,$(SCAN_SIM_DIR)/scan.log)
@@ -67,7 +67,7 @@ scan-sim: $(PLACE_DIR)/$(DESIGN).def tb/scan_shift_tb.sv scripts/scan_chains.py
 
 # A copy with one chain cut must fail the trace, and its shift with the
 # lengths of the intact netlist must fail as well.
-scan-sim-selftest: $(PLACE_DIR)/$(DESIGN).def tb/scan_shift_tb.sv scripts/scan_chains.py
+scan-sim-selftest: $(FINAL_DIR)/$(DESIGN).gds tb/scan_shift_tb.sv scripts/scan_chains.py
 	@mkdir -p $(SCAN_SIM_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --lengths $(SCAN_SIM_DIR)/intact.txt \
 	    --cut $(SCAN_CUT_CHAIN) --output $(SCAN_SIM_DIR)/cut.v
