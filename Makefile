@@ -128,7 +128,7 @@ check-route-selftest: $(ECO_DIR)/$(DESIGN).def
 
 # constraints and taps before routing
 early: $(PLACE_DIR)/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) \

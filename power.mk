@@ -4,7 +4,7 @@ BUILD ?= build
 DESIGN ?= assabet_ncc
 PYTHON ?= python3
 
-POWER_SIGNOFF_DIR ?= $(BUILD)/signoff
+POWER_SIGNOFF_DIR ?= $(BUILD)/signoff-full
 POWER_DEF ?= $(BUILD)/final/$(DESIGN).def
 POWER_DIR := $(BUILD)/power_grid
 POWER_SELFTEST_DIR := $(BUILD)/power_grid_selftest

@@ -3,6 +3,7 @@
 PYTHON ?= python3
 
 include tools/sim.mk
+include power.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test ci model-test cases cases-check bench bench-ci signoff
@@ -37,7 +38,8 @@ test: ci
 
 # whole sign-off
 signoff: final scan-sim scan-sim-selftest xcheck xcheck-selftest
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff-full
+	$(MAKE) power-grid power-pictures power-grid-selftest POWER_SIGNOFF_DIR=$(BUILD)/signoff-full
 
 # Layout picture of the README, scaled down from the latest layout's picture
 LAYOUT_PICTURE ?= $(ROUTE_DIR)/$(DESIGN).png

@@ -1,10 +1,15 @@
 include = "signoff/assabet_ncc.limits.toml"
 design = "design.json"
 
+# A run may judge a copy of the layout: -D layout=FOLDER -D synthesis=FOLDER
+[vars]
+layout = "build/final"
+synthesis = "build/synth"
+
 [files]
-synth = "build/synth/assabet_ncc.v"
-def = "build/final/assabet_ncc.def"
-gds = "build/final/assabet_ncc.gds"
+synth = "$synthesis/assabet_ncc.v"
+def = "$layout/assabet_ncc.def"
+gds = "$layout/assabet_ncc.gds"
 
 [[mode]]
 name = "func"
