@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # TopMetal1 straps. The bands sit where both orientations put a VDD! or
 # VDDARRAY! pin under the VDD band, and they are cut back to stubs below.
 define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_grid_halo_north]
 add_pdn_stripe -grid sram -layer Metal5 -width $stub_band_height -pitch $vdd_band_pitch -offset $vdd_band_offset -nets VDD
 add_pdn_stripe -grid sram -layer Metal5 -width $stub_band_height -pitch [expr {2 * $macro_height}] -offset $vss_band_offset -nets VSS
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

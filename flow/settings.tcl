@@ -86,6 +86,10 @@ set strap5_pitch 75.6
 set strap_tm1_width 10.0
 set strap_tm1_pitch 106.0
 set stub_band_height 5.0
+# The generator leaves out every via stack on a rail when the macro grid's
+# halo comes within 0.46 um of the rail's centre. The macro tops lie 10.45 um
+# below the first rail above them, so the north halo is held 1 um short.
+set macro_grid_halo_north 9.0
 # VDD bands at 20 and 110 um from a macro's lower edge meet VDD! or VDDARRAY!
 # in either orientation; one VSS band across the middle
 set vdd_band_offset 20.0
@@ -97,7 +101,9 @@ set bar_spacing 4.0
 set underpass_total 1000.0
 set underpass_slot_width 8.0
 set underpass_slot_gap 2.0
-set tap_width 12.0
+# Each south tap carries a quarter of its net, about 120 mA at 1.25 times the
+# workload power, which needs a landing of at least 11.5 um.
+set tap_width 16.0
 set north_taps {0.1666667 0.5 0.8333333}
 set south_taps {0.25 0.75}
 # outer net at each edge; the other net's bar lies inside it

@@ -7,3 +7,5 @@ cts_1,clock tree with a buffer distance of 160 um,-0.216,-2.490,0.100,,,2024469
 cts_1,clock tree,0.218,0.000,0.100,,,2009392
 route_1,detailed routing,0.210,0.000,0.040,18,0,2014392
 route_1,ECO and sign-off timing,0.182,0.000,0.119,18,0,2027452
+power_grid_2,ECO on the flow's extraction,0.205,0.000,0.138,17,0,2026529
+power_grid_2,ECO on sign-off parasitics and sign-off timing,0.055,0.000,0.124,17,0,2026534
