@@ -49,7 +49,7 @@ VDD and VSS each enter the block through five taps on TopMetal1, and the chip's 
      - 2
      - 1/4 and 3/4
 
-The VDD and VSS taps stand side by side at each position, and their exact coordinates are set at RTL freeze. Each tap landing is at least 12 um wide. The chip must place at least 18 TopVia2 cuts on each landing, which keeps 126 mA under 70% of the kit's TopVia2 limit (23 cuts if that limit is read as a density over the cut area). The plan estimates 73 mA a tap at the workload power. The measured current of each tap at the workload is handed over with the IR and current-density maps.
+The VDD and VSS taps stand side by side at each position, and their exact coordinates are set at RTL freeze. Each tap landing is 16 um wide. A south tap carries up to 96 mA at the workload power and 120 mA at 1.25 times it (runs/power_grid_2.rst), so the chip must place at least 18 TopVia2 cuts on each landing to stay under 70% of the kit's TopVia2 limit. The measured current of each tap at the workload is handed over with the IR and current-density maps.
 
 IR budget
 ---------

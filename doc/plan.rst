@@ -279,7 +279,7 @@ Supply current
 
 The grid is sized for an estimate of the workload power. The SRAMs each read and write once a cycle at full rate, and the typical Liberty gives 33.4 pJ a write and 26.0 pJ a read, so the 20 macros take 20 x 59.4 pJ x 160 MHz = 190 mW. The logic adds an estimated 150 to 250 mW. At 440 mW and the typical 1.20 V the current is 367 mA a rail, and 458 mA at 1.25 times that power. All power figures in this section are estimates that rest on the typical SRAM figures. Note that the fast-corner Liberty gives 75.3 pJ a cycle for each macro, 27% more than typical.
 
-The bars are sized so that the five taps carry about the same current. The north edge then supplies 3/5 of each rail (220 mA) and the south edge 2/5 (147 mA), and each tap carries 73 mA at the workload power and 92 mA at 1.25 times it. The actual current of each tap is read from the sign-off ir run and handed to the chip team.
+The bars were sized so that the five taps carry about the same current, with the north edge supplying 3/5 of each rail. The load sets the split instead, because the TopMetal1 straps are fed from both ends and the load's centre lies within a few microns of the core's middle. The sign-off ir run at 453.7 mW (runs/power_grid_2.rst) reads about 62 mA on each north tap and about 90 to 96 mA on each south tap, or 120 mA at 1.25 times the power, so the tap landings are 16 um wide.
 
 IR budget
 ~~~~~~~~~
@@ -361,7 +361,7 @@ The current density in each strap, via and tap stack must stay under 70% of the 
    * - TopMetal1
      - 15 mA/um
      - 10.5 mA/um
-     - taps. A 12 um landing carries up to 126 mA, 1.37 times the average tap
+     - taps. A 16 um landing carries up to 168 mA, 1.4 times the measured south tap
    * - TopVia2 (the chip's)
      - 10 mA a cut
      - 7 mA a cut
