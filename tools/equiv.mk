@@ -1,0 +1,91 @@
+# Equivalence rules of the Assabet-NCC build
+
+EQUIV := eqcheck
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_INPUTS = $(EQUIV_DIR)/in
+EQUIV_NETLIST = $(FINAL_DIR)/$(DESIGN).v
+EQUIV_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The scan chains take over these outputs after synthesis and the RTL ties
+# them low, so they are taken off both sides.
+EQUIV_REMOVED_PORTS := scan_out
+
+# Slow corner Liberty of the cells and the SRAM, as synthesis reads them. The
+# checker refuses paths through a symbolic link, so each path is resolved.
+EQUIV_LIBERTY = $(shell echo 'source flow/settings.tcl; puts $$corner_libs(slow)' | tclsh | xargs realpath)
+
+.PHONY: equiv equiv-selftest
+
+# Synthesis stages. The flow's synthesis runs again with its stages written
+# out, and its netlist should come out the same as the flow's. If it does not,
+# the stages describe another run and guide the search less well. They are
+# never taken on trust, so the proof holds either way.
+$(EQUIV_INPUTS)/stages/hints.lec: $(RTL_FILES) $(SDC_FILE) flow/settings.tcl tools/synth.tcl tools/equiv_synth.tcl
+	@rm -rf $(EQUIV_INPUTS)/stages $(EQUIV_INPUTS)/synth
+	@mkdir -p $(EQUIV_INPUTS)/synth
+	SYNTH_DIR=$(EQUIV_INPUTS)/synth EQUIV_STAGES=$(EQUIV_INPUTS)/stages \
+	    gatesyn tools/equiv_synth.tcl > $(EQUIV_INPUTS)/synth/synth.log 2>&1 \
+	    || { tail -40 $(EQUIV_INPUTS)/synth/synth.log; exit 1; }
+	@if cmp -s $(EQUIV_INPUTS)/synth/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v; then \
+	    echo "equiv: stages written, the netlist matches $(SYNTH_DIR)/$(DESIGN).v"; \
+	else \
+	    echo "equiv: stages written, but the netlist differs from $(SYNTH_DIR)/$(DESIGN).v"; \
+	fi
+
+# reference
+$(EQUIV_INPUTS)/ref.v: $(EQUIV_RTL_FILES) design.json flow/settings.tcl
+	@mkdir -p $(EQUIV_INPUTS)
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	    --threads $(THREADS) --findings $@.findings -o $@ $(EQUIV_RTL_FILES) > $(EQUIV_INPUTS)/ref.log 2>&1 \
+	    || { cat $(EQUIV_INPUTS)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $@.findings || true
+
+# netlist copies
+$(EQUIV_INPUTS)/$(DESIGN).v: $(FINAL_DIR)/$(DESIGN).gds $(EQUIV_NETLIST) scripts/edit_netlist.py
+	@mkdir -p $(EQUIV_INPUTS)
+	python3 scripts/edit_netlist.py $(EQUIV_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS))
+
+# The changed gate drives a ring output register, so that the fault shows at
+# a port within a few ticks. A fault before a divider register deep in the
+# datapath ended with no answer after 730 s, as no short run reaches it.
+EQUIV_MUTANT_FLOP := u_ring_node.ring_out_data
+
+$(EQUIV_INPUTS)/mutant.v: $(FINAL_DIR)/$(DESIGN).gds $(EQUIV_NETLIST) scripts/edit_netlist.py
+	@mkdir -p $(EQUIV_INPUTS)
+	python3 scripts/edit_netlist.py $(EQUIV_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS)) \
+	    --mutate $(EQUIV_MUTANT_FLOP)
+
+# Write the job $(1) for the netlist $(2) of the inputs folder, and run it in
+# the real path of the equivalence folder with the exit code kept in
+# $(1).status.
+define run_equiv
+	@sed -e 's|@NETLIST@|$(2)|' -e 's|@NAME@|$(1)|' \
+	    -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//')|" \
+	    tools/equiv.yaml > $(EQUIV_DIR)/$(1).yaml
+	@cd $$(realpath $(EQUIV_DIR)) && rm -f $(1).status $(1).json $(1).log && \
+	{ start=$$(date +%s); $(EQUIV) --config $(1).yaml; echo $$? > $(1).status; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; } 2>&1 | tee $(1).out
+endef
+
+# final netlist against the RTL
+equiv: $(EQUIV_INPUTS)/$(DESIGN).v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec tools/equiv.yaml
+	$(call run_equiv,equiv,$(DESIGN).v)
+	@if [ "$$(cat $(EQUIV_DIR)/equiv.status)" = 0 ]; then \
+	    echo "equiv: PASS, $(EQUIV_NETLIST) is equivalent to the RTL"; \
+	else \
+	    echo "equiv: FAIL, exit code $$(cat $(EQUIV_DIR)/equiv.status), see $(EQUIV_DIR)/equiv.out"; exit 1; \
+	fi
+
+# The same check must find a difference in a copy of the netlist with one
+# gate changed. Only exit code 1 counts, because 2 (no answer) and above
+# show nothing about the check.
+equiv-selftest: $(EQUIV_INPUTS)/mutant.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec tools/equiv.yaml
+	$(call run_equiv,equiv-selftest,mutant.v)
+	@status=$$(cat $(EQUIV_DIR)/equiv-selftest.status); \
+	if [ "$$status" = 1 ]; then \
+	    echo "equiv-selftest: PASS, the changed gate was found"; \
+	elif [ "$$status" = 0 ]; then \
+	    echo "equiv-selftest: FAIL, the changed gate passed"; exit 1; \
+	else \
+	    echo "equiv-selftest: FAIL, exit code $$status and no difference, see $(EQUIV_DIR)/equiv-selftest.out"; exit 1; \
+	fi
