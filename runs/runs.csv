@@ -9,3 +9,4 @@ route_1,detailed routing,0.210,0.000,0.040,18,0,2014392
 route_1,ECO and sign-off timing,0.182,0.000,0.119,18,0,2027452
 power_grid_2,ECO on the flow's extraction,0.205,0.000,0.138,17,0,2026529
 power_grid_2,ECO on sign-off parasitics and sign-off timing,0.055,0.000,0.124,17,0,2026534
+signoff_1,whole sign-off (layout of 8d05855),0.182,0.000,0.119,18,0,2027452
