@@ -44,7 +44,7 @@ Open, each in signoff/pending or below:
 - A whole sign-off run on the current layout, and DRC on it.
 - RTL freeze is not declared yet, so the outline stays provisional.
 - The via current limits pass when read per cut; read as a density over the cut area, Via1 to Via3 would be at 113% and the Via4 stubs over the macros at 731% of the allowed value (runs/power_grid_2.rst).
-- Two mutants survive that no test at the ports can see: the BIST term of the back end's clock enable, without which the score-row macros would go untested while good memories still pass, and a BIST background step that changes nothing visible. The equivalence proof treats the peak FIFO's reads past its 13-entry store as free values.
+- Two mutants survive that no test at the ports can see: the BIST term of the back end's clock enable, without which the score-row macros would go untested while good memories still pass, and a BIST background step that changes nothing visible. The equivalence proof treats the peak FIFO's reads past its 13-entry store, which its 4-bit pointer never makes after reset, as free values.
 - The ECO stage reads sign-off's parasitics when a timing run of the same layout exists, and its own extraction otherwise, so a clean rebuild can land a few picoseconds from the layout that was signed off.
 
 ## Using the repository
