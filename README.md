@@ -40,7 +40,7 @@ Closed: the specification, plan and review table (doc/), the reference model and
 Open, each in signoff/pending or below:
 - DRC: four Slt.c.TM1 markers where the TopMetal1 edge bars meet the middle tap column's straps; the bars need slits there.
 - Global route keeps 17 tracks of overflow, although detailed routing ends clean.
-- The record check needs runs/signoff.csv from a run with `--record`.
+- runs/signoff.csv holds the main figures of the layout of 2e87744 (bench, placement, slack and power, written with `--record`); the next whole run compares against it.
 - A whole sign-off run on the current layout, and DRC on it.
 - RTL freeze is not declared yet, so the outline stays provisional.
 - The via current limits pass when read per cut; read as a density over the cut area, Via1 to Via3 would be at 113% and the Via4 stubs over the macros at 731% of the allowed value (runs/power_grid_2.rst).
