@@ -72,14 +72,16 @@ proc place_via_array {wire x1 y1 x2 y2} {
     odb::dbSBox_create $wire $via [dbu [expr {($x1 + $x2) / 2}]] [dbu [expr {($y1 + $y2) / 2}]] STRIPE
 }
 
-# collect the TopMetal1 straps
+# collect the TopMetal1 straps, and their spans, which outlive the boxes
 set straps {}
+set strap_spans {}
 foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $topmetal1} continue
             if {[$box getDY] > [$box getDX] && [$box getDY] > [dbu [expr {$die_uy / 2}]]} {
                 lappend straps [list $net $wire $box]
+                lappend strap_spans [list $net [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
             }
         }
     }
@@ -146,13 +148,78 @@ foreach strap $straps {
 puts [format "power grid: %d TopMetal1 straps, underpasses %.0f um south and %.0f um north" \
     [llength $straps] $underpass_metal(south) $underpass_metal(north)]
 
-# bars
-foreach {net range} [list $south_outer_net $outer_south $south_inner_net $inner_south \
-                         $north_outer_net $outer_north $north_inner_net $inner_north] {
-    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-    odb::dbSBox_create $wire $topmetal1 [dbu $edge_clearance] [dbu [lindex $range 0]] \
-        [dbu [expr {$die_ux - $edge_clearance}]] [dbu [lindex $range 1]] STRIPE
+# Bars. Each bar is split into fingers no wider than bar_finger_max, so that
+# no part of it is wider than the kit allows without a slit. Bridges across
+# the slits stand midway between neighbouring straps, where no strap widens
+# them, and under each tap, so that a tap's landing is solid metal.
+set strap_centres {}
+foreach span $strap_spans {
+    lappend strap_centres [expr {([lindex $span 1] + [lindex $span 2]) / 2}]
 }
+set strap_centres [lsort -real -unique $strap_centres]
+set bridge_centres {}
+foreach left [lrange $strap_centres 0 end-1] right [lrange $strap_centres 1 end] {
+    lappend bridge_centres [expr {round(($left + $right) / 2 / $site_width) * $site_width}]
+}
+set bar_bridges 0
+foreach {net range edge} [list $south_outer_net $outer_south south $south_inner_net $inner_south south \
+                              $north_outer_net $outer_north north $north_inner_net $inner_north north] {
+    lassign $range bar_y1 bar_y2
+    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    set fingers [expr {int(ceil(($bar_y2 - $bar_y1 + $bar_slit) / ($bar_finger_max + $bar_slit)))}]
+    set finger [expr {($bar_y2 - $bar_y1 - ($fingers - 1) * $bar_slit) / $fingers}]
+    for {set i 0} {$i < $fingers} {incr i} {
+        set fy1 [expr {$bar_y1 + $i * ($finger + $bar_slit)}]
+        odb::dbSBox_create $wire $topmetal1 [dbu $edge_clearance] [dbu $fy1] \
+            [dbu [expr {$die_ux - $edge_clearance}]] [dbu [expr {$fy1 + $finger}]] STRIPE
+    }
+    if {$fingers == 1} continue
+    # Metal that crosses the slits: the tap landings, the straps that run
+    # through this bar, and the bridges. Landings and straps closer than
+    # bar_bridge_merge are joined, so that no notch narrower than the metal
+    # spacing is left; a bridge that would come that close is left out.
+    set pieces {}
+    foreach share [set ${edge}_taps] {
+        set xc [expr {round($share * $die_ux / $site_width) * $site_width}]
+        lappend pieces [list [expr {$xc - $tap_width / 2}] [expr {$xc + $tap_width / 2}]]
+    }
+    foreach span $strap_spans {
+        lassign $span strap_net sx1 sx2
+        if {$strap_net eq $net && $net ne [set ${edge}_outer_net]} {
+            lappend pieces [list $sx1 $sx2]
+        }
+    }
+    set merged {}
+    foreach piece [lsort -real -index 0 $pieces] {
+        if {[llength $merged] && [lindex $piece 0] - [lindex $merged end 1] < $bar_bridge_merge} {
+            lset merged end 1 [expr {max([lindex $merged end 1], [lindex $piece 1])}]
+        } else {
+            lappend merged $piece
+        }
+    }
+    foreach xc $bridge_centres {
+        set bx1 [expr {$xc - $bar_bridge_width / 2}]
+        set bx2 [expr {$xc + $bar_bridge_width / 2}]
+        set clear 1
+        foreach piece $merged {
+            if {$bx1 - [lindex $piece 1] < $bar_bridge_merge && [lindex $piece 0] - $bx2 < $bar_bridge_merge} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            lappend merged [list $bx1 $bx2]
+        }
+    }
+    foreach piece $merged {
+        lassign $piece bx1 bx2
+        if {$bx2 - $bx1 > $bar_finger_max} {
+            error [format "a bridge of %.2f um at x = %.2f um is wider than %.1f um" [expr {$bx2 - $bx1}] $bx1 $bar_finger_max]
+        }
+        odb::dbSBox_create $wire $topmetal1 [dbu $bx1] [dbu $bar_y1] [dbu $bx2] [dbu $bar_y2] STRIPE
+        incr bar_bridges
+    }
+}
+puts [format "power grid: bars in fingers of at most %.1f um, %d bridges" $bar_finger_max $bar_bridges]
 
 # Taps: each net enters through five TopMetal1 landings on its own bars,
 # three on the north edge and two on the south edge.

@@ -21,7 +21,9 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
     -offset [expr {$strap_tm1_pitch / 4}] -spacing [expr {$strap_tm1_pitch / 2 - $strap_tm1_width}] \
     -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks are held to stack_columns cuts across, centred under the strap,
+# so that the vertical tracks of Metal2 and Metal4 beside them stay free.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_columns
 
 # Metal5 bands across each macro, joined to its Metal4 supply pins and to the
 # TopMetal1 straps. The bands sit where both orientations put a VDD! or

@@ -20,9 +20,11 @@ set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
-# The core is sized so that the placed cells fill 66% of the area outside the
-# macros, from the synthesized area; provisional until RTL freeze.
-set core_area_um2 4.95e6
+# Outline of the RTL freeze. The placed standard cells of the frozen RTL
+# cover 1,941,729 um2 (placement stage, runs/floorplan_3.rst); at 66% of the
+# core area outside the macros they need 2,941,998 um2, and the 20 macros take
+# 1,925,333 um2, so the core is 4,867,332 um2 at 4:3.
+set core_area_um2 4867332
 set core_aspect 0.75
 set site CoreSite
 set site_width 0.48
@@ -85,6 +87,10 @@ set strap5_width 2.0
 set strap5_pitch 75.6
 set strap_tm1_width 10.0
 set strap_tm1_pitch 106.0
+# A full-width stack under a 10 um strap takes every Metal2 and Metal4 track
+# below it at each rail, and global routing overflowed there. Eight cuts carry
+# the worst stack's current with room to spare (runs/floorplan_3.rst).
+set stack_columns 8
 set stub_band_height 5.0
 # The generator leaves out every via stack on a rail when the macro grid's
 # halo comes within 0.46 um of the rail's centre. The macro tops lie 10.45 um
@@ -98,6 +104,14 @@ set vss_band_offset 66.0
 set north_bar_width 36.0
 set south_bar_width 60.0
 set bar_spacing 4.0
+# The kit wants a slit in TopMetal1 wider than 30 um, so each bar is drawn as
+# parallel fingers no wider than bar_finger_max, with bar_slit between them,
+# joined by bridges midway between the straps and under each tap.
+set bar_finger_max 29.0
+set bar_slit 3.0
+set bar_bridge_width 10.0
+# pieces closer than this are joined (TopMetal1 spacing is 1.64 um)
+set bar_bridge_merge 2.0
 set underpass_total 1000.0
 set underpass_slot_width 8.0
 set underpass_slot_gap 2.0
@@ -113,7 +127,10 @@ set south_outer_net VSS
 # placement
 set place_density 0.70
 set setup_margin 0.0
-set max_utilization 80
+# The repairs' ceiling counts the macros' halos and the tap cells as taken, so
+# at the outline's 66% of the free core the placed design reads about 78%;
+# the ceiling leaves the repairs room above that.
+set max_utilization 85
 
 # clock tree
 # Leaves and every tree net keep within the library's fanout limit of 8. The

@@ -36,8 +36,8 @@ reason = "scan flops are swapped after the floorplan and stitched into sixteen c
 # The chip's TopMetal2 straps land on five taps a rail, three north and two south.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 431.52, 2139.38], ["TopMetal1", 1294.56, 2139.38], ["TopMetal1", 2157.60, 2139.38], ["TopMetal1", 647.52, 95.00], ["TopMetal1", 1942.08, 95.00]]
-sources.VSS = [["TopMetal1", 431.52, 2099.38], ["TopMetal1", 1294.56, 2099.38], ["TopMetal1", 2157.60, 2099.38], ["TopMetal1", 647.52, 31.00], ["TopMetal1", 1942.08, 31.00]]
+sources.VDD = [["TopMetal1", 428.16, 2124.26], ["TopMetal1", 1284.00, 2124.26], ["TopMetal1", 2139.36, 2124.26], ["TopMetal1", 641.76, 95.00], ["TopMetal1", 1925.76, 95.00]]
+sources.VSS = [["TopMetal1", 428.16, 2084.26], ["TopMetal1", 1284.00, 2084.26], ["TopMetal1", 2139.36, 2084.26], ["TopMetal1", 641.76, 31.00], ["TopMetal1", 1925.76, 31.00]]
 
 # The pixel word carries twelve bits a lane in [11:0] and [27:16].
 [[allow]]
