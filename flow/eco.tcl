@@ -72,13 +72,16 @@ foreach net [$block getNets] {
 }
 
 # Repair only what fails, so that an ECO with nothing to do changes nothing.
+# The core has room at this stage, so the repair may pay more area for
+# speed than at placement: 10% of area for 1% of the period.
+set_opt_config -area_per_period 10
 remove_fillers
 global_route -start_incremental
 if {$electrical > 0} {
     repair_design -max_utilization $max_utilization
 }
-if {$setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 }
 if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

@@ -70,11 +70,41 @@ proc congestion_overflow {path} {
 
 # Extract the routed wires and give them to the timer at every corner. The
 # extraction alone does not reach the timer, so it goes through a SPEF file.
+# Each corner reads a copy whose capacitance unit carries the corner's
+# factor: the slow corner is timed at maximum and the fast one at minimum RC.
 proc extract_for_timing {spef} {
-    global rcx_rules corners
+    global rcx_rules corners corner_capacitance
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
     foreach corner $corners {
-        read_spef -corner $corner $spef
+        set copy "[file rootname $spef]_$corner.spef"
+        scale_spef_capacitance $spef $copy [dict get $corner_capacitance $corner]
+        read_spef -corner $corner $copy
     }
+}
+
+# Copy a SPEF file with its capacitance unit multiplied by a factor.
+proc scale_spef_capacitance {source copy factor} {
+    set in [open $source]
+    set out [open $copy w]
+    fconfigure $in -translation binary
+    fconfigure $out -translation binary
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out [format "*C_UNIT %.6g %s" [expr {$value * $factor}] $unit]
+            set scaled 1
+            break
+        }
+        puts $out $line
+        if {[string match "\*D_NET*" $line]} break
+    }
+    if {!$scaled} {
+        close $in
+        close $out
+        error "$source has no capacitance unit in its header"
+    }
+    fcopy $in $out
+    close $in
+    close $out
 }

@@ -157,7 +157,15 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Capacitance of the extraction at each corner, against nominal: maximum RC
+# at the slow corner and minimum at the fast one, 12% either way, as the
+# specification's corners time them (resistance stays nominal).
+set corner_capacitance {slow 1.12 fast 0.88}
 
 # ECO
+# Setup margin of the ECO. On the same routed layout the flow's timing, at
+# the corners' capacitance, read 0.08 ns more slack than sign-off's
+# (runs/route_2.rst), so the ECO repairs to that margin and a little more.
+set eco_setup_margin 0.1
 # sign-off's corner names, under which its parasitics are written
 set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
