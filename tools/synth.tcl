@@ -31,9 +31,9 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Synthesis keeps no margin of its own for what layout loses. The routed
-# layout missed the clock on adders and on the pixel input's carry chain
-# (runs/route_2.rst), so synthesis builds against a late cell derate 5% above
-# the constraints' 1.05.
+# layout missed the clock on adders and on the pixel input's carry chain (run
+# record "Routing 2"), so synthesis builds against a late cell derate 5%
+# above the constraints' 1.05.
 set_timing_derate -late -cell_delay 1.10
 
 synthesize
