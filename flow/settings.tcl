@@ -20,10 +20,10 @@ set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
-# Outline of the RTL freeze. The placed standard cells of the frozen RTL
-# cover 1,941,729 um2 (placement stage, runs/floorplan_3.rst); at 66% of the
-# core area outside the macros they need 2,941,998 um2, and the 20 macros take
-# 1,925,333 um2, so the core is 4,867,332 um2 at 4:3.
+# Outline of the RTL freeze (run record "Floorplan 3"). The placed standard
+# cells of the frozen RTL cover 1,941,729 um2; at 66% of the core area outside
+# the macros they need 2,941,998 um2, and the 20 macros take 1,925,333 um2, so
+# the core is 4,867,332 um2 at 4:3.
 set core_area_um2 4867332
 set core_aspect 0.75
 set site CoreSite
@@ -89,7 +89,7 @@ set strap_tm1_width 10.0
 set strap_tm1_pitch 106.0
 # A full-width stack under a 10 um strap takes every Metal2 and Metal4 track
 # below it at each rail, and global routing overflowed there. Eight cuts carry
-# the worst stack's current with room to spare (runs/floorplan_3.rst).
+# the worst stack's current with room to spare (run record "Floorplan 3").
 set stack_columns 8
 set stub_band_height 5.0
 # The generator leaves out every via stack on a rail when the macro grid's
@@ -164,8 +164,8 @@ set corner_capacitance {slow 1.12 fast 0.88}
 
 # ECO
 # Setup margin of the ECO. On the same routed layout the flow's timing, at
-# the corners' capacitance, read 0.08 ns more slack than sign-off's
-# (runs/route_2.rst), so the ECO repairs to that margin and a little more.
+# the corners' capacitance, read 0.08 ns more slack than sign-off's (run
+# record "Routing 2"), so the ECO repairs to that margin and a little more.
 set eco_setup_margin 0.1
 # sign-off's corner names, under which its parasitics are written
 set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
