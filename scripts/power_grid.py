@@ -20,8 +20,9 @@ NETS = ["VDD", "VSS"]
 TILE = 5.0
 VIA_TILE = 20.0
 EPSILON = 0.0015
-# largest current between two nodes of one source area, in A
-SOURCE_CURRENT = 1e-9
+# largest current between two nodes of one source area, in A: the solver
+# leaves a few nA between held nodes, while a segment out of a tap carries mA
+SOURCE_CURRENT = 1e-7
 # largest current allowed on a segment whose width is unknown, in A
 UNMATCHED_CURRENT = 1e-6
 CELL_PIN_LAYER = "Metal1"
@@ -407,11 +408,13 @@ def read_report(folder):
 def tap_currents(net, segments, layout):
     """Current entering at each tap of a net.
 
-    The solver holds every node of a source area at the supply. The area is
-    taken as the square on the bar's height around the tap, together with the
-    nodes that join it over segments carrying no current, and the tap's
-    current is what leaves that area. The sum over the taps is compared with
-    the supply current, which shows a wrong guess of the area."""
+    The solver holds the nodes of a source at the supply. The source is taken
+    as the node of the tap's layer nearest the landing's centre, together with
+    the nodes that join it over segments carrying no current, and the tap's
+    current is what leaves that set. A larger guess, such as a square of the
+    bar's height, takes in nodes of a slit bar's fingers through which strap
+    current passes, and counts that current twice. The sum over the taps is
+    compared with the supply current, which shows a wrong guess of the set."""
     results = []
     for layer, x1, y1, x2, y2 in layout["taps"][net]:
         centre = ((x1 + x2) / 2, (y1 + y2) / 2)
@@ -421,11 +424,12 @@ def tap_currents(net, segments, layout):
                 and min(abs(segment[2] - centre[1]), abs(segment[5] - centre[1])) <= reach]
         nodes = {(segment[0], segment[1], segment[2]) for segment in near} | \
                 {(segment[3], segment[4], segment[5]) for segment in near}
-        half = (y2 - y1) / 2 + EPSILON
-        source = {node for node in nodes
-                  if node[0] == layer and abs(node[1] - centre[0]) <= half and abs(node[2] - centre[1]) <= half}
-        if not source:
+        landing = [node for node in nodes
+                   if node[0] == layer and x1 - EPSILON <= node[1] <= x2 + EPSILON
+                   and y1 - EPSILON <= node[2] <= y2 + EPSILON]
+        if not landing:
             raise InputError("no %s node at the %s tap at %.1f %.1f" % (layer, net, *centre))
+        source = {min(landing, key=lambda node: math.hypot(node[1] - centre[0], node[2] - centre[1]))}
         grown = True
         while grown:
             grown = False
