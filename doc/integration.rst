@@ -6,7 +6,7 @@ Assabet-NCC is delivered as one hard block in IHP SG13G2 that sits behind the ch
 Outline and pins
 ----------------
 
-The outline is a rectangle of about 4:3, wider than tall. The plan derives a core of about 2,570 x 1,928 um, and the final outline is set at RTL freeze. The block routes its signals on Metal1 to Metal5 and uses TopMetal1 for its power grid over the whole core, so the chip must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
+The outline is a rectangle of about 4:3, wider than tall, fixed at RTL freeze: the die is 2,567.52 x 2,143.26 um (5,502,902 um2) and the core 2,547.36 x 1,912.68 um, from 10.08 um to 2,557.44 um in x and from 139.86 um to 2,052.54 um in y. The run record "Floorplan 3" derives it. The block routes its signals on Metal1 to Metal5 and uses TopMetal1 for its power grid over the whole core, so the chip must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The outline is a rectangle of about 4:3, wider than tall. The plan derives a cor
      - supply taps only
      -
 
-The die size, the pin layers and the pin positions along each side are set at RTL freeze and delivered in the LEF abstract.
+Signal pins lie on Metal3 on the west and east edges and on Metal2 on the south edge. Their positions along each side are those of the final DEF; the pixel pins stand between LB4 and LB5, opposite the gap in the west macro column, and the peak pins opposite the gap in the east column.
 
 Supply taps
 -----------
@@ -49,7 +49,23 @@ VDD and VSS each enter the block through five taps on TopMetal1, and the chip's 
      - 2
      - 1/4 and 3/4
 
-The VDD and VSS taps stand side by side at each position, and their exact coordinates are set at RTL freeze. Each tap landing is 16 um wide. A south tap carries up to 96 mA at the workload power and 120 mA at 1.25 times it (runs/power_grid_2.rst), so the chip must place at least 18 TopVia2 cuts on each landing to stay under 70% of the kit's TopVia2 limit. The measured current of each tap at the workload is handed over with the IR and current-density maps.
+At each position the tap of the outer bar's net stands nearer the die edge: VDD on the north edge and VSS on the south edge. The landings' centres are, in um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Net
+     - North (y)
+     - South (y)
+   * - VDD
+     - x 428.16, 1,284.00 and 2,139.36 (y 2,124.26)
+     - x 641.76 and 1,925.76 (y 95.00)
+   * - VSS
+     - x 428.16, 1,284.00 and 2,139.36 (y 2,084.26)
+     - x 641.76 and 1,925.76 (y 31.00)
+
+Each tap landing is 16 um wide and spans its bar's height (36 um north, 60 um south); each bar is slit lengthwise into two fingers, and the landing bridges the slit. A south tap carries up to 96 mA at the workload power and 120 mA at 1.25 times it (run record "Power grid 2"), so the chip must place at least 18 TopVia2 cuts on each landing to stay under 70% of the kit's TopVia2 limit. The measured current of each tap at the workload is handed over with the IR and current-density maps.
 
 IR budget
 ---------

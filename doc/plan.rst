@@ -272,14 +272,14 @@ Power grid
 
 The grid uses the Metal1 rails, TopMetal1 straps running north to south over the whole core, and Metal5 where TopMetal1 must reach a macro or pass under a bar. Each rail is fed by a via stack from Metal1 to TopMetal1 where a TopMetal1 strap of its net crosses it. Metal5 carries no straps over the cell rows. A Metal5 strap running east to west would be parallel to the rails and could feed only the one rail below it, while the stacks already feed them all, and Metal5 is the layer that the signals crossing the macro columns need. Over a macro, short Metal5 stubs join the TopMetal1 straps to the macro's Metal4 supply stripes (VDD!, VDDARRAY! and VSS!). The stubs are gathered into two bands about 8 um high on each macro, one over the VDD! region and one over the VDDARRAY! region, so that the rest of the macro stays open to signals on Metal5.
 
-VDD and VSS each enter through five taps on TopMetal1: three on the north edge at 1/6, 1/2 and 5/6 of the width, and two on the south edge at 1/4 and 3/4. Wide TopMetal1 bars along the north and south edges join the taps to every strap, because Metal5 is too resistive to spread a tap's current sideways. At each edge one net's bar lies outside the other's. Both nets' straps and bars are on TopMetal1, so the outer net's straps pass under the inner bar on slotted Metal5 underpasses. Metal5 is slotted because the technology allows it no wider than 30 um. Near the north and south edges the bars lie partly over the outer macros of each column, which is allowed because the macros block only Metal1 to Metal4. The underpasses there take Metal5 over those macros.
+VDD and VSS each enter through five taps on TopMetal1: three on the north edge at 1/6, 1/2 and 5/6 of the width, and two on the south edge at 1/4 and 3/4. Wide TopMetal1 bars along the north and south edges join the taps to every strap, because Metal5 is too resistive to spread a tap's current sideways. At each edge one net's bar lies outside the other's. Both nets' straps and bars are on TopMetal1, so the outer net's straps pass under the inner bar on slotted Metal5 underpasses. Metal5 is slotted because the technology allows it no wider than 30 um. The same limit holds for TopMetal1, so each bar is drawn as two fingers of at most 29 um with a 3 um slit between them, joined by 10 um bridges midway between the straps and by a bridge under each tap. Near the north and south edges the bars lie partly over the outer macros of each column, which is allowed because the macros block only Metal1 to Metal4. The underpasses there take Metal5 over those macros.
 
 Supply current
 ~~~~~~~~~~~~~~
 
 The grid is sized for an estimate of the workload power. The SRAMs each read and write once a cycle at full rate, and the typical Liberty gives 33.4 pJ a write and 26.0 pJ a read, so the 20 macros take 20 x 59.4 pJ x 160 MHz = 190 mW. The logic adds an estimated 150 to 250 mW. At 440 mW and the typical 1.20 V the current is 367 mA a rail, and 458 mA at 1.25 times that power. All power figures in this section are estimates that rest on the typical SRAM figures. Note that the fast-corner Liberty gives 75.3 pJ a cycle for each macro, 27% more than typical.
 
-The bars were sized so that the five taps carry about the same current, with the north edge supplying 3/5 of each rail. The load sets the split instead, because the TopMetal1 straps are fed from both ends and the load's centre lies within a few microns of the core's middle. The sign-off ir run at 453.7 mW (runs/power_grid_2.rst) reads about 62 mA on each north tap and about 90 to 96 mA on each south tap, or 120 mA at 1.25 times the power, so the tap landings are 16 um wide.
+The bars were sized so that the five taps carry about the same current, with the north edge supplying 3/5 of each rail. The load sets the split instead, because the TopMetal1 straps are fed from both ends and the load's centre lies within a few microns of the core's middle. The sign-off ir run at 453.7 mW (run record "Power grid 2") reads about 62 mA on each north tap and about 90 to 96 mA on each south tap, or 120 mA at 1.25 times the power, so the tap landings are 16 um wide.
 
 IR budget
 ~~~~~~~~~

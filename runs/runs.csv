@@ -10,3 +10,10 @@ route_1,ECO and sign-off timing,0.182,0.000,0.119,18,0,2027452
 power_grid_2,ECO on the flow's extraction,0.205,0.000,0.138,17,0,2026529
 power_grid_2,ECO on sign-off parasitics and sign-off timing,0.055,0.000,0.124,17,0,2026534
 signoff_1,whole sign-off (layout of 8d05855),0.182,0.000,0.119,18,0,2027452
+floorplan_3,RTL-freeze outline with full-width via stacks (flow after ECO),0.132,0.000,0.135,186,0,2009486
+floorplan_3,stacks of 8 cuts (flow after ECO),0.128,0.000,0.130,33,0,2013316
+route_2,sign-off slack of the 8-cut layout,-0.178,-0.470,0.089,33,,2013316
+route_2,corner capacitance in the flow (flow after ECO),0.021,0.000,0.130,33,0,2014323
+route_2,sign-off slack with corner capacitance,-0.058,-0.118,,33,,2014323
+route_2,synthesis at a late derate of 1.10 (flow after ECO),0.111,0.000,0.132,6,0,2021757
+signoff_2,whole sign-off (layout of 4c98886),0.110,0.000,0.104,6,0,2021757
