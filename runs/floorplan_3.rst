@@ -88,7 +88,11 @@ from the LB3 and LB4 channel to the LB5 and LB6 channel pass column A, and one a
 upper west corner of CS2. Detailed routing ends with no violation. A capacity raised by a
 region adjustment in the strip was tried on the clock-tree database and made it worse (615
 tracks), because the tool cuts the region's capacity rather than replacing the layer's
-reserve; it was dropped. The overflow stays in signoff/pending.
+reserve; it was dropped. A die margin of 17.28 um at each side (die 2,581.92 um wide,
+against 10.08 um and 2,567.52 um), which widens the strip outside the core, left 1 track
+(under a strap in the band) and an ECO result of +0.066 ns against +0.111 ns; it was
+dropped too, since it did not reach zero and cost die area and timing margin. The
+overflow stays in signoff/pending.
 
 DRC of the bars
 ---------------
