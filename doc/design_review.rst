@@ -1,7 +1,7 @@
 Assabet-NCC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the block's requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets from the kit's views, and reported only faults that they could show with a failing case. The plan in "Assabet-NCC plan" and the specification in "Assabet-NCC interface" carry the fixes below. Findings R2-1 to R2-5 are from the second round.
+The plan was read against the requirements by independent reviews before design work, each hunting one kind of failure across the whole design: ordinary operation at full rate, limits, errors and mode changes, and budgets recomputed from the kit's views. Each finding below has the failing case that was shown, the fix that the plan and the specification now carry ("Assabet-NCC plan" and "Assabet-NCC interface"), and the test or run that covers it. Findings R2-1 to R2-5 are from the second round.
 
 .. list-table::
    :header-rows: 1
