@@ -16,4 +16,5 @@ route_2,sign-off slack of the 8-cut layout,-0.178,-0.470,0.089,33,,2013316
 route_2,corner capacitance in the flow (flow after ECO),0.021,0.000,0.130,33,0,2014323
 route_2,sign-off slack with corner capacitance,-0.058,-0.118,,33,,2014323
 route_2,synthesis at a late derate of 1.10 (flow after ECO),0.111,0.000,0.132,6,0,2021757
-signoff_2,whole sign-off (layout of 4c98886),0.110,0.000,0.104,6,0,2021757
+signoff_2,whole sign-off run A with --record (layout of 4c98886),0.110,0.000,0.104,6,0,2021757
+signoff_2,whole sign-off run B: SIGNOFF PASS (layout of 4c98886),0.110,0.000,0.104,6,0,2021757

@@ -139,4 +139,30 @@ Run B: without --record, with the pending list as it now stands
 
     signoff run signoff/assabet_ncc.toml -j 6 --out build/so-full3
 
-Its result is given below when the run has ended.
+It took 66 minutes on 6 cores, DRC again the longest check (3,953 s). Every check passed
+and the figures equal those of run A, which the record check compared with
+runs/signoff.csv (19 of 19 within their bounds)::
+
+    PASS  slack        60 of 60 items passed, 654 s
+    PASS  lvs          10 of 10 items passed, 947 s
+    PASS  routing      6 of 6 items passed, 1422 s
+    PASS  power        4 of 4 items passed, 1734 s
+    PASS  ir           2 of 2 items passed, 2223 s
+    PASS  gatesim      22 of 22 items passed, 2303 s
+    PASS  mutants      2 of 2 items passed, 2581 s
+    PASS  drc          3 of 3 items passed, 3953 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_pixels_per_kcycle=2000 bench_cycles=49152 bench_stream_start_ns=4700 bench_stream_end_ns=3.1189e+05 synth_cells=83594 die_area_um2=5.5029e+06 core_area_um2=4.8723e+06 cell_area_um2=2.0218e+06 wire_length_um=5.877e+06 power_mw=449.96 period_ns=6.25 setup_slack_ns=0.10955 hold_slack_ns=0.1037 timed_endpoints=1.242e+05 exceptions=9 excepted_endpoints=4976 max_delays_ns=6.25
+    SIGNOFF PASS assabet_ncc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The 30 checks that passed are lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+goals and record. Not applicable: frozen (nothing is frozen), rebuilt (no committed view
+is rebuilt), levels (no hardened partition) and faults (no project fault is listed).
+
+A clean clone of commit 1961e91 ran .ci/run with an empty environment in 10.5 minutes and
+passed; its flow built a final DEF identical to the layout of these runs.
+
+Outside sign-off, the global route of this layout keeps 6 tracks of overflow ("Floorplan
+3"), listed in signoff/pending under a key of the project's own.

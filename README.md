@@ -17,7 +17,7 @@ The RTL is frozen at commit c126a89, the last change under rtl/, and every layou
 
 ## Targets and results
 
-The block is **not signed off yet**. The whole sign-off run on the layout of commit 4c98886 (run record "Sign-off 2", run A, with `--record`) passed 28 checks, found no DRC marker, and failed only on a pending row for the DRC markers of the earlier layout, which the slit bars removed and which was taken out of signoff/pending during that run. A second whole run (run B), with the pending list as it now stands, is recorded in "Sign-off 2". All figures below come from run A unless the row names another run.
+The block is **signed off**: the whole sign-off run B on the layout of commit 4c98886 (run record "Sign-off 2") ended with SIGNOFF PASS, 30 checks passed and 4 not applicable, in func, shift and bist at the slow, typical and fast corners. The figures below come from that layout's runs A and B, which read the same values, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,9 +44,9 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: the specification, plan and review table (doc/), the reference model and its cases, the full RTL at two lanes and its freeze, the self-checking testbench, constraints for func, shift and bist, synthesis, the floorplan at the RTL-freeze outline, macro and pin placement, the power grid with slit edge bars, scan insertion, placement, the clock trees with the SRAM clocks ahead of their capture flops, routing, the ECO stage and the GDS, the project's own checks (four-state reset, scan shift, floorplan, routing, power grid, equivalence) with their self-tests, and CI through detailed routing.
+Closed: the whole sign-off (SIGNOFF PASS), the specification, plan and review table (doc/), the reference model and its cases, the full RTL at two lanes and its freeze, the self-checking testbench, constraints for func, shift and bist, synthesis, the floorplan at the RTL-freeze outline, macro and pin placement, the power grid with slit edge bars, scan insertion, placement, the clock trees with the SRAM clocks ahead of their capture flops, routing, the ECO stage and the GDS, the project's own checks (four-state reset, scan shift, floorplan, routing, power grid, equivalence) with their self-tests, and CI through detailed routing.
 
-Open, each in signoff/pending or below:
+Open, each in signoff/pending or below (none of them is a sign-off check):
 - Global route keeps 6 tracks of overflow, one track on each of six gcell edges, in the strip west of column A beside LB5 and at a corner of CS2; detailed routing ends clean (run record "Floorplan 3").
 - The via current limits pass when read per cut; read as a density over the cut area, Via1 to Via3 would be at 305% and the Via4 stubs over the macros at 688% of the allowed value. The narrower via stacks that cleared the routing tracks under the straps raised the first figure from 113%.
 - Two mutants survive that no test at the ports can see: the BIST term of the back end's clock enable, without which the score-row macros would go untested while good memories still pass, and a BIST background step that changes nothing visible. The equivalence proof treats the peak FIFO's reads past its 13-entry store, which its 4-bit pointer never makes after reset, as free values.
