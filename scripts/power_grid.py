@@ -15,7 +15,7 @@ import zlib
 
 import numpy as np
 
-SETTINGS = ["tech_lef", "cell_lef", "sram_lef", "target_utilization"]
+SETTINGS = ["cell_lef", "sram_lef", "target_utilization"]
 NETS = ["VDD", "VSS"]
 TILE = 5.0
 VIA_TILE = 20.0
@@ -32,6 +32,26 @@ POWER_SCALE = 1.25
 LIMIT_SHARE = 0.70
 # cut layer of the chip's vias onto the tap landings
 TAP_VIA_LAYER = "TopVia2"
+TITLE_FONT = "DejaVu-Sans"
+SUPPLY_PINS = {"VDD", "VSS", "VDD!", "VDDARRAY!", "VSS!"}
+
+# Maximum DC currents for 11 years at 105 C, from "SG13G2 Process
+# Specification", Rev. 1.2, section 2.15. A wire no wider than the narrow
+# width is held to the fixed current, not to the figure per um of width.
+WIRE_LIMITS = {
+    # mA/um, narrow width in um, mA up to that width
+    "Metal1": (1.0, 0.36, 0.36),
+    "Metal2": (2.0, 0.30, 0.60),
+    "Metal3": (2.0, 0.30, 0.60),
+    "Metal4": (2.0, 0.30, 0.60),
+    "Metal5": (2.0, 0.30, 0.60),
+    "TopMetal1": (15.0, None, None),
+    "TopMetal2": (16.0, None, None),
+}
+# mA a cut
+CUT_LIMITS = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
+STACK = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+         "TopVia2", "TopMetal2"]
 
 
 class InputError(Exception):
@@ -58,31 +78,7 @@ def read_settings(path):
     return dict(line.split("\t", 1) for line in result.stdout.strip().split("\n"))
 
 
-# technology and cell views
-
-def read_tech_lef(path):
-    """Return each layer's type and DC current limit."""
-    layers = {}
-    layer = None
-    with open(need(path)) as lef:
-        for number, line in enumerate(lef, 1):
-            words = line.split("#")[0].replace(";", " ").split()
-            if not words:
-                continue
-            # Layers are defined at the left margin, and named again inside vias.
-            if line.startswith("LAYER ") and layer is None and words[1] not in layers:
-                layer = {"name": words[1], "type": None, "limit": None}
-                layers[words[1]] = layer
-            elif layer and words[0] == "END" and words[1:] == [layer["name"]]:
-                layer = None
-            elif layer and words[0] == "TYPE":
-                layer["type"] = words[1]
-            elif layer and words[0] == "DCCURRENTDENSITY":
-                if len(words) != 3 or words[1] != "AVERAGE":
-                    raise InputError("%s:%d: only a single AVERAGE current limit is read" % (path, number))
-                layer["limit"] = float(words[2])
-    return layers
-
+# cell views
 
 def read_macro_pins(paths, pin_names):
     """Return the size, class and supply pin rectangles of every macro."""
@@ -166,7 +162,7 @@ def via_rects(words, dbu):
     half_x = (columns * cut_x + (columns - 1) * space_x) / 2
     half_y = (rows * cut_y + (rows - 1) * space_y) / 2
     return {
-        "bottom": bottom, "cut_layer": cut_layer, "top": top, "cuts": rows * columns, "cut_area": cut_x * cut_y,
+        "bottom": bottom, "cut_layer": cut_layer, "top": top, "cuts": rows * columns,
         "rects": {
             bottom: (half_x + enclosure[0], half_y + enclosure[1]),
             top: (half_x + enclosure[2], half_y + enclosure[3]),
@@ -497,7 +493,7 @@ def segment_densities(net, segments, layout):
     for number, current in via_current.items():
         name, x, y = layout["via_instances"][net][number]
         via = layout["vias"][name]
-        vias.append((via["cut_layer"], x, y, current, via["cuts"], via["cut_area"], net))
+        vias.append((via["cut_layer"], x, y, current, via["cuts"], net))
     return metal, vias, unmatched
 
 
@@ -516,31 +512,70 @@ def via_candidates(layout, net, x, y):
             yield from tiles.get((i + di, j + dj), [])
 
 
-def density_table(metal, vias, taps, layers):
-    """Worst use of each layer at the scaled power, in mA per um or per cut."""
-    worst = {}
+def wire_limit(layer, width):
+    """Return a wire's current limit in mA, with the figure and unit that set it."""
+    if layer not in WIRE_LIMITS:
+        raise InputError("no current limit for the wire layer " + layer)
+    per_um, narrow, fixed = WIRE_LIMITS[layer]
+    if narrow is not None and width <= narrow:
+        return fixed, fixed, "mA"
+    return per_um * width, per_um, "mA/um"
 
-    def keep(layer, kind, use, limit, where):
-        ratio = use / (LIMIT_SHARE * limit)
-        if layer not in worst or ratio > worst[layer]["ratio"]:
-            worst[layer] = {"layer": layer, "kind": kind, "use": use, "limit": limit, "ratio": ratio,
-                            "where": where}
 
+def cut_limit(layer):
+    if layer not in CUT_LIMITS:
+        raise InputError("no current limit for the cut layer " + layer)
+    return CUT_LIMITS[layer]
+
+
+def segment_loads(metal, vias):
+    """Use of every metal segment and via at the scaled power.
+
+    Each load is (layer, x, y, share of the allowed current, use, unit,
+    limit, net, width or cuts), with use and limit in the unit."""
+    loads = []
     for layer, x, y, current, width, net in metal:
-        keep(layer, "mA/um", POWER_SCALE * current * 1e3 / width, layers[layer]["limit"],
-             "%s %.1f %.1f, %.2f um wide" % (net, x, y, width))
-    for layer, x, y, current, cuts, area, net in vias:
-        keep(layer, "mA/cut", POWER_SCALE * current * 1e3 / cuts, layers[layer]["limit"],
-             "%s %.1f %.1f, %d cuts" % (net, x, y, cuts))
+        limit, figure, unit = wire_limit(layer, width)
+        scaled = POWER_SCALE * current * 1e3
+        use = scaled / width if unit == "mA/um" else scaled
+        loads.append((layer, x, y, scaled / (LIMIT_SHARE * limit), use, unit, figure, net, width))
+    for layer, x, y, current, cuts, net in vias:
+        limit = cut_limit(layer)
+        use = POWER_SCALE * current * 1e3 / cuts
+        loads.append((layer, x, y, use / (LIMIT_SHARE * limit), use, "mA/cut", limit, net, cuts))
+    return loads
+
+
+def density_table(loads, taps):
+    """Worst load of each layer and of the tap landings at the scaled power."""
+    worst = {}
+    for load in loads:
+        if load[0] not in worst or load[3] > worst[load[0]][3]:
+            worst[load[0]] = load
+    rows = []
+    for layer, x, y, ratio, use, unit, limit, net, size in worst.values():
+        if unit == "mA/cut":
+            where = "%s %.1f %.1f, %d cuts" % (net, x, y, size)
+        else:
+            where = "%s %.1f %.1f, %.2f um wide" % (net, x, y, size)
+        rows.append({"layer": layer, "unit": unit, "limit": limit, "use": use, "ratio": ratio, "where": where})
+    rows.sort(key=lambda row: STACK.index(row["layer"]))
+
+    landings = []
     for tap in taps:
-        keep("tap landing", "mA/um", POWER_SCALE * tap["current"] * 1e3 / tap["width"],
-             layers[tap["layer"]]["limit"], "%s %.1f %.1f, %.1f um wide" % (tap["net"], tap["x"], tap["y"], tap["width"]))
-    return worst
+        limit, figure, unit = wire_limit(tap["layer"], tap["width"])
+        scaled = POWER_SCALE * tap["current"] * 1e3
+        landings.append({"layer": "tap landing", "unit": unit, "limit": figure, "use": scaled / tap["width"],
+                         "ratio": scaled / (LIMIT_SHARE * limit),
+                         "where": "%s %.1f %.1f, %.1f um wide" % (tap["net"], tap["x"], tap["y"], tap["width"])})
+    if landings:
+        rows.append(max(landings, key=lambda row: row["ratio"]))
+    return rows
 
 
-def layer_order(layers):
-    names = list(layers)
-    return lambda row: names.index(row["layer"]) if row["layer"] in names else len(names)
+def tap_via_cuts(current):
+    """Fewest chip vias onto a landing that keep a tap's current at 1.25 times within the allowed share."""
+    return math.ceil(POWER_SCALE * current * 1e3 / (LIMIT_SHARE * cut_limit(TAP_VIA_LAYER)))
 
 
 # utilization
@@ -638,7 +673,70 @@ def die_size(layout):
     return right, top
 
 
+def label_picture(path, title, low, high):
+    """Put title lines above a map and the ends of its scale below it."""
+    command = ["convert", path, "-background", "white", "-fill", "black", "-font", TITLE_FONT, "-pointsize", "11",
+               "-gravity", "north", "-splice", "0x%d" % (14 * len(title) + 4),
+               "-annotate", "+0+2", "\n".join(title),
+               "-gravity", "south", "-splice", "0x15",
+               "-gravity", "southwest", "-annotate", "+3+1", low,
+               "-gravity", "southeast", "-annotate", "+3+1", high, "-alpha", "off", "-strip", path]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        raise InputError("cannot run ImageMagick's convert: %s" % error)
+    if result.returncode != 0:
+        raise InputError("convert failed on %s: %s" % (path, result.stderr.strip()))
+
+
+def run_label(args):
+    if args.commit:
+        return "run %s, layout %s" % (args.run_name, args.commit)
+    return "run %s" % args.run_name
+
+
+def ir_picture(args, data, net, path, pixel):
+    """Draw a net's static drop at the workload, with the IR limit at full scale."""
+    voltages = read_voltages(os.path.join(args.signoff, "ir", net + ".voltage.csv"))
+    volts = supply_volts(data["report"])
+    drop = (volts - voltages[:, 2]) if net == "VDD" else voltages[:, 2]
+    full_scale = IR_LIMIT_PCT / 100 * volts
+    draw_map(path, data["die"], voltages[:, :2], drop / full_scale, data["layout"], pixel)
+    label_picture(path, ["%s static IR drop at %.1f mW" % (net, data["report"]["figures"]["power_mw"]),
+                         run_label(args)], "0 mV", "%.1f mV" % (1e3 * full_scale))
+    say("  %s: drop 0 to %.1f mV, scale 0 to %.1f mV (the limit), %s"
+        % (net, 1e3 * drop.max(), 1e3 * full_scale, path))
+
+
+def density_picture(args, data, loads, name, path, pixel, spread):
+    """Draw loads as shares of their allowed current, 100% at full scale."""
+    points = np.array([(load[1], load[2]) for load in loads])
+    ratios = np.array([load[3] for load in loads])
+    draw_map(path, data["die"], points, ratios, data["layout"], pixel, spread=spread)
+    power = POWER_SCALE * data["report"]["figures"]["power_mw"]
+    label_picture(path, ["%s current density at %.1f mW" % (name, power), run_label(args)],
+                  "0", "%d%% of limit" % round(100 * LIMIT_SHARE))
+    say("  %s: density up to %.0f%% of the allowed, scale 0 to 100%%, %s" % (name, 100 * ratios.max(), path))
+
+
 # checks
+
+def supply_volts(report):
+    figures = report["figures"]
+    return figures["ir_drop_mv"] / figures["ir_drop_pct"] * 100 / 1e3
+
+
+def ir_drops(report):
+    """Return each net's worst drop from sign-off's ir check: percent, mV and place."""
+    drops = {}
+    for net in NETS:
+        items = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/" + net]
+        match = re.match(r"([\d.]+) %.*?([\d.]+) mV at (.*)", items[0]["text"]) if items else None
+        if not match:
+            raise InputError("report.json has no readable IR drop of %s" % net)
+        drops[net] = float(match.group(1)), float(match.group(2)), match.group(3)
+    return drops
+
 
 def check_taps(args, data):
     say("tap currents at the workload")
@@ -646,22 +744,24 @@ def check_taps(args, data):
     for net in NETS:
         rows += tap_currents(net, data["segments"][net], data["layout"])
     figures = data["report"]["figures"]
-    volts = figures["ir_drop_mv"] / figures["ir_drop_pct"] * 100 / 1e3
+    volts = supply_volts(data["report"])
     supply_ma = figures["power_mw"] / volts
     ok = True
     with open(os.path.join(args.out, "taps.csv"), "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["net", "x_um", "y_um", "current_ma", "current_ma_at_1p25", "share_pct"])
+        writer.writerow(["net", "x_um", "y_um", "current_ma", "current_ma_at_1p25", "share_pct", "tap_via_cuts"])
         for net in NETS:
             total = sum(row["current"] for row in rows if row["net"] == net) * 1e3
             for row in rows:
                 if row["net"] != net:
                     continue
                 current = row["current"] * 1e3
+                row["share"] = current / total
+                row["cuts"] = tap_via_cuts(row["current"])
                 writer.writerow([net, "%.2f" % row["x"], "%.2f" % row["y"], "%.2f" % current,
-                                 "%.2f" % (POWER_SCALE * current), "%.1f" % (100 * current / total)])
-                say("  %s tap at %8.2f %8.2f  %6.1f mA  (%.1f%%)" % (net, row["x"], row["y"], current,
-                                                                   100 * current / total))
+                                 "%.2f" % (POWER_SCALE * current), "%.1f" % (100 * row["share"]), row["cuts"]])
+                say("  %s tap at %8.2f %8.2f  %6.1f mA  (%.1f%%), at least %d %s cuts"
+                    % (net, row["x"], row["y"], current, 100 * row["share"], row["cuts"], TAP_VIA_LAYER))
             # The taps of a net must carry its whole current, or a source area was missed.
             gap = abs(total - supply_ma) / supply_ma
             say("  %s taps carry %.1f mA in all, against %.1f mA from %.1f mW at %.2f V"
@@ -675,9 +775,8 @@ def check_taps(args, data):
 
 
 def check_density(args, data):
-    say("current density at %.2f times the workload power, against %d%% of the LEF limits"
+    say("current density at %.2f times the workload power, against %d%% of the process limits"
         % (POWER_SCALE, round(100 * LIMIT_SHARE)))
-    layers = data["layers"]
     metal = []
     vias = []
     unmatched = 0
@@ -686,8 +785,6 @@ def check_density(args, data):
         net_metal, net_vias, net_unmatched = segment_densities(net, data["segments"][net], data["layout"])
         metal += net_metal
         vias += net_vias
-        data.setdefault("metal", {})[net] = net_metal
-        data.setdefault("vias", {})[net] = net_vias
 
         # Metal1 segments off the rails lie in the cells' own pins, which
         # the library answers for, so they are counted and left out.
@@ -700,35 +797,29 @@ def check_density(args, data):
                 unmatched += 1
                 if unmatched <= 5:
                     say("  %s: no shape holds %s" % (net, ",".join(str(value) for value in segment)))
-    worst = density_table(metal, vias, data.get("taps", []), layers)
+    data["loads"] = segment_loads(metal, vias)
+    narrow = sum(1 for load in data["loads"] if load[5] == "mA")
+    say("  %d wire segments at or under the narrow width, held to the fixed current" % narrow)
+    rows = density_table(data["loads"], data.get("taps", []))
+    data["density"] = rows
 
     ok = unmatched == 0
     if unmatched:
         say("  %d segments above %.0e A lie on no shape of the layout" % (unmatched, UNMATCHED_CURRENT))
     with open(os.path.join(args.out, "density.csv"), "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["layer", "unit", "limit", "allowed", "worst", "use_pct_of_allowed", "where"])
-        for row in sorted(worst.values(), key=layer_order(layers)):
+        writer.writerow(["layer", "unit", "limit", "allowed", "worst", "use_pct_of_allowed", "use_pct_of_limit",
+                         "where"])
+        for row in rows:
             allowed = LIMIT_SHARE * row["limit"]
-            writer.writerow([row["layer"], row["kind"], row["limit"], "%.3f" % allowed, "%.4f" % row["use"],
-                             "%.1f" % (100 * row["ratio"]), row["where"]])
+            writer.writerow([row["layer"], row["unit"], row["limit"], "%.3f" % allowed, "%.4f" % row["use"],
+                             "%.1f" % (100 * row["ratio"]), "%.1f" % (100 * LIMIT_SHARE * row["ratio"]),
+                             row["where"]])
             verdict = "over" if row["ratio"] > 1 else "ok"
-            say("  %-12s %-7s worst %8.4f of %6.3f allowed (%5.1f%%) %-4s at %s"
-                % (row["layer"], row["kind"], row["use"], allowed, 100 * row["ratio"], verdict, row["where"]))
+            say("  %-12s %-7s worst %8.4f of %6.3f allowed (%5.1f%%, %5.1f%% of the limit) %-4s at %s"
+                % (row["layer"], row["unit"], row["use"], allowed, 100 * row["ratio"],
+                   100 * LIMIT_SHARE * row["ratio"], verdict, row["where"]))
             ok = ok and row["ratio"] <= 1
-
-    # Only the per-cut reading is judged. The reading over the cut area is
-    # printed so that the margin under the stricter reading stays visible.
-    for layer in sorted({via[0] for via in vias}, key=list(layers).index):
-        ratio, use, area = max((POWER_SCALE * current * 1e3 / cuts / area, POWER_SCALE * current * 1e3 / cuts, area)
-                               for name, x, y, current, cuts, area, net in vias if name == layer)
-        allowed = LIMIT_SHARE * layers[layer]["limit"] * area
-        say("  %-12s read over the cut area: worst %.4f mA a cut of %.4f allowed (%.1f%%)"
-            % (layer, use, allowed, 100 * use / allowed))
-    tap_via = layers[TAP_VIA_LAYER]
-    for tap in data.get("taps", []):
-        cuts = math.ceil(POWER_SCALE * tap["current"] * 1e3 / (LIMIT_SHARE * tap_via["limit"]))
-        say("  %s tap at %.1f %.1f needs at least %d %s cuts" % (tap["net"], tap["x"], tap["y"], cuts, TAP_VIA_LAYER))
     say("density: %s, table in %s" % ("PASS" if ok else "FAIL", os.path.join(args.out, "density.csv")))
     return ok
 
@@ -740,12 +831,7 @@ def check_ir(args, data):
     say("  power %.1f mW (sign-off power check: %s)"
         % (report["figures"]["power_mw"], report["checks"]["power"]["status"]))
     ok = True
-    for net in NETS:
-        items = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/" + net]
-        match = re.match(r"([\d.]+) %.*?([\d.]+) mV at (.*)", items[0]["text"]) if items else None
-        if not match:
-            raise InputError("report.json has no readable IR drop of %s" % net)
-        percent, millivolts, where = float(match.group(1)), float(match.group(2)), match.group(3)
+    for net, (percent, millivolts, where) in ir_drops(report).items():
         verdict = "ok" if percent <= IR_LIMIT_PCT else "over"
         say("  %s drop %.2f%% (%.1f mV), %.2f%% at %.2f times, %s, worst at %s"
             % (net, percent, millivolts, POWER_SCALE * percent, POWER_SCALE, verdict, where))
@@ -770,34 +856,112 @@ def check_utilization(args, data):
 
 def make_pictures(args, data):
     say("pictures")
-    layers = data["layers"]
-    die = die_size(data["layout"])
     for net in NETS:
-        voltages = read_voltages(os.path.join(args.signoff, "ir", net + ".voltage.csv"))
-        volts = data["report"]["figures"]["ir_drop_mv"] / data["report"]["figures"]["ir_drop_pct"] * 100 / 1e3
-        drop = (volts - voltages[:, 2]) if net == "VDD" else voltages[:, 2]
-        full_scale = IR_LIMIT_PCT / 100 * volts
-        path = os.path.join(args.out, "ir_%s.png" % net)
-        draw_map(path, die, voltages[:, :2], drop / full_scale, data["layout"], args.pixel)
-        say("  %s: drop 0 to %.1f mV, scale 0 to %.1f mV (the limit), %s"
-            % (net, 1e3 * drop.max(), 1e3 * full_scale, path))
+        ir_picture(args, data, net, os.path.join(args.out, "ir_%s.png" % net), args.pixel)
+        loads = [load for load in data["loads"] if load[7] == net]
+        density_picture(args, data, loads, net, os.path.join(args.out, "density_%s.png" % net), args.pixel, 2)
+    return True
 
-        points = []
-        ratios = []
-        for layer, x, y, current, width, _ in data["metal"][net]:
-            points.append((x, y))
-            ratios.append(POWER_SCALE * current * 1e3 / width / (LIMIT_SHARE * layers[layer]["limit"]))
-        for layer, x, y, current, cuts, area, _ in data["vias"][net]:
-            points.append((x, y))
-            ratios.append(POWER_SCALE * current * 1e3 / cuts / (LIMIT_SHARE * layers[layer]["limit"]))
-        path = os.path.join(args.out, "density_%s.png" % net)
-        draw_map(path, die, np.array(points), np.array(ratios), data["layout"], args.pixel, spread=2)
-        say("  %s: density up to %.0f%% of the allowed, scale 0 to 100%%, %s" % (net, 100 * max(ratios), path))
+
+# hand-off
+
+def rst_table(title, header, rows, widths):
+    lines = [".. list-table:: " + title, "   :header-rows: 1", "   :widths: " + " ".join(str(w) for w in widths), ""]
+    for row in [header] + rows:
+        cells = [str(cell) for cell in row]
+        lines.append("   * - " + cells[0])
+        lines += [("     - " + cell).rstrip() for cell in cells[1:]]
+    return "\n".join(lines) + "\n"
+
+
+def write_generated(args, name, body):
+    path = os.path.join(args.doc, name)
+    with open(path, "w") as rst:
+        rst.write(".. Generated by scripts/power_grid.py (make power-handoff) from the sign-off %s.\n"
+                  ".. Do not edit, rerun the target instead.\n\n" % run_label(args))
+        rst.write(body)
+    say("  wrote " + path)
+
+
+def limit_text(value, unit):
+    return "%.3g %s" % (value, "mA a cut" if unit == "mA/cut" else unit)
+
+
+def make_handoff(args, data):
+    """Write the tables and maps that doc/power.rst shows."""
+    if not args.doc or not args.commit:
+        raise InputError("the hand-off needs a folder (--doc) and the layout's commit (--commit)")
+    say("hand-off figures into %s, %s" % (args.doc, run_label(args)))
+    os.makedirs(args.doc, exist_ok=True)
+    report = data["report"]
+    power = report["figures"]["power_mw"]
+    volts = supply_volts(report)
+    total = [item["text"] for item in report["checks"]["power"]["items"] if item["name"] == "total"]
+    match = re.search(r"mode (\S+), corner (\S+)", total[0]) if total else None
+    if not match:
+        raise InputError("report.json has no readable mode and corner of the power check")
+    mode, corner = match.groups()
+    scaled = "%.2f times" % POWER_SCALE
+
+    # power, current and drop
+    rows = [["Power (mode %s, corner %s)" % (mode, corner), "%.1f mW" % power, "%.1f mW" % (POWER_SCALE * power), ""],
+            ["Current a rail at %.2f V" % volts, "%.1f mA" % (power / volts),
+             "%.1f mA" % (POWER_SCALE * power / volts), ""]]
+    for net, (percent, millivolts, _) in ir_drops(report).items():
+        rows.append(["Worst static drop on %s" % net, "%.1f mV (%.2f%%)" % (millivolts, percent),
+                     "%.1f mV (%.2f%%)" % (POWER_SCALE * millivolts, POWER_SCALE * percent),
+                     "%.1f mV (%.1f%%) at the workload" % (1e3 * IR_LIMIT_PCT / 100 * volts, IR_LIMIT_PCT)])
+    lead = ("The figures come from the whole sign-off run %s on the layout of commit %s.\n\n"
+            % (args.run_name, args.commit))
+    write_generated(args, "summary.rst", lead + rst_table(
+        "Supply figures of the %s" % run_label(args),
+        ["Figure", "Workload", scaled, "Limit"], rows, [34, 20, 20, 26]))
+
+    # taps
+    rows = []
+    middle = data["die"][1] / 2
+    for net in NETS:
+        taps = [tap for tap in data["taps"] if tap["net"] == net]
+        for tap in taps:
+            rows.append([net, "north" if tap["y"] > middle else "south", "%.2f" % tap["x"], "%.2f" % tap["y"],
+                         "%.1f" % (1e3 * tap["current"]), "%.1f" % (1e3 * POWER_SCALE * tap["current"]),
+                         "%.1f%%" % (100 * tap["share"]), tap["cuts"]])
+        current = sum(tap["current"] for tap in taps)
+        rows.append([net, "all", "", "", "%.1f" % (1e3 * current), "%.1f" % (1e3 * POWER_SCALE * current),
+                     "100%", ""])
+    write_generated(args, "taps.rst", rst_table(
+        "Tap currents of the %s" % run_label(args),
+        ["Net", "Edge", "x (um)", "y (um)", "Workload (mA)", scaled + " (mA)", "Share",
+         "%s cuts, at least" % TAP_VIA_LAYER], rows, [8, 9, 11, 11, 14, 14, 10, 15]))
+
+    # worst density
+    rows = []
+    for row in data["density"]:
+        rows.append([row["layer"], limit_text(row["limit"], row["unit"]),
+                     limit_text(LIMIT_SHARE * row["limit"], row["unit"]), limit_text(row["use"], row["unit"]),
+                     "%.1f%%" % (100 * row["ratio"]), row["where"]])
+    write_generated(args, "density.rst", rst_table(
+        "Worst current density at %s the workload power, %s" % (scaled, run_label(args)),
+        ["Layer", "Limit", "%d%% of it" % round(100 * LIMIT_SHARE), "Worst", "Share of %d%%" % round(100 * LIMIT_SHARE),
+         "Where (net, x and y in um)"], rows, [13, 14, 14, 14, 11, 34]))
+
+    # maps
+    for net in NETS:
+        ir_picture(args, data, net, os.path.join(args.doc, "ir_%s.png" % net), args.doc_pixel)
+    by_layer = {}
+    for load in data["loads"]:
+        by_layer.setdefault(load[0], []).append(load)
+    for layer in sorted(by_layer, key=STACK.index):
+        density_picture(args, data, by_layer[layer], layer, os.path.join(args.doc, "density_%s.png" % layer),
+                        args.doc_pixel, 1)
     return True
 
 
 def spoil(args):
-    """Copy the sign-off results with the largest current on one layer raised."""
+    """Copy the sign-off results with the largest current on one layer raised.
+
+    With --narrow, the segment is the largest that lies on wires alone, and
+    a copy of the DEF draws those wires at the narrow width."""
     source = os.path.join(args.signoff, "ir")
     target = os.path.join(args.out, "ir")
     os.makedirs(target, exist_ok=True)
@@ -805,36 +969,99 @@ def spoil(args):
     for net in NETS[1:]:
         shutil.copy(need(os.path.join(source, net + ".current.csv")), target)
 
-    # raise one segment of the first net
-    path = os.path.join(source, NETS[0] + ".current.csv")
+    # pick one segment of the first net
+    net = NETS[0]
+    path = os.path.join(source, net + ".current.csv")
     segments = read_segments(path)
     on_layer = [number for number, segment in enumerate(segments) if segment[0] == segment[3] == args.layer]
+    if args.narrow:
+        wires, dbu = narrow_candidates(args, net, segments, on_layer)
+        on_layer = list(wires)
     if not on_layer:
-        raise InputError("%s has no segment on %s" % (path, args.layer))
+        raise InputError("%s has no segment to spoil on %s" % (path, args.layer))
     largest = max(on_layer, key=lambda number: abs(segments[number][6]))
+    if args.narrow:
+        narrow_wires(args, net, wires[largest], dbu)
+
+    # raise it
     with open(path) as original:
         lines = original.readlines()
     words = lines[largest + 1].rstrip("\n").split(",")
     words[6] = "%.4e" % (float(words[6]) * args.factor)
     lines[largest + 1] = ",".join(words) + "\n"
-    with open(os.path.join(target, NETS[0] + ".current.csv"), "w") as spoiled:
+    with open(os.path.join(target, net + ".current.csv"), "w") as spoiled:
         spoiled.writelines(lines)
-    say("spoil: %s segment %s raised %g times, in %s" % (NETS[0], ",".join(words[:6]), args.factor, target))
+    say("spoil: %s segment %s raised %g times, in %s" % (net, ",".join(words[:6]), args.factor, target))
     say("spoil: PASS")
     return True
 
 
+def narrow_candidates(args, net, segments, numbers):
+    """Return the segments whose ends share wire shapes alone, with those wires, and the DEF's units."""
+    if not args.def_file:
+        raise InputError("a narrowed wire needs the DEF (--def)")
+    settings = read_settings(args.settings)
+    layout = read_layout(need(args.def_file), read_macro_pins([settings["cell_lef"], settings["sram_lef"]],
+                                                              SUPPLY_PINS))
+    index = ShapeIndex(layout["shapes"][net])
+    candidates = {}
+    for number in numbers:
+        layer, x0, y0, _, x1, y1, _ = segments[number]
+        shared = set(index.containing(layer, x0, y0)) & set(index.containing(layer, x1, y1))
+        shapes = [index.shapes[shape] for shape in shared]
+        if shapes and all(shape[5] == "wire" for shape in shapes):
+            candidates[number] = shapes
+    say("spoil: %d of %d %s segments lie on wires alone" % (len(candidates), len(numbers), args.layer))
+    return candidates, layout["dbu"]
+
+
+def narrow_wires(args, net, shapes, dbu):
+    """Copy the DEF with the given wires of a net drawn at the narrow width."""
+    with open(need(args.def_file)) as original:
+        text = original.read()
+    start = text.index("\nSPECIALNETS")
+    start = text.index("\n    - %s " % net, start)
+    end = min(position for position in (text.find("\n    - ", start + 1), text.find("\nEND SPECIALNETS", start))
+              if position > 0)
+    statement = text[start:end]
+    width = "%d" % round(args.narrow * dbu)
+    for layer, x1, y1, x2, y2, _ in shapes:
+        if x2 - x1 >= y2 - y1:
+            ends = [(x1, (y1 + y2) / 2), (x2, (y1 + y2) / 2)]
+        else:
+            ends = [((x1 + x2) / 2, y1), ((x1 + x2) / 2, y2)]
+        points = ["( %d %d )" % (round(x * dbu), round(y * dbu)) for x, y in ends]
+        pattern = r"((?:ROUTED|NEW) %s )(\d+)( \+ SHAPE \w+)? (%s|%s)" % (
+            layer, re.escape(points[0] + " " + points[1]), re.escape(points[1] + " " + points[0]))
+        statement, count = re.subn(pattern, lambda match: match.group(1) + width + (match.group(3) or "") + " "
+                                   + match.group(4), statement)
+        if count != 1:
+            raise InputError("found %d DEF wires of %s at %s, not one" % (count, net, " ".join(points)))
+        say("spoil: %s %s wire %s drawn %s um wide" % (net, layer, " ".join(points), args.narrow))
+    path = os.path.join(args.out, os.path.basename(args.def_file))
+    with open(path, "w") as spoiled:
+        spoiled.write(text[:start] + statement + text[end:])
+    say("spoil: narrowed DEF in %s" % path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("checks", nargs="+", choices=["taps", "density", "ir", "utilization", "pictures", "spoil"])
+    parser.add_argument("checks", nargs="+",
+                        choices=["taps", "density", "ir", "utilization", "pictures", "handoff", "spoil"])
     parser.add_argument("--signoff", required=True, help="output folder of a sign-off run with power and ir")
     parser.add_argument("--def", dest="def_file", help="final DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--doc", help="folder of the hand-off tables and maps")
+    parser.add_argument("--run-name", help="name of the sign-off run in tables and titles (its folder's name)")
+    parser.add_argument("--commit", help="commit of the layout that the run judged")
     parser.add_argument("--pixel", type=float, default=2.5, help="picture resolution in um")
+    parser.add_argument("--doc-pixel", type=float, default=8.0, help="hand-off picture resolution in um")
     parser.add_argument("--factor", type=float, default=20.0, help="current multiplier of the spoiled segment")
     parser.add_argument("--layer", default="TopMetal1", help="layer of the spoiled segment")
+    parser.add_argument("--narrow", type=float, help="width in um of the spoiled segment's wires")
     args = parser.parse_args()
+    args.run_name = args.run_name or os.path.basename(os.path.normpath(args.signoff))
     os.makedirs(args.out, exist_ok=True)
 
     try:
@@ -845,34 +1072,36 @@ def main():
         data = {}
         say("reading the settings, LEF views and %s" % args.def_file)
         data["settings"] = read_settings(args.settings)
-        data["layers"] = read_tech_lef(data["settings"]["tech_lef"])
-        data["macros"] = read_macro_pins([data["settings"]["cell_lef"], data["settings"]["sram_lef"]],
-                                         {"VDD", "VSS", "VDD!", "VDDARRAY!", "VSS!"})
+        data["macros"] = read_macro_pins([data["settings"]["cell_lef"], data["settings"]["sram_lef"]], SUPPLY_PINS)
         if not args.def_file:
             raise InputError("the final DEF is needed (--def)")
         data["layout"] = read_layout(need(args.def_file), data["macros"])
         data["layout"]["block_sizes"] = {name: macro["size"] for name, macro in data["macros"].items()
                                          if macro["class"].startswith("BLOCK")}
+        data["die"] = die_size(data["layout"])
         data["report"] = read_report(args.signoff)
         data["segments"] = {}
-        if {"taps", "density", "pictures"} & set(args.checks):
+        if {"taps", "density", "pictures", "handoff"} & set(args.checks):
             for net in NETS:
                 path = os.path.join(args.signoff, "ir", net + ".current.csv")
                 say("reading %s" % path)
                 data["segments"][net] = read_segments(path)
 
-        # Run the checks in this order, because the pictures use the
-        # densities and the density check uses the tap currents.
+        # Run the checks in this order, because the pictures and the
+        # hand-off use the densities, and the density check uses the tap
+        # currents.
         checks = {"taps": check_taps, "density": check_density, "ir": check_ir,
-                  "utilization": check_utilization, "pictures": make_pictures}
+                  "utilization": check_utilization, "pictures": make_pictures, "handoff": make_handoff}
         needed = set(args.checks)
-        if "pictures" in needed:
+        if needed & {"pictures", "handoff"}:
             needed.add("density")
         if "density" in needed:
             needed.add("taps")
+        # The hand-off is written whatever the checks find, and fails with them.
+        judged = set(args.checks) | ({"taps", "density"} if "handoff" in args.checks else set())
         failed = []
         for name in checks:
-            if name in needed and not checks[name](args, data) and name in args.checks:
+            if name in needed and not checks[name](args, data) and name in judged:
                 failed.append(name)
     except InputError as error:
         say("error: %s" % error)
