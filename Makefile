@@ -17,15 +17,11 @@ FINAL_DIR := $(BUILD)/final
 SELFTEST_DIR := $(BUILD)/check_floorplan
 ROUTE_SELFTEST_DIR := $(BUILD)/check_route
 
-# Parasitics of the last timing sign-off run, which the ECO reads if they are
-# there; without them it extracts its own.
-SIGNOFF_TIMING_DIR ?= $(BUILD)/so-timing
-
 # a Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
 
 export DESIGN THREADS RTL_FILES SDC_FILE
-export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR SIGNOFF_TIMING_DIR
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/floorplan.tcl flow/macros.tcl \
                      flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/edge_bars.tcl
@@ -64,9 +60,7 @@ $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(DESIGN).odb $(SDC_FILE) $(CTS_SCRIPTS) too
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(DESIGN).odb $(SDC_FILE) $(ROUTE_SCRIPTS) tools/tools.mk tools/layout_hook.tcl FORCE
 	$(call update_stamp)
 
-# The ECO also follows the parasitics of the last timing sign-off run.
-$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPTS) tools/tools.mk tools/layout_hook.tcl \
-                       $(wildcard $(SIGNOFF_TIMING_DIR)/parasitics/*.spef) FORCE
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN).odb $(SDC_FILE) $(ECO_SCRIPTS) tools/tools.mk tools/layout_hook.tcl FORCE
 	$(call update_stamp)
 
 include tools/tools.mk

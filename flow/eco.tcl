@@ -4,26 +4,12 @@ source flow/open.tcl
 set out $::env(ECO_DIR)
 set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
 
-# Start from the final database if the last timing sign-off run read it,
-# so that its parasitics fit, else from the routed one. A pass in shift
-# mode follows the pass in function mode and starts from its result.
-set final $::env(FINAL_DIR)/$design.odb
-set spef_files {}
-foreach {corner name} $signoff_corners {
-    set path $::env(SIGNOFF_TIMING_DIR)/parasitics/$name.spef
-    if {[file exists $path] && [file exists $final] && [file mtime $path] > [file mtime $final]
-        && [file mtime $final] > [file mtime $::env(ROUTE_DIR)/$design.odb]} {
-        dict set spef_files $corner $path
-    }
-}
-if {$mode ne "func"} {
-    set start $out/$design.odb
-    set spef_files {}
-} elseif {[dict size $spef_files] == [llength $corners]} {
-    set start $final
-} else {
+# Start from the routed database. A pass in shift mode follows the pass in
+# function mode and starts from its result.
+if {$mode eq "func"} {
     set start $::env(ROUTE_DIR)/$design.odb
-    set spef_files {}
+} else {
+    set start $out/$design.odb
 }
 puts "eco: $mode mode, starting from $start"
 read_db $start
@@ -36,16 +22,8 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# time on sign-off's parasitics or on an extraction of its own
-if {[dict size $spef_files]} {
-    dict for {corner path} $spef_files {
-        read_spef -corner $corner $path
-        puts "eco: $corner parasitics from $path"
-    }
-} else {
-    extract_for_timing $out/$design.spef
-    puts "eco: parasitics extracted here"
-}
+# time on the stage's own extraction
+extract_for_timing $out/$design.spef
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 set setup [worst_slack -max]
