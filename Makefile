@@ -129,3 +129,5 @@ clean:
 	    $(SELFTEST_DIR) $(ROUTE_SELFTEST_DIR)
 
 include verify.mk
+include handoff.mk
+include timing_views.mk

@@ -347,12 +347,26 @@ def describe(stop):
     return f"scan_out[{target}]" if kind == "port" else target.name
 
 
+def write_list(path, top, results):
+    """Write each chain's ports, length and inversion, then its flops in order."""
+    with open(path, "w") as handle:
+        handle.write(f"# Scan chains of {top}, each flop from scan_in to scan_out\n")
+        for index, (flops, inverted) in enumerate(results):
+            handle.write(f"chain {index} scan_in scan_in[{index}] scan_out scan_out[{index}] "
+                         f"length {len(flops)} inverted {'yes' if inverted else 'no'}\n")
+            for flop in flops:
+                name = flop.name[1:] if flop.name.startswith("\\") else flop.name
+                handle.write(f"    {name}\n")
+            handle.write(f"end chain {index}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a flat netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--top", default="assabet_ncc")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--lengths", help="write one line a chain: length and inversion")
+    parser.add_argument("--list", help="write each chain's ports, length and flops in shift order")
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="tie the scan input of the middle flop of CHAIN to 0")
     parser.add_argument("--output", help="netlist copy written by --cut")
@@ -415,6 +429,10 @@ def main():
     if faults:
         print(f"scan_chains: FAIL, {count(len(faults), 'fault')}")
         return 1
+
+    if arguments.list:
+        write_list(arguments.list, arguments.top, results)
+        print(f"scan_chains: chain list written to {arguments.list}")
     print(f"scan_chains: PASS, {arguments.chains} chains, {sum(lengths)} flops, "
           f"lengths {min(lengths)} to {max(lengths)}")
     return 0

@@ -36,8 +36,8 @@ reason = "scan flops are swapped after the floorplan and stitched into sixteen c
 # The chip's TopMetal2 straps land on five taps a rail, three north and two south.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 428.16, 2124.26], ["TopMetal1", 1284.00, 2124.26], ["TopMetal1", 2139.36, 2124.26], ["TopMetal1", 641.76, 95.00], ["TopMetal1", 1925.76, 95.00]]
-sources.VSS = [["TopMetal1", 428.16, 2084.26], ["TopMetal1", 1284.00, 2084.26], ["TopMetal1", 2139.36, 2084.26], ["TopMetal1", 641.76, 31.00], ["TopMetal1", 1925.76, 31.00]]
+sources.VDD = [["TopMetal1", 429.12, 1904.80], ["TopMetal1", 1287.84, 1904.80], ["TopMetal1", 2146.08, 1904.80], ["TopMetal1", 643.68, 95.00], ["TopMetal1", 1931.52, 95.00]]
+sources.VSS = [["TopMetal1", 429.12, 1856.80], ["TopMetal1", 1287.84, 1856.80], ["TopMetal1", 2146.08, 1856.80], ["TopMetal1", 643.68, 31.00], ["TopMetal1", 1931.52, 31.00]]
 
 # The pixel word carries twelve bits a lane in [11:0] and [27:16].
 [[allow]]
@@ -82,3 +82,16 @@ scheme = "qualified"
 from = ["u_mbist.fail_map"]
 to = ["u_cfg_cdc.u_ring.bist_fail_map"]
 reason = "the fail map changes only while BIST runs and is sampled while the synchronized BIST_DONE is high"
+
+# Hand-off views, rebuilt from the final layout by make handoff
+[[rebuilt]]
+committed = "views/assabet_ncc.lef"
+built = "build/handoff/assabet_ncc.lef"
+
+[[rebuilt]]
+committed = "views/assabet_ncc_*.lib"
+built = "build/handoff/assabet_ncc_*.lib"
+
+[[rebuilt]]
+committed = "views/assabet_ncc_*.sdc"
+built = "build/handoff/assabet_ncc_*.sdc"
