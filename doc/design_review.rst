@@ -104,3 +104,83 @@ The plan was read against the requirements by independent reviews before design 
      - cell count of the first synthesis in the run records
 
 The review also corrected a fact of the plan. The SRAM supply pins are Metal4 stripes across the whole macro width (VDD!, VDDARRAY! and VSS!), and VDDARRAY! must be joined to VDD.
+
+Supply bars over the macro rows
+-------------------------------
+
+The die was first planned with the supply bars outside the core, on 230 um of extra height. When the outline was fixed, the bars were moved over the macro rows at the north and south ends of the core, so that the die is the core with a pin margin only. The revised sections of the plan ("Floorplan" and "Power grid") were reviewed again against the requirements alone, by a reviewer who did not see the layout or its scripts. The findings and their answers are below. Where a finding is answered by the layout, the run that shows it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PG-1
+     - The bar rows were given from the die edge and the zone from the macro rows, which disagree. Read from the macro rows, the cell rows between the core edge and the zone have no bar or strap above them, and a cell there has open supplies.
+     - high
+     - The plan gives every row of the zone from the die edge. The outer bar starts 1 um inside the die edge, so it also covers the rows between the core edge and the macro row.
+     - sign-off grid check (every supply pin connected) and LVS
+   * - PG-2
+     - The VDD! stripes of a macro cover only its lower 47 um. In the north row (R0) they lie below the bar zone, so only the 8 full-height VDD! stripes reach the VDD bar.
+     - high
+     - Each north-row macro gets one Metal5 VDD band 20 um above its lower edge, below the zone, joined to those stripes and to the VDD straps, which run on to their pads. The south row is mirrored, so its VDD! region lies under the inner VDD bar and gets pads.
+     - LVS, sign-off grid and ir checks
+   * - PG-3
+     - A rail of the outer net under the outer bar's slit cannot take a TopVia1. The first layout of the new grid had 695 VSS pins cut off on the rail under the south VSS bar's slit.
+     - high
+     - Every strap of a bar's own net crosses the bar's slit as a bridge, so the stacks there land on solid metal.
+     - sign-off grid check
+   * - PG-4
+     - A cell region under the bars narrower than the strap pitch could hold no strap line of one net, and the Metal5 piece of one net could meet the other net's underpass.
+     - high
+     - No fix needed. The only cell rows under the bars are the ends of the spine and the band, 209.4 um wide with two straps of each net. The strips beside the columns lie inside the macro halo and have no rows. The Metal5 piece runs along the inner net's cut-back strap, 53 um from the nearest underpass.
+     - sign-off grid check and LVS
+   * - PG-5
+     - The underpasses' slots were not placed. With an even count the strap's centre line, where the stacks stand, falls between two slots. The TopVia1 arrays at the slot ends were left out of the IR budget.
+     - medium
+     - Each outer strap gets an odd number of slots (7 of 8 um, 2 um apart), centred on the strap, and each slot end is filled with TopVia1 cuts over 8 x 8 um. The budget now counts the cuts.
+     - LVS, DRC and the ir check
+   * - PG-6
+     - The grid was sized on one sign-off run and reported from another, and a whole-run average may read below the sustained workload.
+     - medium
+     - The power is sign-off's own power check over its workload, which is the sustained three-frame run. The grid is sized from one run, and the README and the power hand-off give the figures of the release run, each naming its run.
+     - power and ir checks of the release run
+   * - PG-7
+     - No tap coordinates, TopVia2 count or IR reference point was given. With only 17 TopVia2 cuts on a landing and the drop measured from TopMetal2, a south tap would add 15 mV.
+     - medium
+     - Sign-off holds each tap landing on TopMetal1 at the supply. The integration notes give each net's landing, the least number of TopVia2 cuts at 70% of the limit, and the drop that the chip's vias and straps add.
+     - integration notes and the power hand-off
+   * - PG-8
+     - With the Metal5 straps of the two nets half a pitch apart (10 rows), the VSS strap would lie over a VDD rail and short its stacks.
+     - medium
+     - The VDD and VSS straps start 3.78 and 22.68 um above the core's lower edge, 5 rows apart, so each lies over a rail of its own net.
+     - LVS
+   * - PG-9
+     - The figures below TopMetal1 disagreed with each other. A stack of 8 cuts a level has about 10.5 ohm, so 0.03 mA a cut gives 2.5 mV, not 0.5 mV, and the macro current was given at the workload power.
+     - medium
+     - The budget was recomputed from one set of currents at 1.25 times the power.
+     - ir check
+   * - PG-10
+     - The underpasses cut every east-to-west Metal5 track inside the zones, over the six end macros.
+     - low
+     - Accepted. The end macros face their pins into the core, and no signal needs to cross them east to west inside the zones. Global routing judges it.
+     - global-route overflow of the flow
+   * - PG-11
+     - The current-density table lists only the worst planned item of each layer, not every strap, via and tap stack.
+     - low
+     - The table is the plan's estimate. The current-density script checks every segment and via array of the sign-off ir run against the limits.
+     - make power-grid
+   * - PG-12
+     - The plan's TopMetal1 coverage of 30% could not be reproduced (about 27%), and a windowed density rule would read about 19% between the straps.
+     - low
+     - The plan no longer states a figure. Sign-off's DRC, with the kit's density rules, judges it.
+     - sign-off drc check
+   * - PG-13
+     - The supply voltage of the 2% target was not fixed. At 1.08 V, 2% is 21.6 mV.
+     - low
+     - The target is taken at the typical 1.20 V, at which sign-off's ir check reads its limit of 1.6% at the workload power.
+     - ir check

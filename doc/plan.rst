@@ -225,7 +225,7 @@ Clock gates (wrapper clock_gate on sg13g2_slgcp_1) stop the normalizer, divider 
 Floorplan
 ---------
 
-The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout. The outline is fixed at RTL freeze.
+The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout. The outline is fixed at RTL freeze, at a core of 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). It is 2,575.20 x 1,927.80 um, 4,964,471 um2, with an aspect ratio of 1.336.
 
 The core size follows from the macro area and the planned cell area:
 
@@ -259,32 +259,70 @@ Metal5 runs east to west and no signal uses TopMetal1, so a stack of macros is a
      - 703 um
      - at the east edge, CS1 to CS3 with col_sum in the north, the dividers in the middle, SR1 and SR2 as a pair with nms and the peak output registers next to the east pins
 
-The columns and channels take 3 x 702.83 + 200 + 160 = 2,468 um of the 2,570 um width, which leaves about 100 um for the pin strips at the west and east edges.
+At the frozen outline the core is 2,547.36 um wide. Columns A and C stand 10.08 um inside its west and east edges, and the spine and the band share the rest, 209.4 um each. The pin strips at the west and east edges lie outside the core, in the die's pin margin.
 
 Each slice sits in the channel next to its macro's pins, with the capture flops under the data pins, so only two 16-bit chords a lane leave the slice for the spine. A chain hop inside a pair is a short wire across the channel, because the pins of bit i line up. A hop between pairs goes through the spine. The disk sums cross column B to the normalizer on Metal5, and the arriving pixels reach col_sum in column C along a pipelined path.
 
 Before the outline is frozen, you must check each region's placed cell area at 66% against its free area, using the first placement. A region that does not fit is re-planned, and the figures above are corrected.
 
-The pixel input pins are on the west edge, the peak output pins on the east edge, and the ring, test, clock and reset pins on the south edge. The north edge carries only supply taps.
+The pixel input pins are on the west edge, the peak output pins on the east edge, and the ring, test, clock and reset pins on the south edge, under the spine. The scan pins are spread along the south edge. The north edge carries only supply taps. The macros of the south row stand under the supply bars, so a pin below one of them is reached along the die edge, and the core clock and reset pins stand under the spine, next to the clock root.
 
 Power grid
 ----------
 
-The grid uses the Metal1 rails, TopMetal1 straps running north to south over the whole core, and Metal5 where TopMetal1 must reach a macro or pass under a bar. Each rail is fed by a via stack from Metal1 to TopMetal1 where a TopMetal1 strap of its net crosses it. Metal5 carries no straps over the cell rows. A Metal5 strap running east to west would be parallel to the rails and could feed only the one rail below it, while the stacks already feed them all, and Metal5 is the layer that the signals crossing the macro columns need. Over a macro, short Metal5 stubs join the TopMetal1 straps to the macro's Metal4 supply stripes (VDD!, VDDARRAY! and VSS!). The stubs are gathered into two bands about 8 um high on each macro, one over the VDD! region and one over the VDDARRAY! region, so that the rest of the macro stays open to signals on Metal5.
+The grid uses the Metal1 rails, TopMetal1 straps running north to south over the whole core, Metal5 straps running east to west over the cell rows, and two pairs of wide TopMetal1 bars that lie over the macro rows at the north and south ends of the core. Each rail is fed by a via stack from Metal1 to TopMetal1 where a TopMetal1 strap of its net crosses it. The stacks are 8 cuts across, centred under the 10 um strap, so that the vertical Metal2 and Metal4 tracks beside them stay free. The Metal5 straps, 2 um wide at a pitch of 75.6 um for each net, start 3.78 um (VDD) and 22.68 um (VSS) above the core's lower edge, 5 rows apart, so that each lies over a rail of its own net and joins the stacks that it crosses. Over a macro that is not under a bar, short Metal5 stubs join the TopMetal1 straps to the macro's Metal4 supply stripes (VDD!, VDDARRAY! and VSS!). The stubs are gathered into bands 5 um high, two of VDD and one of VSS on each macro, so that the rest of the macro stays open to signals on Metal5.
 
-VDD and VSS each enter through five taps on TopMetal1: three on the north edge at 1/6, 1/2 and 5/6 of the width, and two on the south edge at 1/4 and 3/4. Wide TopMetal1 bars along the north and south edges join the taps to every strap, because Metal5 is too resistive to spread a tap's current sideways. At each edge one net's bar lies outside the other's. Both nets' straps and bars are on TopMetal1, so the outer net's straps pass under the inner bar on slotted Metal5 underpasses. Metal5 is slotted because the technology allows it no wider than 30 um. The same limit holds for TopMetal1, so each bar is drawn as two fingers of at most 29 um with a 3 um slit between them, joined by 10 um bridges midway between the straps and by a bridge under each tap. Near the north and south edges the bars lie partly over the outer macros of each column, which is allowed because the macros block only Metal1 to Metal4. The underpasses there take Metal5 over those macros.
+VDD and VSS each enter through five taps on TopMetal1: three on the north edge at 1/6, 1/2 and 5/6 of the die width, and two on the south edge at 1/4 and 3/4. The chip's TopMetal2 straps land on them. The bars join the taps to every strap, because Metal5 is too resistive to spread a tap's current sideways. At each end one net's bar lies nearer the die edge than the other's: VDD at the north end and VSS at the south end. Both nets' straps and bars are on TopMetal1, so the outer net's straps stop short of the inner bar, widen into an 8 um pad, and pass under the inner bar on Metal5 underpasses. Each underpass is 7 slots of 8 um, 2 um apart and centred on the strap, so that the middle slot lies over the strap's stacks, and each slot ends in an 8 x 8 um array of TopVia1 cuts under the pad and under the outer bar. The inner net's straps run into their own bar. The kit allows Metal5 and TopMetal1 no wider than 30 um without a slit, so the underpasses are drawn as slots 8 um wide and each bar as two fingers of at most 29 um with a 3 um slit, joined by 10 um bridges midway between the straps and by a 16 um bridge under each tap.
+
+Bars over the macro rows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro column ends in a macro at the north and at the south end of the core (LB8, LB9 and CS1 at the north end, LB1, LB15 and SR2 at the south end), and each of these rows is 136.97 um tall. The macros block Metal1 to Metal4 only, so TopMetal1 over them is free, and the bars are placed there. The outer bar starts 1 um inside the die edge, so the zone also covers the core's rows between its edge and the macro row. The bars cross the ends of the spine and the band too, where cells are placed under them. The strips beside the columns lie inside the macros' halo and have no rows. The die is therefore the core with a pin margin only: 13.92 um at the east and west edges and 7.56 um at the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Row, in um from the die's south edge
+     - North end
+     - South end
+   * - outer bar
+     - VDD, 1,882.80 to 1,926.80 (fingers of 20.5 um)
+     - VSS, 1.00 to 61.00 (fingers of 28.5 um)
+   * - inner bar
+     - VSS, 1,834.80 to 1,878.80
+     - VDD, 65.00 to 125.00
+   * - the outer net's strap pads
+     - 1,822.80 to 1,830.80
+     - 129.00 to 137.00
+   * - core edge
+     - 1,920.24
+     - 7.56
+   * - macro row
+     - 1,776.60 to 1,913.57
+     - 15.12 to 152.09
+
+Where the bars cross cell rows, a stack whose TopVia1 would now meet the other net's bar keeps only its cuts up to Metal5:
+
+* under the inner bar and the pads, the outer net's stacks land on the underpass slots, which run over them, and TopVia1 arrays at the ends of the slots replace their own
+* under the outer bar, the inner net's stacks are joined by a Metal5 piece along the cut-back strap, which runs into the inner bar's zone and meets the stacks that reach that bar
+* under a slit of the outer bar, where no strap covers the slit, the outer net's stacks end at Metal5
+
+The Metal5 straps stay 2 um clear of the bar zones, where Metal5 belongs to the underpasses.
+
+The six macros under the bars have no stubs. Each Metal4 supply stripe gets a Metal5 pad 6 um high in every finger of its own net's bar that it crosses, with a Via4 array below and a TopVia1 array above. A pad keeps 2 um clear of every underpass slot, so a stripe that lies under an underpass gets no pad. Each of these macros has 40 VSS! stripes over its full height, and its VDD! and VDDARRAY! stripes cover the lower 47 um and the upper 84 um, so each net reaches its own bar at both ends, whatever the orientation. The floorplan of the run record "Floorplan 4" has 366 such pads.
 
 Supply current
 ~~~~~~~~~~~~~~
 
-The grid is sized for an estimate of the workload power. The SRAMs each read and write once a cycle at full rate, and the typical Liberty gives 33.4 pJ a write and 26.0 pJ a read, so the 20 macros take 20 x 59.4 pJ x 160 MHz = 190 mW. The logic adds an estimated 150 to 250 mW. At 440 mW and the typical 1.20 V the current is 367 mA a rail, and 458 mA at 1.25 times that power. All power figures in this section are estimates that rest on the typical SRAM figures. Note that the fast-corner Liberty gives 75.3 pJ a cycle for each macro, 27% more than typical.
+The grid is sized for the workload power that sign-off measures. The whole sign-off run of the run record "Sign-off 2" read 450.0 mW, which is 375 mA a rail at the typical 1.20 V and 469 mA at 1.25 times that power. The SRAMs take about 190 mW of it (59.4 pJ a cycle each in the typical Liberty).
 
-The bars were sized so that the five taps carry about the same current, with the north edge supplying 3/5 of each rail. The load sets the split instead, because the TopMetal1 straps are fed from both ends and the load's centre lies within a few microns of the core's middle. The sign-off ir run at 453.7 mW (run record "Power grid 2") reads about 62 mA on each north tap and about 90 to 96 mA on each south tap, or 120 mA at 1.25 times the power, so the tap landings are 16 um wide.
+The load sets the split between the taps. The TopMetal1 straps are fed from both ends and the load's centre lies near the core's middle, so each end supplies about half of each rail, and a south tap carries about 1.5 times the current of a north tap. At 1.25 times the workload power a south tap carries about 117 mA. The tap landings are 16 um wide and span their bar's height.
 
 IR budget
 ~~~~~~~~~
 
-The static drop must stay within 2% at 1.25 times the workload power. The drop scales with the current, so this is 1.6% at the workload power, 19.2 mV at 1.20 V, which is the specification's IR limit. The budget is divided between the parts of the grid in series, and each width below is derived from its share. The sheet resistances are those of the technology LEF: 0.021 ohm a square for TopMetal1, 0.103 for Metal5 and 0.135 for Metal1.
+The static drop must stay within 2% at 1.25 times the workload power, 24 mV at 1.20 V. The drop scales with the current, so this is 1.6% at the workload power, which is the specification's IR limit. The budget is divided between the parts of the grid in series, and each width below is derived from its share at 1.25 times the power. The sheet resistances are those of the technology LEF: 0.021 ohm a square for TopMetal1, 0.103 for Metal5 and 0.135 for Metal1.
 
 .. list-table::
    :header-rows: 1
@@ -295,51 +333,53 @@ The static drop must stay within 2% at 1.25 times the workload power. The drop s
      - Width chosen
      - Drop
      - Basis
-   * - edge bars
-     - 4 mV
-     - north 45 um, south 65 um for each net
-     - 3.7, 3.8 mV
+   * - bars
+     - 8 mV
+     - north 44 um, south 60 um for each net, less the slit
+     - 4.3, 7.0 mV
      - load spread along the bar from each tap
    * - underpasses
-     - 1.5 mV
-     - 1,000 um in total at each edge
-     - 1.3 mV
-     - outer net's edge current through the inner bar's width
+     - 2.5 mV
+     - 1,344 um of slots at each end, TopVia1 arrays at both ends
+     - 1.1, 1.4 mV
+     - outer net's share of the current through the inner bar's zone
    * - TopMetal1 straps
-     - 7.5 mV
-     - 10 um at 100 um pitch for each net
-     - 7.2 mV
+     - 10 mV
+     - 10 um at 106 um pitch for each net
+     - 8.6 mV
      - strap fed at both ends, load spread along it
    * - below TopMetal1
-     - 6 mV
-     - stacks 3 um wide, stub arrays of 144 Via4 cuts
-     - 0.5 mV
-     - rails, via stacks and macro stubs
+     - 3.5 mV
+     - stacks of 8 cuts, stub arrays of Via4 cuts
+     - 2.7 mV
+     - rails, via stacks and macro stubs and pads
    * - total
-     - 19 mV
+     - 24 mV
      -
-     - 12.8 mV
-     -
+     - 19.7 mV
+     - worst path, through the south end
 
-The edge bars take their load evenly along the width. From a tap the current flows both ways, and the drop at a distance a is lambda x a^2 x R_sq / (2 w), where lambda is the current drawn per um of bar. On the north edge a = 2,570 / 6 = 428 um and lambda = 220 mA / 2,570 um, which needs w of at least 41 um for 4 mV. On the south edge a = 2,570 / 4 = 643 um and lambda = 147 mA / 2,570 um, which needs at least 62 um.
+A bar takes its load evenly along the width W of 2,575 um. From a tap the current flows both ways, and the drop at a distance a is lambda x a^2 x R_sq / (2 w), where lambda is the current drawn per um of bar and w is the bar's metal width. Each end carries about 234 mA, so lambda is 0.091 mA/um at both ends. At the north end a = W / 6 = 429 um and w = 41 um, which gives 4.3 mV. At the south end a = W / 4 = 644 um and w = 57 um, which gives 7.0 mV. The south bars cannot be made much wider, because a third finger would add another slit and the zone must stay over the south row.
 
-A strap of width w at pitch p is fed from both bars and loaded evenly over the height H of 1,928 um. Its drop at mid-height is I x R_sq x H / (8 x W x w/p), which is 0.72 mV divided by the fraction w/p. A share of 7.5 mV needs w/p of at least 0.096, and 10 um at 100 um gives 7.2 mV.
+A strap of width w at pitch p is fed from both bars and loaded evenly over the height H between the pads, 1,686 um. Its drop at mid-height is I x R_sq x H / (8 x W x w/p), which is 0.82 mV divided by w/p, so 10 um at 106 um gives 8.6 mV. The Metal5 straps and the rails share the load between neighbouring straps and lower this figure.
 
-An underpass carries the outer net's current at its edge across the inner bar and its via margins, about 55 um at the north edge and 75 um at the south edge. The total width for 1.5 mV is 220 mA x 0.103 x 55 / 1.5 mV = 831 um at the north edge and 147 mA x 0.103 x 75 / 1.5 mV = 755 um at the south edge. With 1,000 um drawn at each edge, about 40 um under each strap, the slots still leave margin.
+An underpass carries its end's share of the outer net's current, about 234 mA, from the pad to the outer bar, about 60 um at the north end and 76 um at the south end between the centres of its TopVia1 arrays. With 1,344 um of slots that is 0.103 x 60 / 1,344 = 4.6 mohm and 0.103 x 76 / 1,344 = 5.8 mohm, or 1.1 and 1.4 mV. Each end has 336 arrays of TopVia1 cuts (two for each slot), whose resistance adds less than 0.1 mV.
 
-Below TopMetal1 the drop is small. A rail segment of 0.44 um between straps 100 um apart carries 0.026 mA and drops 0.1 mV. A stack 3 um wide with 7 cuts a level in Via1 to Via4 and 3 TopVia1 cuts has about 12.8 ohm, which gives 0.33 mV. Each macro draws about 7.9 mA, divided among the 7 straps of each net that cross it, so a stub carries 1.13 mA, and with 144 Via4 cuts it drops 0.4 mV. The rest of this share is held as margin, because the logic power is an estimate and the load is not even.
+Below TopMetal1 a stack of 8 cuts a level has about 4 x 20 / 8 + 4 / 8 = 10.5 ohm. The worst stack in the ir run of the run record "Sign-off 2" carried 0.031 mA a cut in Via1 to Via3 at 1.25 times the power, 0.25 mA a stack, which drops 2.6 mV. A rail segment of 0.44 um between straps 53 um apart drops about 0.1 mV. Each macro draws about 9.9 mA at 1.25 times the power, divided among its stubs or pads. The rest of this share is held as margin, because the load is not even.
+
+The measured drops are in the run records. The whole sign-off run of the run record "Sign-off 3" is the reference for the figures in the README.
 
 Current density
 ~~~~~~~~~~~~~~~
 
-The current density in each strap, via and tap stack must stay under 70% of the technology LEF's DC limit at 1.25 times the workload power. The limits of the cut layers are read as a current for each cut.
+The current in each strap, via and tap stack must stay under 70% of the maximum DC currents in "SG13G2 Process Specification", Rev. 1.2, section 2.15 (11 years at 105 C), at 1.25 times the workload power. A wire is held to a current per um of width. A wire no wider than 0.36 um on Metal1, or 0.3 um on Metal2 to Metal5, is held instead to a fixed 0.36 mA or 0.6 mA. A via array is held to a current for each cut.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 18 16 46
 
    * - Layer
-     - LEF limit
+     - Limit
      - 70%
      - Worst planned use at 1.25 times the power
    * - Metal1
@@ -349,27 +389,27 @@ The current density in each strap, via and tap stack must stay under 70% of the 
    * - Metal2 to Metal5
      - 2 mA/um
      - 1.40 mA/um
-     - underpasses, 275 mA over 950 um of metal, 0.29 mA/um
+     - underpasses, 234 mA over 1,344 um of metal, 0.17 mA/um
    * - Via1 to Via4
-     - 0.4 mA a cut
-     - 0.28 mA a cut
-     - macro stub, 1.41 mA on 144 Via4 cuts, 0.01 mA a cut
+     - 0.4 mA a via
+     - 0.28 mA a via
+     - stacks of 8 cuts, about 0.03 mA a cut
    * - TopVia1
-     - 1.4 mA a cut
-     - 0.98 mA a cut
-     - underpass ends, 275 mA needs at least 281 cuts at each edge
+     - 1.4 mA a via
+     - 0.98 mA a via
+     - underpass ends, 234 mA needs at least 239 cuts at each end
    * - TopMetal1
      - 15 mA/um
      - 10.5 mA/um
-     - taps. A 16 um landing carries up to 168 mA, 1.4 times the measured south tap
+     - taps. A 16 um landing carries up to 168 mA, 1.4 times a south tap
    * - TopVia2 (the chip's)
-     - 10 mA a cut
-     - 7 mA a cut
-     - at least 18 cuts on each tap landing for 126 mA
+     - 10 mA a via
+     - 7 mA a via
+     - at least 17 cuts on each south tap landing for 117 mA
 
-A strap end carries 8.9 mA on 10 um (0.89 mA/um), and a bar next to a tap carries 46 mA on 45 um (1.0 mA/um), both far inside the TopMetal1 limit. If the cut limits were read as a density over the cut area instead, a cut would allow about 0.010 mA in Via1 to Via4, 0.17 mA in TopVia1 and 5.7 mA in TopVia2. The planned arrays are large enough for that reading too, so it does not change the grid. It would need 140 Via4 cuts in a stub, 4 Via1 cuts in a stack, about 1,600 TopVia1 cuts at the underpass ends of each edge and 23 TopVia2 cuts on a tap. The project's current-density script reads the per-segment currents of the sign-off ir run and checks them against this table.
+No supply wire is as narrow as the narrow widths. The project's current-density script reads the per-segment currents of the sign-off ir run and checks them against these limits.
 
-The straps and bars cover about 30% of the core on TopMetal1, above the kit's minimum global TopMetal1 density of 25%.
+The TopMetal1 density is left to the kit's density rules in sign-off's DRC.
 
 Test
 ----

@@ -14,9 +14,9 @@ set core_width [expr {sqrt($core_area_um2 / $core_aspect)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $core_aspect / (2 * $row_height)) * 2 * $row_height}]
 set core_x [expr {round($side_space / $site_width) * $site_width}]
-set core_y [expr {round($south_band / $row_height) * $row_height}]
+set core_y [expr {round($south_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
-set die_height [expr {$core_y + $core_height + round($north_band / $row_height) * $row_height}]
+set die_height [expr {$core_y + $core_height + round($north_margin / $row_height) * $row_height}]
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
 
 initialize_floorplan -site $site \

@@ -113,17 +113,27 @@ proc macro_clock_arrivals {macro} {
     return [list $macro_arrival [expr {$total / max(1, [llength $flops])}]]
 }
 
-# A macro that still has too little lead takes its buffer's input one
-# level further up, where the fanout allows.
+# A macro that still has too little lead takes its buffer's input further
+# up, on the first branch above its own whose fanout has room. Where every
+# branch next to the leaves is full, the nearest flops can hang on another
+# branch than the capture flops, and the macro then trails them.
 estimate_parasitics -placement
 dict for {role macro} $macro_clocks {
     lassign [macro_clock_arrivals $macro] macro_arrival flop_arrival
     if {$flop_arrival - $macro_arrival >= $macro_clock_least_lead} continue
     set input [[$block findInst "macro_clock_buffer_$role"] findITerm A]
-    set driver [driver_of [$input getNet]]
-    if {![is_tree_buffer $driver]} continue
-    set above [[$driver findITerm A] getNet]
-    if {[load_count $above] >= $max_fanout} continue
+    set net [$input getNet]
+    set above ""
+    for {set step 0} {$step < $macro_clock_levels + 2} {incr step} {
+        set driver [driver_of $net]
+        if {![is_tree_buffer $driver]} break
+        set net [[$driver findITerm A] getNet]
+        if {[load_count $net] < $max_fanout} {
+            set above $net
+            break
+        }
+    }
+    if {$above eq ""} continue
     $input disconnect
     $input connect $above
     puts [format "macro clocks: %s had %.3f ns of lead, now hangs on %s" $role \

@@ -68,12 +68,35 @@ proc congestion_overflow {path} {
     return $overflow
 }
 
+# Give each cut layer the resistance of the technology LEF. The platform's
+# wire settings, which the database keeps, set a tenth of it on Via1 to Via4,
+# and the clock latency then read 0.12 ns short of sign-off's.
+proc use_lef_cut_resistance {} {
+    global tech_lef
+    set tech [ord::get_db_tech]
+    set lef [open $tech_lef]
+    set layer ""
+    foreach line [split [read $lef] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer [$tech findLayer $name]
+        } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]
+                  && $layer ne "" && $layer ne "NULL" && [$layer getType] eq "CUT"} {
+            $layer setResistance $ohms
+            set layer ""
+        } elseif {[regexp {^\s*END\s} $line]} {
+            set layer ""
+        }
+    }
+    close $lef
+}
+
 # Extract the routed wires and give them to the timer at every corner. The
 # extraction alone does not reach the timer, so it goes through a SPEF file.
 # Each corner reads a copy whose capacitance unit carries the corner's
 # factor: the slow corner is timed at maximum and the fast one at minimum RC.
 proc extract_for_timing {spef} {
     global rcx_rules corners corner_capacitance
+    use_lef_cut_resistance
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
     foreach corner $corners {

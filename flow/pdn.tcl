@@ -25,15 +25,44 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap
 # so that the vertical tracks of Metal2 and Metal4 beside them stay free.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_columns
 
-# Metal5 bands across each macro, joined to its Metal4 supply pins and to the
-# TopMetal1 straps. The bands sit where both orientations put a VDD! or
-# VDDARRAY! pin under the VDD band, and they are cut back to stubs below.
-define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary \
+# The macros of the north and south rows lie under the supply bars, which
+# join their supply pins directly, so they get no macro grid.
+set end_row_roles {}
+set inner_macros {}
+set north_macros {}
+foreach role [lsort [array names macro_box]] {
+    lassign $macro_box($role) x1 y1 x2 y2
+    set pattern [string map {\\ \\\\ [ \\[ ] \\] . \\.} $macro_of_role($role)]
+    if {$y1 - $core_ly < $macro_height || $core_uy - $y2 < $macro_height} {
+        lappend end_row_roles $role
+        if {$core_uy - $y2 < $macro_height} {
+            lappend north_macros $pattern
+        }
+    } else {
+        lappend inner_macros $pattern
+    }
+}
+puts "power grid: macros under the bars: [join $end_row_roles {, }]"
+
+# Metal5 bands across each other macro, joined to its Metal4 supply pins and
+# to the TopMetal1 straps. The bands sit where both orientations put a VDD!
+# or VDDARRAY! pin under the VDD band, and they are cut back to stubs below.
+define_pdn_grid -name sram -macro -instances $inner_macros -grid_over_boundary \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_grid_halo_north]
 add_pdn_stripe -grid sram -layer Metal5 -width $stub_band_height -pitch $vdd_band_pitch -offset $vdd_band_offset -nets VDD
 add_pdn_stripe -grid sram -layer Metal5 -width $stub_band_height -pitch [expr {2 * $macro_height}] -offset $vss_band_offset -nets VSS
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# The VDD! stripes of the north row's macros cover only their lower 47 um,
+# below the bars, so one VDD band there joins them to the VDD straps, which
+# run on to their pads under the bars.
+define_pdn_grid -name sram_north -macro -instances $north_macros -grid_over_boundary \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_grid_halo_north]
+add_pdn_stripe -grid sram_north -layer Metal5 -width $stub_band_height -pitch [expr {2 * $macro_height}] \
+    -offset $vdd_band_offset -nets VDD
+add_pdn_connect -grid sram_north -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_north -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
@@ -45,16 +74,30 @@ foreach role [array names macro_box] {
         [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]]
 }
 
+# bar rows from each edge inwards: outer bar, inner bar, then the landing
+# pads of the outer net's straps
+set outer_south [list $edge_clearance [expr {$edge_clearance + $south_bar_width}]]
+set inner_south [list [expr {[lindex $outer_south 1] + $bar_spacing}] [expr {[lindex $outer_south 1] + $bar_spacing + $south_bar_width}]]
+set pad_south [list [expr {[lindex $inner_south 1] + $bar_spacing}] [expr {[lindex $inner_south 1] + $bar_spacing + $pad_height}]]
+set outer_north [list [expr {$die_uy - $edge_clearance - $north_bar_width}] [expr {$die_uy - $edge_clearance}]]
+set inner_north [list [expr {[lindex $outer_north 0] - $bar_spacing - $north_bar_width}] [expr {[lindex $outer_north 0] - $bar_spacing}]]
+set pad_north [list [expr {[lindex $inner_north 0] - $bar_spacing - $pad_height}] [expr {[lindex $inner_north 0] - $bar_spacing}]]
+
 # Metal5 straps over the cells
 # Each strap lies over a rail of its own net, so it joins the rail and the
-# TopMetal1 strap in every via stack that it crosses. Macros cut it.
+# TopMetal1 strap in every via stack that it crosses. Macros cut it, and it
+# stays clear of the bar rows, where the underpasses take Metal5.
 set metal5 [$tech findLayer Metal5]
 set straps5 0
+set bar_clearance 2.0
 foreach {net first} [list VDD $row_height VSS [expr {6 * $row_height}]] {
     set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
     for {set y [expr {$core_ly + $first}]} {$y < $core_uy} {set y [expr {$y + $strap5_pitch}]} {
         set y1 [expr {$y - $strap5_width / 2}]
         set y2 [expr {$y + $strap5_width / 2}]
+        if {$y1 < [lindex $pad_south 1] + $bar_clearance || $y2 > [lindex $pad_north 0] - $bar_clearance} {
+            continue
+        }
         set cuts {}
         foreach box $keepouts {
             lassign $box bx1 by1 bx2 by2

@@ -18,14 +18,15 @@ set peak_top [expr {[lindex $macro_box(cs2) 1] - $macro_halo}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $peak_bottom $peak_top] \
     -pin_names {peak_tdata[*] peak_tvalid peak_tready peak_tlast}
 
-# The ring, the test controls and the core clock enter under the south end of
-# the spine and of column B, where the ring node, BIST and clock root sit.
+# The ring, the test controls, the core clock and its reset enter under the
+# south end of the spine, where the ring node, BIST and the clock root sit.
+# The macros of the south row stand under the bars, so a pin below one of
+# them would run along the die edge to reach the logic.
 set spine_lx [lindex $macro_box(lb8) 2]
 set spine_ux [lindex $macro_box(lb9) 0]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $spine_lx $spine_ux] \
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$spine_lx + $macro_halo}] [expr {$spine_ux - 60}]] \
     -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] test_mode scan_en}
-set column_b_middle [expr {([lindex $macro_box(lb15) 0] + [lindex $macro_box(lb15) 2]) / 2}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$column_b_middle - 40}] [expr {$column_b_middle + 40}]] \
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$spine_ux - 50}] [expr {$spine_ux - $macro_halo}]] \
     -pin_names {core_clk core_rst_n}
 
 # Spread the scan pins over the south edge, each chain's input beside its

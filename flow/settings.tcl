@@ -29,9 +29,11 @@ set core_aspect 0.75
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set side_space 10.0
-set north_band 90.0
-set south_band 140.0
+# The die adds only a pin margin to the core, since the supply bars lie over
+# the core's north and south macro rows.
+set side_space 13.9
+set north_margin 7.5
+set south_margin 7.5
 set target_utilization 0.66
 
 # routing layers and tracks
@@ -101,9 +103,11 @@ set macro_grid_halo_north 9.0
 set vdd_band_offset 20.0
 set vdd_band_pitch 90.0
 set vss_band_offset 66.0
-set north_bar_width 36.0
+set north_bar_width 44.0
 set south_bar_width 60.0
 set bar_spacing 4.0
+set edge_clearance 1.0
+set pad_height 8.0
 # The kit wants a slit in TopMetal1 wider than 30 um, so each bar is drawn as
 # parallel fingers no wider than bar_finger_max, with bar_slit between them,
 # joined by bridges midway between the straps and under each tap.
@@ -166,6 +170,4 @@ set corner_capacitance {slow 1.12 fast 0.88}
 # Setup margin of the ECO. On the same routed layout the flow's timing, at
 # the corners' capacitance, read 0.08 ns more slack than sign-off's (run
 # record "Routing 2"), so the ECO repairs to that margin and a little more.
-set eco_setup_margin 0.1
-# sign-off's corner names, under which its parasitics are written
-set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set eco_setup_margin 0.15
