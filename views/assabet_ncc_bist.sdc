@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.2946
-        set ring_clk_arrival 1.5364
+        set core_clk_arrival 2.0626
+        set ring_clk_arrival 1.4005
     }
     typ - typical {
-        set core_clk_arrival 1.4999
-        set ring_clk_arrival 0.9848
+        set core_clk_arrival 1.3326
+        set ring_clk_arrival 0.8903
     }
     fast {
-        set core_clk_arrival 1.0361
-        set ring_clk_arrival 0.6735
+        set core_clk_arrival 0.9137
+        set ring_clk_arrival 0.6028
     }
     default {
         error "unknown corner $corner"

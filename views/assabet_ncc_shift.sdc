@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.2955
+        set core_clk_arrival 2.0621
     }
     typ - typical {
-        set core_clk_arrival 1.5009
+        set core_clk_arrival 1.3319
     }
     fast {
-        set core_clk_arrival 1.0373
+        set core_clk_arrival 0.9129
     }
     default {
         error "unknown corner $corner"
