@@ -13,8 +13,6 @@ if {$mode eq "func"} {
 }
 puts "eco: $mode mode, starting from $start"
 read_db $start
-set ::clock_tree_built 1
-load_constraints
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_routing_layers -signal $signal_layers
@@ -22,8 +20,14 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# time on the stage's own extraction
+# Time on the stage's own extraction. The constraints are read after it,
+# because each port budget takes as its reference the register whose clock
+# arrives nearest the mean, and without the wires that choice fell on a
+# register whose clock came 0.19 ns early: the flow then read the peak_tready
+# paths 0.19 ns better than sign-off did.
 extract_for_timing $out/$design.spef
+set ::clock_tree_built 1
+load_constraints
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 set setup [worst_slack -max]
