@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0626
-        set ring_clk_arrival 1.4005
+        set core_clk_arrival 2.0625
+        set ring_clk_arrival 1.4010
     }
     typ - typical {
         set core_clk_arrival 1.3326
-        set ring_clk_arrival 0.8903
+        set ring_clk_arrival 0.8906
     }
     fast {
-        set core_clk_arrival 0.9137
-        set ring_clk_arrival 0.6028
+        set core_clk_arrival 0.9136
+        set ring_clk_arrival 0.6030
     }
     default {
         error "unknown corner $corner"

@@ -18,10 +18,10 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0621
+        set core_clk_arrival 2.0620
     }
     typ - typical {
-        set core_clk_arrival 1.3319
+        set core_clk_arrival 1.3318
     }
     fast {
         set core_clk_arrival 0.9129
