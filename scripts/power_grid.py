@@ -907,10 +907,17 @@ def make_handoff(args, data):
     rows = [["Power (mode %s, corner %s)" % (mode, corner), "%.1f mW" % power, "%.1f mW" % (POWER_SCALE * power), ""],
             ["Current a rail at %.2f V" % volts, "%.1f mA" % (power / volts),
              "%.1f mA" % (POWER_SCALE * power / volts), ""]]
+    # The drops of the block and the chip add, within 2% at the scaled power.
+    total_pct = POWER_SCALE * IR_LIMIT_PCT
     for net, (percent, millivolts, _) in ir_drops(report).items():
         rows.append(["Worst static drop on %s" % net, "%.1f mV (%.2f%%)" % (millivolts, percent),
                      "%.1f mV (%.2f%%)" % (POWER_SCALE * millivolts, POWER_SCALE * percent),
                      "%.1f mV (%.1f%%) at the workload" % (1e3 * IR_LIMIT_PCT / 100 * volts, IR_LIMIT_PCT)])
+    for net, (percent, millivolts, _) in ir_drops(report).items():
+        left_pct = total_pct - POWER_SCALE * percent
+        rows.append(["Left for the chip's vias and grid on %s" % net, "",
+                     "%.1f mV (%.2f%%)" % (1e3 * left_pct / 100 * volts, left_pct),
+                     "%.1f mV (%.1f%%) for block and chip together" % (1e3 * total_pct / 100 * volts, total_pct)])
     lead = ("The figures come from the whole sign-off run %s on the layout of commit %s.\n\n"
             % (args.run_name, args.commit))
     write_generated(args, "summary.rst", lead + rst_table(
