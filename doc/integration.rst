@@ -1,81 +1,81 @@
 Assabet-NCC integration notes
 =============================
 
-Assabet-NCC is delivered as one hard block in IHP SG13G2 that sits behind the chip's frame buffer. Pixels come in on the west edge from the adjacent neighbour, peak records leave on the east edge, and the register ring, test, clock and reset ports are on the south edge. The block's behaviour is specified in "Assabet-NCC interface" and its construction in "Assabet-NCC plan". These notes give what you need to place, supply and time it in the chip.
+Assabet-NCC is delivered as one hard block in IHP SG13G2 that sits behind the chip's frame buffer. Pixels come in on the west edge from the adjacent neighbour, peak records leave on the east edge, and the register ring, test, clock and reset ports are on the south edge. The block's behaviour is specified in "Assabet-NCC interface" and its construction in "Assabet-NCC plan". These notes give what you need to place, supply, time and test it in the chip.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of about 4:3, wider than tall, fixed at RTL freeze: the die is 2,567.52 x 2,143.26 um (5,502,902 um2) and the core 2,547.36 x 1,912.68 um, from 10.08 um to 2,557.44 um in x and from 139.86 um to 2,052.54 um in y. The run record "Floorplan 3" derives it. The block routes its signals on Metal1 to Metal5 and uses TopMetal1 for its power grid over the whole core, so the chip must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
+The die is 2,575.20 x 1,927.80 um (4,964,471 um2, an aspect ratio of 1.336). The core runs from 13.92 um to 2,561.28 um in x and from 7.56 um to 1,920.24 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 72 16
+   :widths: 12 58 14 16
 
    * - Side
      - Ports
+     - Layer
      - Pins
    * - west
      - pix_tdata[31:0], pix_tvalid, pix_tready, pix_tuser, pix_tlast
+     - Metal3
      - 36
    * - east
      - peak_tdata[63:0], peak_tvalid, peak_tready, peak_tlast
+     - Metal3
      - 67
    * - south
      - core_clk, core_rst_n, ring_clk, ring_rst_n, ring_in_valid, ring_in_data[7:0], ring_out_valid, ring_out_data[7:0], test_mode, scan_en, scan_in[15:0], scan_out[15:0]
+     - Metal2
      - 56
    * - north
      - supply taps only
      -
+     -
 
-Signal pins lie on Metal3 on the west and east edges and on Metal2 on the south edge. Their positions along each side are those of the final DEF; the pixel pins stand between LB4 and LB5, opposite the gap in the west macro column, and the peak pins opposite the gap in the east column.
+Each signal pin is 0.2 um wide and 0.8 um deep at the die edge. The pixel pins stand between LB4 and LB5, opposite the gap in the west macro column, and the peak pins opposite the gap in the east column. The clocks, resets, ring and test controls stand under the south end of the spine, between the west and middle macro columns, and the scan pins are spread along the south edge, each chain's input beside its output. The exact positions are those of the LEF abstract (views/assabet_ncc.lef).
 
 Supply taps
 -----------
 
-VDD and VSS each enter the block through five taps on TopMetal1, and the chip's TopMetal2 straps land on them. No other supply connection exists.
+VDD and VSS each enter the block through five taps on TopMetal1, three on the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at 1/4 and 3/4. Your TopMetal2 straps land on them through TopVia2. No other supply connection exists. At each position the tap of the outer bar's net stands nearer the die edge: VDD on the north edge and VSS on the south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
-
-   * - Edge
-     - Taps a rail
-     - Position along the width
-   * - north
-     - 3
-     - 1/6, 1/2 and 5/6
-   * - south
-     - 2
-     - 1/4 and 3/4
-
-At each position the tap of the outer bar's net stands nearer the die edge: VDD on the north edge and VSS on the south edge. The landings' centres are, in um:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
+   :widths: 10 10 50 30
 
    * - Net
-     - North (y)
-     - South (y)
+     - Edge
+     - Landing centres (x), in um
+     - Landing (y), in um
    * - VDD
-     - x 428.16, 1,284.00 and 2,139.36 (y 2,124.26)
-     - x 641.76 and 1,925.76 (y 95.00)
+     - north
+     - 429.12, 1,287.84 and 2,146.08
+     - 1,882.80 to 1,926.80
    * - VSS
-     - x 428.16, 1,284.00 and 2,139.36 (y 2,084.26)
-     - x 641.76 and 1,925.76 (y 31.00)
+     - north
+     - 429.12, 1,287.84 and 2,146.08
+     - 1,834.80 to 1,878.80
+   * - VDD
+     - south
+     - 643.68 and 1,931.52
+     - 65.00 to 125.00
+   * - VSS
+     - south
+     - 643.68 and 1,931.52
+     - 1.00 to 61.00
 
-Each tap landing is 16 um wide and spans its bar's height (36 um north, 60 um south); each bar is slit lengthwise into two fingers, and the landing bridges the slit. A south tap carries up to 96 mA at the workload power and 120 mA at 1.25 times it (run record "Power grid 2"), so the chip must place at least 18 TopVia2 cuts on each landing to stay under 70% of the kit's TopVia2 limit. The measured current of each tap at the workload is handed over with the IR and current-density maps.
+Each landing is 16 um wide and spans its bar's height. The bars are slit lengthwise into two fingers, and the landing is solid metal across the slit. The LEF abstract leaves each landing open on TopMetal1 and obstructs the rest of TopMetal1. The current of each tap and the least number of TopVia2 cuts on each landing, at 70% of the 10 mA a cut that the process allows, are given in "Assabet-NCC power hand-off", section "Tap currents". You should fill each landing with cuts rather than place only that minimum, because the cuts' resistance adds to the drop below.
 
 IR budget
 ---------
 
-The static drop in the block is held to 1.6% of the supply at the workload power, which is 2.0% at 1.25 times that power. In a hierarchy the drops of the levels add, so the chip's own grid must fit in the remainder of 2% at 1.25 times the workload power. That remainder is 2% minus 1.25 times the drop that the block measures. If the block reached its limit nothing would remain, so you must take the chip's share from the block's measured figure in the run records. The plan's estimate for the block is about 12.8 mV at 1.20 V (1.07%), which would leave about 0.67% for the chip. That figure is not yet a measured result.
+The drops of the levels add. The requirement allows 2% of the supply at 1.25 times the workload power for the whole path from the chip's supply to the cells. Sign-off holds each tap landing at the supply and measures the block's own drop from there, against a limit of 1.6% at the workload power. What the block uses and what is left for your TopVia2 cuts and TopMetal2 grid are given in "Assabet-NCC power hand-off", section "Power and supply current", for the release run.
 
 Port timing
 -----------
 
-Every port is registered inside the block, and the outputs come straight from flops. The budgets are relative to the clock edge at the block's clock pin, and the Liberty views contain the block's clock insertion delay.
+Every port is registered inside the block, and the outputs come straight from flops. The budgets count from the mean arrival of the block's clock at the port registers, not from the clock pin. The integration constraints (views/assabet_ncc_func.sdc, _shift.sdc and _bist.sdc) write each budget with that arrival as a number, for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ Every port is registered inside the block, and the outputs come straight from fl
    * - pixel input, west
      - core_clk
      - 2.5 ns
-     - inputs valid at most 2.5 ns after the clock edge, and pix_tready captured with at most 2.5 ns of external delay before the next edge
+     - inputs valid at most 2.5 ns after the clock edge at the registers, and pix_tready captured with at most 2.5 ns of external delay before the next edge
    * - peak output, east
      - core_clk
      - 3.1 ns
@@ -102,19 +102,9 @@ Every port is registered inside the block, and the outputs come straight from fl
      - 20 ns
      - the same rule with 20 ns, at the 25 MHz shift clock
 
-The minimum input and output delays are 0 ns. The chip must therefore hold each input until after the clock edge at the block pin, and its capture flops must not need hold time beyond that edge.
+The minimum input and output delays are 0 ns. You must therefore hold each input until after the clock edge at the registers, and your capture flops must not need hold time beyond that edge.
 
-Clocks and resets
------------------
-
-core_clk runs at 160 MHz in function and memory BIST, and at 25 MHz in scan shift. ring_clk runs at 20 MHz and is asynchronous to core_clk, so the chip needs no phase relation between them. Both resets (core_rst_n and ring_rst_n) are active low. They may be asserted and released asynchronously, because the block synchronizes each release itself. Each reset must stay low for at least 4 ring_clk and 8 core_clk cycles (200 ns at the specified clocks), and both clocks must run while it is low, so that the other domain sees it and both ends of each crossing are cleared.
-
-test_mode must be held at 0 in function and BIST. It is set to 1 only for scan, with core_clk at 25 MHz. In test mode the ring domain runs on core_clk and both resets act directly from their pins.
-
-What the chip provides
-----------------------
-
-The block's SDC assumes the following drivers and loads at its ports. The chip's cells must be at least as strong, and its loads no larger.
+The block's constraints assume the following drivers and loads at its ports. Your cells must be at least as strong, and your loads no larger.
 
 .. list-table::
    :header-rows: 1
@@ -130,30 +120,60 @@ The block's SDC assumes the following drivers and loads at its ports. The chip's
      - sg13g2_buf_4
      - 50 fF
 
-The chip also provides the TopMetal2 straps and TopVia2 cuts on each tap, the clocks and resets with the timing above, and test_mode held static outside scan.
+Clocks and resets
+-----------------
+
+core_clk runs at 160 MHz in function and memory BIST, and at 25 MHz in scan shift. ring_clk runs at 20 MHz and is asynchronous to core_clk, so no phase relation between them is needed. Both resets (core_rst_n and ring_rst_n) are active low. They may be asserted and released asynchronously, in either order, because the block synchronizes each release itself. Each reset must stay low for at least 4 ring_clk and 8 core_clk cycles (200 ns at the specified clocks), and both clocks must run while it is low, so that the other domain sees it and both ends of each crossing are cleared.
+
+After core_rst_n rises, the core loads the committed configuration from the ring domain, and pix_tready rises at most 12 core_clk and 6 ring_clk cycles later if ring_rst_n is high. After ring_rst_n rises, the first ring byte may be sampled at the fourth rising edge of ring_clk.
+
+Scan and BIST
+-------------
+
+Scan uses 16 chains of 1,220 or 1,221 flops, from scan_in[n] to scan_out[n]. Set test_mode to 1 and run core_clk at 25 MHz. In test mode the ring domain runs on core_clk, every clock gate is open and both resets act directly from their pins. scan_en selects shift (1) or capture (0). The chain list, with the order of the flops from scan_in to scan_out and the inversions, is a hand-off file. test_mode must be held at 0 in function and BIST.
+
+Memory BIST tests both ports of all 20 SRAMs with March C- and solid and checkerboard data. You start it through the ring registers with BIST_START while no frame is in progress, and it takes at most 4,000 core_clk cycles. STATUS then shows BIST_DONE and BIST_FAIL, and BIST_FAIL_MAP has one bit for each macro whose read data ever differed. The register map and the rules for a start that meets a frame are in "Assabet-NCC interface", section "Memory BIST".
 
 Hand-off views
 --------------
 
+``make handoff`` builds every view from the final layout into build/handoff/. The LEF abstract, the Liberty models and the integration constraints are also committed in views/, and sign-off checks that they equal the ones that it rebuilds.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 40 30
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the final layout with the SRAM macros merged
-   * - LEF
-     - the abstract with outline, pins, taps and obstructions
-   * - Liberty
-     - one timing model for each sign-off corner (slow and fast), and one typical for power
-   * - netlist
-     - the final netlist with the scan chains stitched
-   * - SPEF
-     - the extracted parasitics for each corner
-   * - SDC
-     - one for each mode (func, shift and bist)
-   * - tap currents
-     - the current of each tap at the workload power
-   * - IR and current-density maps
-     - the static drop and the current density of each rail at the workload power
+     - Use it for
+   * - assabet_ncc.gds
+     - the final layout with the SRAM and cell layouts merged
+     - the chip's GDS merge, DRC and LVS
+   * - assabet_ncc.lef
+     - outline, every signal pin on its edge and layer, the ten tap landings as VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1, TopMetal2 free
+     - floorplanning, placement and routing of the chip
+   * - assabet_ncc_slow.lib, _typ.lib, _fast.lib
+     - timing models in function mode: setup and hold of each input and clock to output of each output against core_clk and ring_clk at the block's pins, with the clock insertion inside, and the pin capacitances
+     - the chip's timing at the slow, typical and fast corners
+   * - assabet_ncc.v
+     - the final netlist without physical-only cells or supply pins
+     - simulation and the chip's netlist
+   * - assabet_ncc_physical.v
+     - the final netlist with every cell and the supply pins
+     - the chip's LVS
+   * - assabet_ncc_typ.spef, _slow.spef, _fast.spef
+     - extracted parasitics; the corner's capacitance factor stands in the C_UNIT line
+     - flat timing of the block inside the chip
+   * - assabet_ncc_scan.txt
+     - each chain's scan_in and scan_out, length and flops in order
+     - the chip's test program
+   * - assabet_ncc_func.sdc, _shift.sdc, _bist.sdc
+     - the clocks, the port budgets with their reference arrivals as numbers, and each mode's case analysis
+     - the block's ports in the chip's constraints
+
+The Liberty models' delay arcs carry no derate, and their setup and hold arcs carry the block's own derates. Apply your on-chip variation to the delays only. The early clock-to-output delays stand in groups of their own. Each model was written with only its corner loaded, and its arcs agree with flat timing of the block on the same parasitics within 2 ps or 0.5%. Against sign-off's parasitics the earliest clock-to-output of the slow model was up to 35 ps later than flat timing, so you should keep that much hold margin on paths from the block's outputs.
+
+What was not characterized
+--------------------------
+
+The timing models cover function mode only. Shift and BIST are timed at the chip level with the integration constraints of those modes and the netlist. The models have no power or noise data, and no model was written at the SRAM's typical-only figures beyond what the kit's typical Liberty gives. The views were read back and checked against the block's own layout, but no chip-level placement, routing or LVS with them has been run.
