@@ -25,6 +25,9 @@ SCAN_SIM_DIR = $(BUILD)/scan_sim
 SCAN_BENCH := $(SIM_KIT_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb
 SCAN_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 SCAN_CUT_CHAIN := 5
+BIST_FAULTS_DIR = $(BUILD)/bist_faults
+BIST_FAULTS_BENCH := $(SIM_KIT_MODELS) tb/assabet_tb_pkg.sv tb/assabet_ncc_tb.sv --top assabet_ncc_tb \
+                     +define+ASSABET_BIST_FAULTS +test=bist_faults +seed=10 +period_ns=6.25
 
 # Run the simulator with its output shown and kept in $(2), and fail on its
 # exit code, which is 1 after any $error or failed assertion.
@@ -34,7 +37,7 @@ define run_sim
 	@test "$$(cat $(2).status)" = 0
 endef
 
-.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest bist-faults-sim bist-faults-selftest
 
 # four-state reset check
 xcheck: xcheck-rtl xcheck-synth
@@ -81,4 +84,20 @@ scan-sim-selftest: $(FINAL_DIR)/$(DESIGN).gds tb/scan_shift_tb.sv scripts/scan_c
 	    echo "scan-sim-selftest: PASS, the trace and the shift both failed on chain $(SCAN_CUT_CHAIN) cut"; \
 	else \
 	    echo "scan-sim-selftest: FAIL, the shift passed the cut chain"; exit 1; \
+	fi
+
+# memory fault run of the testbench on the final netlist
+bist-faults-sim: $(FINAL_DIR)/$(DESIGN).gds tb/assabet_ncc_tb.sv tb/assabet_tb_pkg.sv
+	$(call run_sim,$(SCAN_NETLIST) $(BIST_FAULTS_BENCH),$(BIST_FAULTS_DIR)/final.log)
+	@grep -q '^BENCH PASS' $(BIST_FAULTS_DIR)/final.log
+
+# The same run with a wrong map bit expected for the first fault must fail.
+bist-faults-selftest: $(FINAL_DIR)/$(DESIGN).gds tb/assabet_ncc_tb.sv tb/assabet_tb_pkg.sv
+	@mkdir -p $(BIST_FAULTS_DIR)
+	-$(SIMULATOR) $(SCAN_NETLIST) $(BIST_FAULTS_BENCH) +inject=5 > $(BIST_FAULTS_DIR)/selftest.log 2>&1
+	@grep -m2 '^BENCH FAIL' $(BIST_FAULTS_DIR)/selftest.log
+	@if grep -q '^BENCH FAIL' $(BIST_FAULTS_DIR)/selftest.log; then \
+	    echo "bist-faults-selftest: PASS, the run failed with a wrong map bit expected"; \
+	else \
+	    echo "bist-faults-selftest: FAIL, the run passed with a wrong map bit expected"; exit 1; \
 	fi
