@@ -39,6 +39,15 @@ mode = "func"
 sources.VDD = [["TopMetal1", 429.12, 1904.80], ["TopMetal1", 1287.84, 1904.80], ["TopMetal1", 2146.08, 1904.80], ["TopMetal1", 643.68, 95.00], ["TopMetal1", 1931.52, 95.00]]
 sources.VSS = [["TopMetal1", 429.12, 1856.80], ["TopMetal1", 1287.84, 1856.80], ["TopMetal1", 2146.08, 1856.80], ["TopMetal1", 643.68, 31.00], ["TopMetal1", 1931.52, 31.00]]
 
+# The memory fault run plants faults in the macros' read data from the
+# testbench, which the design's own runs may not reach into, so it is an
+# extra bench of its own.
+[[extra_bench]]
+top = "assabet_ncc_tb"
+files = ["tb/assabet_tb_pkg.sv", "tb/assabet_ncc_tb.sv"]
+defines = ["ASSABET_BIST_FAULTS"]
+plusargs = ["+test=bist_faults +seed=10"]
+
 # The pixel word carries twelve bits a lane in [11:0] and [27:16].
 [[allow]]
 what = "unread_input"
