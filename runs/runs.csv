@@ -27,7 +27,7 @@ floorplan_4,Metal2 adjustment 0.2 on run e (flow after ECO; dropped),0.095,0.000
 floorplan_4,run f: slit bridges at every strap (flow after ECO),0.104,0.000,0.138,1,0,2020989
 floorplan_4,run g: north VDD band and odd slots (flow after ECO),0.152,0.000,0.134,0,0,2022120
 floorplan_4,run g: sign-off slack (quick run),0.043,0.000,0.132,0,,2022120
-floorplan_4,stacks of 6 cuts on run f (flow after ECO; dropped),0.146,0.000,0.136,1,0,2021706
+floorplan_4,stacks of 6 cuts on run g (flow after ECO; dropped),0.146,0.000,0.136,1,0,2021706
 floorplan_4,ECO margin 0.25 ns on run g (flow after ECO; dropped),0.168,0.000,0.134,0,0,
 floorplan_4,ECO margin 0.25 ns on run g: sign-off slack (quick run),0.044,0.000,0.133,0,,
 floorplan_4,run h: constraints after extraction (flow after ECO),0.151,0.000,0.134,0,0,2022671
