@@ -85,8 +85,9 @@ set pad_north [list [expr {[lindex $inner_north 0] - $bar_spacing - $pad_height}
 
 # Metal5 straps over the cells
 # Each strap lies over a rail of its own net, so it joins the rail and the
-# TopMetal1 strap in every via stack that it crosses. Macros cut it, and it
-# stays clear of the bar rows, where the underpasses take Metal5.
+# TopMetal1 strap in every via stack that it crosses. Macros cut it, 2 um
+# clear of their halo, where the macro stubs may end, and it stays clear of
+# the bar rows, where the underpasses take Metal5.
 set metal5 [$tech findLayer Metal5]
 set straps5 0
 set bar_clearance 2.0
@@ -108,11 +109,11 @@ foreach {net first} [list VDD $row_height VSS [expr {6 * $row_height}]] {
         set x $core_lx
         foreach cut [lsort -real -index 0 $cuts] {
             lassign $cut cx1 cx2
-            if {$cx1 - $x > $strap_tm1_pitch / 2} {
-                odb::dbSBox_create $wire $metal5 [dbu $x] [dbu $y1] [dbu $cx1] [dbu $y2] STRIPE
+            if {$cx1 - $bar_clearance - $x > $strap_tm1_pitch / 2} {
+                odb::dbSBox_create $wire $metal5 [dbu $x] [dbu $y1] [dbu [expr {$cx1 - $bar_clearance}]] [dbu $y2] STRIPE
                 incr straps5
             }
-            set x [expr {max($x, $cx2)}]
+            set x [expr {max($x, $cx2 + $bar_clearance)}]
         }
         if {$core_ux - $x > $strap_tm1_pitch / 2} {
             odb::dbSBox_create $wire $metal5 [dbu $x] [dbu $y1] [dbu $core_ux] [dbu $y2] STRIPE

@@ -88,11 +88,14 @@ set rail_width 0.44
 set strap5_width 2.0
 set strap5_pitch 75.6
 set strap_tm1_width 10.0
-set strap_tm1_pitch 106.0
+# At 106 um a rail between two stacks of its net carried up to 156% of
+# the allowed Metal1 current beside the dividers (run record "Sign-off 3").
+set strap_tm1_pitch 53.0
 # A full-width stack under a 10 um strap takes every Metal2 and Metal4 track
-# below it at each rail, and global routing overflowed there. Eight cuts carry
-# the worst stack's current with room to spare (run record "Floorplan 3").
-set stack_columns 8
+# below it at each rail, and global routing overflowed there. Four cuts carry
+# the worst stack's current with room to spare (run records "Floorplan 3"
+# and "Sign-off 3").
+set stack_columns 4
 set stub_band_height 5.0
 # The generator leaves out every via stack on a rail when the macro grid's
 # halo comes within 0.46 um of the rail's centre. The macro tops lie 10.45 um
