@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0625
-        set ring_clk_arrival 1.4010
+        set core_clk_arrival 2.0881
+        set ring_clk_arrival 1.4177
     }
     typ - typical {
-        set core_clk_arrival 1.3326
-        set ring_clk_arrival 0.8906
+        set core_clk_arrival 1.3513
+        set ring_clk_arrival 0.9068
     }
     fast {
-        set core_clk_arrival 0.9136
-        set ring_clk_arrival 0.6030
+        set core_clk_arrival 0.9267
+        set ring_clk_arrival 0.6176
     }
     default {
         error "unknown corner $corner"

@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0620
+        set core_clk_arrival 2.0880
     }
     typ - typical {
-        set core_clk_arrival 1.3318
+        set core_clk_arrival 1.3509
     }
     fast {
-        set core_clk_arrival 0.9129
+        set core_clk_arrival 0.9263
     }
     default {
         error "unknown corner $corner"
