@@ -142,7 +142,7 @@ The die was first planned with the supply bars outside the core, on 230 um of ex
    * - PG-5
      - The underpasses' slots were not placed. With an even count the strap's centre line, where the stacks stand, falls between two slots. The TopVia1 arrays at the slot ends were left out of the IR budget.
      - medium
-     - Each outer strap gets an odd number of slots (7 of 8 um, 2 um apart), centred on the strap, and each slot end is filled with TopVia1 cuts over 8 x 8 um. The budget now counts the cuts.
+     - Each outer strap gets an odd number of slots (3 of 8 um, 2 um apart, with the straps 53 um apart), centred on the strap, and each slot end is filled with TopVia1 cuts over 8 x 8 um. The budget now counts the cuts.
      - LVS, DRC and the ir check
    * - PG-6
      - The grid was sized on one sign-off run and reported from another, and a whole-run average may read below the sustained workload.

@@ -270,9 +270,9 @@ The pixel input pins are on the west edge, the peak output pins on the east edge
 Power grid
 ----------
 
-The grid uses the Metal1 rails, TopMetal1 straps running north to south over the whole core, Metal5 straps running east to west over the cell rows, and two pairs of wide TopMetal1 bars that lie over the macro rows at the north and south ends of the core. Each rail is fed by a via stack from Metal1 to TopMetal1 where a TopMetal1 strap of its net crosses it. The stacks are 8 cuts across, centred under the 10 um strap, so that the vertical Metal2 and Metal4 tracks beside them stay free. The Metal5 straps, 2 um wide at a pitch of 75.6 um for each net, start 3.78 um (VDD) and 22.68 um (VSS) above the core's lower edge, 5 rows apart, so that each lies over a rail of its own net and joins the stacks that it crosses. Over a macro that is not under a bar, short Metal5 stubs join the TopMetal1 straps to the macro's Metal4 supply stripes (VDD!, VDDARRAY! and VSS!). The stubs are gathered into bands 5 um high, two of VDD and one of VSS on each macro, so that the rest of the macro stays open to signals on Metal5.
+The grid uses the Metal1 rails, TopMetal1 straps running north to south over the whole core, Metal5 straps running east to west over the cell rows, and two pairs of wide TopMetal1 bars that lie over the macro rows at the north and south ends of the core. Each rail is fed by a via stack from Metal1 to TopMetal1 where a TopMetal1 strap of its net crosses it. The straps are 10 um wide, 53 um apart for each net, and the stacks are 4 cuts across, centred under the strap, so that the vertical Metal2 and Metal4 tracks beside them stay free. The Metal5 straps, 2 um wide at a pitch of 75.6 um for each net, start 3.78 um (VDD) and 22.68 um (VSS) above the core's lower edge, 5 rows apart, so that each lies over a rail of its own net and joins the stacks that it crosses. Over a macro that is not under a bar, short Metal5 stubs join the TopMetal1 straps to the macro's Metal4 supply stripes (VDD!, VDDARRAY! and VSS!). The stubs are gathered into bands 5 um high, two of VDD and one of VSS on each macro, so that the rest of the macro stays open to signals on Metal5.
 
-VDD and VSS each enter through five taps on TopMetal1: three on the north edge at 1/6, 1/2 and 5/6 of the die width, and two on the south edge at 1/4 and 3/4. The chip's TopMetal2 straps land on them. The bars join the taps to every strap, because Metal5 is too resistive to spread a tap's current sideways. At each end one net's bar lies nearer the die edge than the other's: VDD at the north end and VSS at the south end. Both nets' straps and bars are on TopMetal1, so the outer net's straps stop short of the inner bar, widen into an 8 um pad, and pass under the inner bar on Metal5 underpasses. Each underpass is 7 slots of 8 um, 2 um apart and centred on the strap, so that the middle slot lies over the strap's stacks, and each slot ends in an 8 x 8 um array of TopVia1 cuts under the pad and under the outer bar. The inner net's straps run into their own bar. The kit allows Metal5 and TopMetal1 no wider than 30 um without a slit, so the underpasses are drawn as slots 8 um wide and each bar as two fingers of at most 29 um with a 3 um slit, joined by 10 um bridges midway between the straps and by a 16 um bridge under each tap.
+VDD and VSS each enter through five taps on TopMetal1: three on the north edge at 1/6, 1/2 and 5/6 of the die width, and two on the south edge at 1/4 and 3/4. The chip's TopMetal2 straps land on them. The bars join the taps to every strap, because Metal5 is too resistive to spread a tap's current sideways. At each end one net's bar lies nearer the die edge than the other's: VDD at the north end and VSS at the south end. Both nets' straps and bars are on TopMetal1, so the outer net's straps stop short of the inner bar, widen into an 8 um pad, and pass under the inner bar on Metal5 underpasses. Each underpass is 3 slots of 8 um, 2 um apart and centred on the strap, so that the middle slot lies over the strap's stacks, and each slot ends in an 8 x 8 um array of TopVia1 cuts under the pad and under the outer bar. The inner net's straps run into their own bar. The kit allows Metal5 and TopMetal1 no wider than 30 um without a slit, so the underpasses are drawn as slots 8 um wide and each bar as two fingers of at most 29 um with a 3 um slit, joined by 10 um bridges midway between the straps and by a 16 um bridge under each tap.
 
 Bars over the macro rows
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +310,7 @@ Where the bars cross cell rows, a stack whose TopVia1 would now meet the other n
 
 The Metal5 straps stay 2 um clear of the bar zones, where Metal5 belongs to the underpasses.
 
-The six macros under the bars have no stubs. Each Metal4 supply stripe gets a Metal5 pad 6 um high in every finger of its own net's bar that it crosses, with a Via4 array below and a TopVia1 array above. A pad keeps 2 um clear of every underpass slot, so a stripe that lies under an underpass gets no pad. Each of these macros has 40 VSS! stripes over its full height, and its VDD! and VDDARRAY! stripes cover the lower 47 um and the upper 84 um, so each net reaches its own bar at both ends, whatever the orientation. The floorplan of the run record "Floorplan 4" has 366 such pads.
+The six macros under the bars have no stubs. Each Metal4 supply stripe gets a Metal5 pad 6 um high in every finger of its own net's bar that it crosses, with a Via4 array below and a TopVia1 array above. A pad keeps 2 um clear of every underpass slot, so a stripe that lies under an underpass gets no pad. Each of these macros has 40 VSS! stripes over its full height, and its VDD! and VDDARRAY! stripes cover the lower 47 um and the upper 84 um, so each net reaches its own bar at both ends, whatever the orientation, and the VDD! stripes of the north row also reach the VDD band below the bars.
 
 Supply current
 ~~~~~~~~~~~~~~
@@ -340,34 +340,34 @@ The static drop must stay within 2% at 1.25 times the workload power, 24 mV at 1
      - load spread along the bar from each tap
    * - underpasses
      - 2.5 mV
-     - 1,344 um of slots at each end, TopVia1 arrays at both ends
-     - 1.1, 1.4 mV
+     - 1,152 um of slots at each end, TopVia1 arrays at both ends
+     - 1.3, 1.6 mV
      - outer net's share of the current through the inner bar's zone
    * - TopMetal1 straps
      - 10 mV
-     - 10 um at 106 um pitch for each net
-     - 8.6 mV
+     - 10 um at 53 um pitch for each net
+     - 4.3 mV
      - strap fed at both ends, load spread along it
    * - below TopMetal1
      - 3.5 mV
-     - stacks of 8 cuts, stub arrays of Via4 cuts
-     - 2.7 mV
+     - stacks of 4 cuts, stub arrays of Via4 cuts
+     - 2.9 mV
      - rails, via stacks and macro stubs and pads
    * - total
      - 24 mV
      -
-     - 19.7 mV
+     - 15.8 mV
      - worst path, through the south end
 
 A bar takes its load evenly along the width W of 2,575 um. From a tap the current flows both ways, and the drop at a distance a is lambda x a^2 x R_sq / (2 w), where lambda is the current drawn per um of bar and w is the bar's metal width. Each end carries about 234 mA, so lambda is 0.091 mA/um at both ends. At the north end a = W / 6 = 429 um and w = 41 um, which gives 4.3 mV. At the south end a = W / 4 = 644 um and w = 57 um, which gives 7.0 mV. The south bars cannot be made much wider, because a third finger would add another slit and the zone must stay over the south row.
 
-A strap of width w at pitch p is fed from both bars and loaded evenly over the height H between the pads, 1,686 um. Its drop at mid-height is I x R_sq x H / (8 x W x w/p), which is 0.82 mV divided by w/p, so 10 um at 106 um gives 8.6 mV. The Metal5 straps and the rails share the load between neighbouring straps and lower this figure.
+A strap of width w at pitch p is fed from both bars and loaded evenly over the height H between the pads, 1,686 um. Its drop at mid-height is I x R_sq x H / (8 x W x w/p), which is 0.82 mV divided by w/p, so 10 um at 53 um gives 4.3 mV. The pitch is set by the rails, not by this share: with straps 106 um apart a Metal1 rail between two stacks of its net carried up to 156% of its allowed current beside the dividers (run record "Sign-off 3"). The Metal5 straps and the rails share the load between neighbouring straps and lower this figure.
 
-An underpass carries its end's share of the outer net's current, about 234 mA, from the pad to the outer bar, about 60 um at the north end and 76 um at the south end between the centres of its TopVia1 arrays. With 1,344 um of slots that is 0.103 x 60 / 1,344 = 4.6 mohm and 0.103 x 76 / 1,344 = 5.8 mohm, or 1.1 and 1.4 mV. Each end has 336 arrays of TopVia1 cuts (two for each slot), whose resistance adds less than 0.1 mV.
+An underpass carries its end's share of the outer net's current, about 234 mA, from the pad to the outer bar, about 60 um at the north end and 76 um at the south end between the centres of its TopVia1 arrays. With 1,152 um of slots that is 0.103 x 60 / 1,152 = 5.4 mohm and 0.103 x 76 / 1,152 = 6.8 mohm, or 1.3 and 1.6 mV. Each end has 288 arrays of TopVia1 cuts (two for each slot), whose resistance adds less than 0.1 mV.
 
-Below TopMetal1 a stack of 8 cuts a level has about 4 x 20 / 8 + 4 / 8 = 10.5 ohm. The worst stack in the ir run of the run record "Sign-off 2" carried 0.031 mA a cut in Via1 to Via3 at 1.25 times the power, 0.25 mA a stack, which drops 2.6 mV. A rail segment of 0.44 um between straps 53 um apart drops about 0.1 mV. Each macro draws about 9.9 mA at 1.25 times the power, divided among its stubs or pads. The rest of this share is held as margin, because the load is not even.
+Below TopMetal1 a stack of 4 cuts a level has about 4 x 20 / 4 + 4 / 4 = 21 ohm. The worst stack in release run B of the run record "Sign-off 3" carried 0.032 mA a cut in Via1 to Via3 at 1.25 times the power, 0.13 mA a stack, which drops 2.7 mV. A rail segment of 0.44 um between stacks of its net 53 um apart drops about 0.2 mV. Each macro draws about 9.9 mA at 1.25 times the power, divided among its stubs or pads. The rest of this share is held as margin, because the load is not even.
 
-The measured drops are in the run records. The whole sign-off run of the run record "Sign-off 3" is the reference for the figures in the README.
+Release run B of the run record "Sign-off 3" measured 0.61% on each rail at the workload power (7.3 mV), 0.76% at 1.25 times, below this budget because the Metal5 straps and the rails share the load between straps. Its figures are those of the README.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -389,11 +389,11 @@ The current in each strap, via and tap stack must stay under 70% of the maximum 
    * - Metal2 to Metal5
      - 2 mA/um
      - 1.40 mA/um
-     - underpasses, 234 mA over 1,344 um of metal, 0.17 mA/um
+     - underpasses, 234 mA over 1,152 um of metal, 0.20 mA/um
    * - Via1 to Via4
      - 0.4 mA a via
      - 0.28 mA a via
-     - stacks of 8 cuts, about 0.03 mA a cut
+     - stacks of 4 cuts, about 0.03 mA a cut
    * - TopVia1
      - 1.4 mA a via
      - 0.98 mA a via

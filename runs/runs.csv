@@ -32,3 +32,9 @@ floorplan_4,ECO margin 0.25 ns on run g (flow after ECO; dropped),0.168,0.000,0.
 floorplan_4,ECO margin 0.25 ns on run g: sign-off slack (quick run),0.044,0.000,0.133,0,,
 floorplan_4,run h: constraints after extraction (flow after ECO),0.151,0.000,0.134,0,0,2022671
 floorplan_4,run h: sign-off slack (quick run),0.165,0.000,0.132,0,,2022671
+signoff_3,release run A: SIGNOFF PASS --release; own current-density check failed (commit 6ec1bae),0.165,0.000,0.132,0,0,2022671
+floorplan_4,straps at 53 um with 6 cuts (flow after ECO; trial),0.148,0.000,0.135,2,1,
+floorplan_4,straps at 60.48 um with 8 cuts (flow after ECO; trial),0.125,0.000,0.138,2,0,
+floorplan_4,straps at 53 um with 4 cuts (flow after ECO; trial),0.141,0.000,0.135,0,1,
+floorplan_4,run i: straps at 53 um and 4 cuts with Metal5 straps clear of the halos (flow after ECO),0.152,0.000,0.134,2,0,
+signoff_3,release run B: SIGNOFF PASS --release and the project's checks pass (commit 63dd483),0.195,0.000,0.133,2,0,2022054
