@@ -4,39 +4,46 @@ Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-ST
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of commit 4c98886 at the RTL-freeze outline: the three macro columns with their pin-facing pairs, the TopMetal1 straps and the slit edge bars with the five taps a rail, the signal wiring in the channels, and the pins on the west (pixels), east (peaks) and south (ring, test, clocks) edges. It is made by `make readme-picture`.
+The picture shows the routed layout of commit 63dd483: the three macro columns with their pin-facing pairs, the TopMetal1 straps, the slit supply bars over the macro rows at the north and south ends with the five taps a rail, the signal wiring in the channels, and the pins on the west (pixels), east (peaks) and south (ring, test, clocks, scan) edges. It is made by `make readme-picture`.
 
-## RTL freeze
+## Release 1.0
 
-The RTL is frozen at commit c126a89, the last change under rtl/, and every layout since commit 4f5d8be uses the freeze's outline. Later RTL changes need a reason from a report, a review or a failing test. The layout uses the outline computed at the freeze (run record "Floorplan 3"): the placed standard cells (1,941,729 um2) at 66% of the core area outside the 20 macros (1,925,333 um2), at 4:3.
+Release 1.0 is the layout of commit 63dd483. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit ended with **SIGNOFF PASS** at the release bars, 30 checks passed and 4 not applicable (lock: the checkout had no locked copy beside it, frozen, levels, faults), in func, shift and bist at the slow, typical and fast corners, and the project's own checks passed (run record "Sign-off 3", release run B). The lock check passes in the working tree. One target of the project stays open: global routing keeps 2 tracks of overflow at one gcell, with detailed routing clean (see Status). Every figure below comes from that run unless its row names another.
 
-| Outline | Size |
-|---|---|
-| Core | 2,547.36 x 1,912.68 um, 4,872,285 um2 |
-| Die | 2,567.52 x 2,143.26 um, die_area_um2 5,502,863 |
+## RTL freeze and outline
+
+The RTL is frozen at commit c126a89, the last change under rtl/. The core was computed at the freeze (run record "Floorplan 3") from the placed standard cells (1,941,729 um2) at 66% of the core area outside the 20 macros (1,925,333 um2), at 4:3. The supply bars lie over the core's north and south macro rows, so the die adds only a pin margin (run record "Floorplan 4").
+
+| Outline | Size | Aspect ratio |
+|---|---|---|
+| Core | 2,547.36 x 1,912.68 um, 4,872,285 um2 | 1.332 |
+| Die | 2,575.20 x 1,927.80 um, die_area_um2 4,964,471 (goal: at most 5,000,000) | 1.336 |
+
+| Utilization | Cell area | As the plan defines it (core outside the macros, 2,946,952 um2) | Against the die outside the macros (3,039,138 um2) |
+|---|---|---|---|
+| after placement (flow, release run) | 1,940,936 um2 | 65.9% | 63.9% |
+| final, after the clock tree, repairs and ECO (sign-off placement) | 2,022,054 um2 | 68.6% | 66.5% |
 
 ## Targets and results
 
-The block is **signed off**: the whole sign-off run B on the layout of commit 4c98886 (run record "Sign-off 2") ended with SIGNOFF PASS, 30 checks passed and 4 not applicable, in func, shift and bist at the slow, typical and fast corners. The figures below come from that layout's runs A and B, which read the same values, unless the row names another run.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns, 0.19 ns setup uncertainty, 5% OCV, every mode | setup +0.110 ns, hold +0.104 ns, worst over func, shift and bist at every corner | sign-off slack |
+| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns, 0.19 ns setup uncertainty, 5% OCV, every mode | setup +0.195 ns, hold +0.133 ns, worst over func, shift and bist at every corner; clock insertion 2.077 ns at slow, skew 0.286 ns | sign-off slack and clocks |
 | Ring clock | 50 ns, asynchronous | met; crossings bounded to 6.25 ns and each listed | sign-off slack and crossings |
-| Port budgets | west 2.5 ns, east 3.1 ns, south 20 ns | met from the mean clock arrival | sign-off sdc and slack |
+| Port budgets | west 2.5 ns, east 3.1 ns, south 20 ns | met from the mean clock arrival; port skew 0.143 ns | sign-off sdc and slack |
 | Throughput | at least 1,990 pixels per 1,000 cycles | 2,000 over three back-to-back 512 x 64 frames, 49,152 cycles | sign-off bench, test=workload |
-| Testbench | every run passes on RTL and netlists | 11 of 11 runs on the RTL, and on the synthesized and final netlists from random starts | sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.37% of lines, 98.05% of branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off mutants |
+| Testbench | every run passes on RTL and netlists | 11 of 11 runs on the RTL and on the synthesized and final netlists from random starts; the memory fault run on the RTL and, with `make bist-faults-sim`, on the final netlist | sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.37% of lines, 98.05% of branches by the design's bench alone (release); 99.58% and 98.38% with the memory fault run (sign-off coverage without --release, same RTL) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 19 of 20 (95%) by the design's bench alone (release); 30 of 30 and 19 of 20 with the memory fault run. The one survivor (rtl/mbist.sv:158) is equivalent at the ports | sign-off mutants |
 | Equivalence | final netlist equal to the RTL | proved by sign-off (equiv, rtl) and by the project's own proof in CI | sign-off equiv and rtl; `make equiv` |
-| Cells | about 100,000, at most 200,000 | 83,594 in the synthesized netlist (79,810 logic cells), 103,960 placed without fill | sign-off size and placement |
-| Macros | 20 x RM_IHPSG13_2P_256x32_c2_bm_bist, 1,925,300 um2 | 20 placed, 1,925,333 um2 | sign-off placement and macros |
-| Outline | about 4:3, 66% of the core outside the macros | core 2,547.36 x 1,912.68 um; 66% at placement, 68.6% after the clock tree, repairs and ECO | sign-off placement, `make power-grid` |
-| Static IR drop | 1.6% on each rail at the workload power | VDD 1.30%, VSS 1.14% at 450.0 mW | sign-off ir and power |
-| Current density | under 70% of the technology LEF's DC limit at 1.25 times the workload power | worst: tap landings 70.2% and Metal1 63.4% of the allowed 70%; every layer and via under it (per-cut reading of the via limits) | `make power-grid` on run A |
-| Tap currents | reported at the workload | north taps 61.6 to 66.6 mA, south taps 87.9 to 94.4 mA; each net's taps sum to the 375.0 mA supply | `make power-grid` on run A |
-| Routing | no violation, no overflow | 0 router violations, 0 antenna violations, 0 opens and shorts; 6 tracks of global-route overflow | sign-off routing and antenna; flow report |
-| DRC, LVS | clean | 0 DRC markers (862 rules, the extra rules among them); LVS 10 of 10 | sign-off drc and lvs |
+| Cells | about 100,000, at most 200,000 | 83,594 in the synthesized netlist (79,810 logic cells), 104,569 placed without fill | sign-off size and placement |
+| Macros | 20 x RM_IHPSG13_2P_256x32_c2_bm_bist | 20 placed, 1,925,333 um2 | sign-off placement and macros |
+| Static IR drop | 2% at 1.25 times the workload power (requirement), which sign-off judges as 1.6% on each rail at the workload power | VDD 0.61%, VSS 0.61% at 449.1 mW; 0.76% and 0.76% at 1.25 times | sign-off ir and power; `make power-grid` |
+| Current density | under 70% of the DC limits of "SG13G2 Process Specification", Rev. 1.2, section 2.15, at 1.25 times the workload power | every layer under its allowance: Metal4 macro stripes 91.2%, tap landings 71.8%, Metal1 59.9%, TopMetal1 37.7%, TopVia1 26.9%, Via4 17.7%, Via1 to Via3 11.6% of the allowed 70%; no supply wire at or under the narrow widths | `make power-grid` |
+| Tap currents | reported at the workload | north taps 58.5 to 71.7 mA, south taps 84.1 to 96.5 mA; each net's taps sum to the 374.2 mA supply; at least 11 to 18 TopVia2 cuts a landing (doc/power.rst) | `make power-grid` |
+| Routing | no violation, no overflow | 0 router violations, 0 antenna violations, 0 opens and shorts; 2 tracks of global-route overflow on one gcell edge (pending) | sign-off routing and antenna; flow report |
+| DRC, LVS | clean | 0 DRC markers; LVS 10 of 10 | sign-off drc and lvs |
+| Hand-off views | equal to a rebuild | LEF, three Liberty models and three integration SDCs equal to sign-off's rebuild (7 of 7); LEF read back against the DEF and model arcs within 2 ps or 0.5% of flat timing | sign-off rebuilt; `make handoff-check handoff-timing-check` |
 | Scan | 16 chains | 16 chains of 1,220 to 1,221 flops, shifted without error on the final netlist | `make scan-sim` |
 | Reset | no control output unknown after reset | none unknown on the RTL and the synthesized netlist | `make xcheck` |
 
@@ -44,25 +51,26 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: the whole sign-off (SIGNOFF PASS), the specification, plan and review table (doc/), the reference model and its cases, the full RTL at two lanes and its freeze, the self-checking testbench, constraints for func, shift and bist, synthesis, the floorplan at the RTL-freeze outline, macro and pin placement, the power grid with slit edge bars, scan insertion, placement, the clock trees with the SRAM clocks ahead of their capture flops, routing, the ECO stage and the GDS, the project's own checks (four-state reset, scan shift, floorplan, routing, power grid, equivalence) with their self-tests, and CI through detailed routing.
+Closed: release 1.0 with SIGNOFF PASS at the release bars, the die fitted to the core with the supply bars over the macro rows and its design review (findings PG-1 to PG-13), the current-density limits of the process specification, the memory fault run that catches the BIST term of the back end's clock enable, an ECO built from committed inputs only, the hand-off views with their checks, the power hand-off and the integration notes. The specification, plan and review table (doc/), the reference model and its cases, the full RTL and its freeze, the self-checking testbench, constraints for func, shift and bist, the flow from RTL to GDS with its ECO stage, the project's own checks with their self-tests, and CI through detailed routing were closed before.
 
-Open, each in signoff/pending or below (none of them is a sign-off check):
-- Global route keeps 6 tracks of overflow, one track on each of six gcell edges, in the strip west of column A beside LB5 and at a corner of CS2; detailed routing ends clean (run record "Floorplan 3").
-- The via current limits pass when read per cut; read as a density over the cut area, Via1 to Via3 would be at 305% and the Via4 stubs over the macros at 688% of the allowed value. The narrower via stacks that cleared the routing tracks under the straps raised the first figure from 113%.
-- Two mutants survive that no test at the ports can see: the BIST term of the back end's clock enable, without which the score-row macros would go untested while good memories still pass, and a BIST background step that changes nothing visible. The equivalence proof treats the peak FIFO's reads past its 13-entry store, which its 4-bit pointer never makes after reset, as free values.
-- The ECO stage reads sign-off's parasitics when a timing run of the same layout exists, and its own extraction otherwise. The layout of run A was built without them, as a clean checkout builds it.
+Open, none of them a sign-off check:
+- Global route keeps 2 tracks of overflow on one gcell edge below the south-east corner of LB14, which stays in signoff/pending; detailed routing is clean. With the straps at 106 um the global route had none, but a Metal1 rail then exceeded its current limit; the wider pin margin, a lower Metal2 adjustment and narrower stacks each moved or kept single tracks (run records "Floorplan 4" and "Sign-off 3").
+- The lock check was not applicable in the release run, because a clean checkout has no locked copy of the limits beside it. It passes in the working tree (`signoff run --only lock`).
+- One control mutant survives (rtl/mbist.sv:158): it moves the clearing of the BIST background register by one CLEAR cycle in which nothing is written or compared, so no output can differ. The memory fault run counts for coverage and mutants only outside a release, since sign-off counts no extra bench at a release.
+- The equivalence proof treats the peak FIFO's reads past its 13-entry store, which its 4-bit pointer never makes after reset, as free values.
 
 ## Using the repository
 
-You need the installed `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platforms in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout and ImageMagick, and the team's synthesis, layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst). The build folder `build/` may be a link to a scratch disk.
+You need the installed `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platforms in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout, Tcl and ImageMagick, and the team's synthesis, layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst). The build folder `build/` may be a link to a scratch disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, case check, reset check, testbench with coverage and mutants, the flow through detailed routing and GDS, the floorplan, routing, scan and equivalence checks with their self-tests, and the early sign-off run |
+| `make ci` | the test command: model self-check, case check, reset check, testbench with coverage and mutants, the flow through detailed routing and GDS, the floorplan, routing, scan, memory fault and equivalence checks with their self-tests, the hand-off views with their checks, and the early sign-off run |
 | `make all` | the flow from RTL to GDS, with pictures and the floorplan check |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds to GDS, builds and checks the hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--release` for a release) and the project's own checks |
+| `make handoff` | the hand-off views in build/handoff/ |
+| `make power-handoff POWER_SIGNOFF_DIR=build/signoff-full POWER_LAYOUT_COMMIT=COMMIT` | the tables and maps of doc/power.rst from a whole sign-off run |
 | `make bench` | the testbench runs through sign-off |
-| `make power-signoff power-grid power-pictures` | the power and IR checks of the final layout, tap currents, current density and maps |
 | `make cases` | regenerates tests/cases from model/gen_cases.py |
 
 ## Documents
@@ -71,5 +79,6 @@ You need the installed `signoff` command (the project's sign-off), the IHP SG13G
 - doc/plan.rst: the plan, with the pipeline, floorplan, clocking, power grid and budgets
 - doc/design_review.rst: the review findings and the runs that cover them
 - doc/verification.rst: the test plan
-- doc/integration.rst: notes for chip integration
+- doc/integration.rst: notes for chip integration, with the hand-off views
+- doc/power.rst: the power hand-off, with tap currents, IR drop and current-density maps
 - runs/: the run table (runs/runs.csv) and a record of each run that decided something
