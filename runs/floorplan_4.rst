@@ -90,6 +90,11 @@ THREADS = 6 (about 3.5 minutes). The figures are the flow's own, after the ECO.
      - 0.151
      - 0
      - 0
+   * - i
+     - TopMetal1 straps at 53 um with stacks of 4 cuts, Metal5 straps 2 um clear of the halos (commit c095646, run record "Sign-off 3")
+     - 0.152
+     - 2
+     - 0
 
 Run a's router violations were the new grid's own: 4,760 off-grid Via4 and TopVia1 cuts
 whose arrays were centred on half the manufacturing grid, 96 cut shorts and 180 cut-spacing
@@ -165,7 +170,10 @@ from run to run:
 Two changes that widened every gcell were tried and dropped: a Metal2 adjustment of 0.2
 instead of 0.25 left one track and cost 0.06 ns, and stacks of 6 cuts instead of 8 left one
 track. Runs g and h have no overfull edge in either global route (before and after hold
-repair), and detailed routing is clean.
+repair), and detailed routing is clean. Run i, which halves the strap pitch for the Metal1
+rails' current (run record "Sign-off 3"), keeps 2 tracks at the gcell of run e,
+1,634.4 to 1,641.6 um by 518.4 to 525.6 um (capacity 6, usage 8), and detailed routing is
+clean. That edge stays in the pending list.
 
 Port budgets and the ECO
 ------------------------
@@ -197,4 +205,5 @@ What was not checked here
 -------------------------
 
 The figures above are the flow's, except where a sign-off run is named. Sign-off's
-figures of run h, the layout that is signed off, are in the run record "Sign-off 3".
+figures of runs h and i are in the run record "Sign-off 3" (release runs A and B); run i is
+release 1.0.
