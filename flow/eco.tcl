@@ -97,7 +97,7 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+global_route -end_incremental -congestion_report_file [fresh_report $out/congestion.rpt]
 puts "eco: global route overflow [congestion_overflow $out/congestion.rpt] tracks"
 
 # fill and route the touched nets

@@ -53,7 +53,16 @@ proc macro_roles {} {
     return $roles
 }
 
-# Sum the overflow of a congestion report, in tracks.
+# Remove a congestion report before the global route that writes it. The
+# router writes the report only where some gcell edge is over its capacity,
+# so a report left from an earlier run would be read as this run's.
+proc fresh_report {path} {
+    file delete -force $path
+    return $path
+}
+
+# Sum the overflow of a congestion report, in tracks; no report is no
+# overflow, once fresh_report has removed the last one.
 proc congestion_overflow {path} {
     set overflow 0
     if {[file exists $path]} {

@@ -16,7 +16,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Route globally. Overflow is summed from the congestion report, because
 # the router goes on where the tracks themselves are free, and the routing
 # check fails on it.
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $out/congestion_first.rpt \
+global_route -congestion_iterations $congestion_iterations -congestion_report_file [fresh_report $out/congestion_first.rpt] \
     -allow_congestion
 puts "routing: global route overflow [congestion_overflow $out/congestion_first.rpt] tracks"
 
@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+global_route -end_incremental -congestion_report_file [fresh_report $out/congestion.rpt]
 puts "routing: global route overflow after hold repair [congestion_overflow $out/congestion.rpt] tracks"
 
 # antennas
