@@ -10,6 +10,7 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+source flow/corner_blockages.tcl
 source flow/capture_flops.tcl
 
 # first placement, which orders the scan chains

@@ -133,6 +133,9 @@ set south_outer_net VSS
 
 # placement
 set place_density 0.70
+# side of the placement blockages at the macros' channel corners, beyond the
+# halo, in um
+set corner_blockage_size 20.0
 set setup_margin 0.0
 # The repairs' ceiling counts the macros' halos and the tap cells as taken, so
 # at the outline's 66% of the free core the placed design reads about 78%;
