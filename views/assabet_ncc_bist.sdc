@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0881
-        set ring_clk_arrival 1.4177
+        set core_clk_arrival 2.2492
+        set ring_clk_arrival 1.6459
     }
     typ - typical {
-        set core_clk_arrival 1.3513
-        set ring_clk_arrival 0.9068
+        set core_clk_arrival 1.4662
+        set ring_clk_arrival 1.0272
     }
     fast {
-        set core_clk_arrival 0.9267
-        set ring_clk_arrival 0.6176
+        set core_clk_arrival 1.0086
+        set ring_clk_arrival 0.6834
     }
     default {
         error "unknown corner $corner"

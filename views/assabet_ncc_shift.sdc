@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0880
+        set core_clk_arrival 2.2463
     }
     typ - typical {
-        set core_clk_arrival 1.3509
+        set core_clk_arrival 1.4634
     }
     fast {
-        set core_clk_arrival 0.9263
+        set core_clk_arrival 1.0063
     }
     default {
         error "unknown corner $corner"
