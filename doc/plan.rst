@@ -261,6 +261,8 @@ Metal5 runs east to west and no signal uses TopMetal1, so a stack of macros is a
 
 At the frozen outline the core is 2,547.36 um wide. Columns A and C stand 10.08 um inside its west and east edges, and the spine and the band share the rest, 209.4 um each. The pin strips at the west and east edges lie outside the core, in the die's pin margin.
 
+Signals between the cell bands above and below a macro detour round the macro's ends and turn into the spine or the band at its corners. The gcell at such a corner is cut by the macro's edge, and the cells placed at the corner take the same tracks for their own nets. Each macro corner that faces both a channel and a band of cells therefore gets two placement blockages, 20 um beyond the 10 um halo: one across the end of the halo below or above the corner, 50 um wide, and one beside the halo, 30 um high (``corner_blockage_size``). The 46 corners take 1,600 um2 each, 73,600 um2 in all, 2.5% of the core outside the macros. Without them global routing kept 2 tracks of overflow at the south-east corner of LB14 (run record "Routing 3").
+
 Each slice sits in the channel next to its macro's pins, with the capture flops under the data pins, so only two 16-bit chords a lane leave the slice for the spine. A chain hop inside a pair is a short wire across the channel, because the pins of bit i line up. A hop between pairs goes through the spine. The disk sums cross column B to the normalizer on Metal5, and the arriving pixels reach col_sum in column C along a pipelined path.
 
 Before the outline is frozen, you must check each region's placed cell area at 66% against its free area, using the first placement. A region that does not fit is re-planned, and the figures above are corrected.

@@ -38,3 +38,8 @@ floorplan_4,straps at 60.48 um with 8 cuts (flow after ECO; trial),0.125,0.000,0
 floorplan_4,straps at 53 um with 4 cuts (flow after ECO; trial),0.141,0.000,0.135,0,1,
 floorplan_4,run i: straps at 53 um and 4 cuts with Metal5 straps clear of the halos (flow after ECO),0.152,0.000,0.134,2,0,
 signoff_3,release run B: SIGNOFF PASS --release and the project's checks pass (commit 63dd483),0.195,0.000,0.133,2,0,2022054
+routing_3,region cut of Metal2 and Metal4 at the macros' edge gcells (global route only; trial),,,,2,,
+routing_3,timing-driven placement without -skip_io (global route; trial),,,,47,,
+routing_3,timing-driven and routability-driven placement (global route; trial),,,,50,,
+routing_3,corner blockages of 30 um at 40% density (global route; trial),,,,1,,
+routing_3,corner blockages of 20 um without cells (flow after ECO),0.098,0.000,0.136,0,0,2022909
