@@ -171,7 +171,7 @@ Hand-off views
      - the clocks, the port budgets with their reference arrivals as numbers, and each mode's case analysis
      - the block's ports in the chip's constraints
 
-The Liberty models' delay arcs carry no derate, and their setup and hold arcs carry the block's own derates. Apply your on-chip variation to the delays only. The early clock-to-output delays stand in groups of their own. Each model was written with only its corner loaded, and its arcs agree with flat timing of the block on the same parasitics within 2 ps or 0.5%. Against sign-off's parasitics the earliest clock-to-output of the slow model was up to 35 ps later than flat timing, so you should keep that much hold margin on paths from the block's outputs.
+The Liberty models' delay arcs carry no derate, and their setup and hold arcs carry the block's own derates. Apply your on-chip variation to the delays only. The early clock-to-output delays stand in groups of their own. Each model was written with only its corner loaded, and its arcs agree with flat timing of the block on the same parasitics within 2 ps or 0.5%. Sign-off extracts the block itself, and its parasitics differ from the flow's. Against flat timing on sign-off's parasitics of release run C (run record "Sign-off 4"), the slow model asks up to 67 ps less setup of an input and gives clock-to-output delays up to 40 ps later (at the fast corner, 25 ps less setup and 17 ps later outputs). You should therefore keep 70 ps of setup margin on paths into the block's inputs and 40 ps of hold margin on paths from its outputs.
 
 What was not characterized
 --------------------------

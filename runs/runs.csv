@@ -43,3 +43,4 @@ routing_3,timing-driven placement without -skip_io (global route; trial),,,,47,,
 routing_3,timing-driven and routability-driven placement (global route; trial),,,,50,,
 routing_3,corner blockages of 30 um at 40% density (global route; trial),,,,1,,
 routing_3,corner blockages of 20 um without cells (flow after ECO),0.098,0.000,0.136,0,0,2022909
+signoff_4,release run C: SIGNOFF PASS --release and the project's checks pass (commit 5378235),0.151,0.000,0.135,0,0,2022909
