@@ -369,7 +369,7 @@ An underpass carries its end's share of the outer net's current, about 234 mA, f
 
 Below TopMetal1 a stack of 4 cuts a level has about 4 x 20 / 4 + 4 / 4 = 21 ohm. The worst stack in release run B of the run record "Sign-off 3" carried 0.032 mA a cut in Via1 to Via3 at 1.25 times the power, 0.13 mA a stack, which drops 2.7 mV. A rail segment of 0.44 um between stacks of its net 53 um apart drops about 0.2 mV. Each macro draws about 9.9 mA at 1.25 times the power, divided among its stubs or pads. The rest of this share is held as margin, because the load is not even.
 
-Release run B of the run record "Sign-off 3" measured 0.61% on each rail at the workload power (7.3 mV), 0.76% at 1.25 times, below this budget because the Metal5 straps and the rails share the load between straps. Its figures are those of the README.
+Release run B of the run record "Sign-off 3" measured 0.61% on each rail at the workload power (7.3 mV), 0.76% at 1.25 times, below this budget because the Metal5 straps and the rails share the load between straps. Release run C of the run record "Sign-off 4", whose figures are those of the README, measured 0.58% on VDD and 0.61% on VSS, 0.72% and 0.76% at 1.25 times.
 
 Current density
 ~~~~~~~~~~~~~~~

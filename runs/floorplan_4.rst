@@ -173,7 +173,8 @@ track. Runs g and h have no overfull edge in either global route (before and aft
 repair), and detailed routing is clean. Run i, which halves the strap pitch for the Metal1
 rails' current (run record "Sign-off 3"), keeps 2 tracks at the gcell of run e,
 1,634.4 to 1,641.6 um by 518.4 to 525.6 um (capacity 6, usage 8), and detailed routing is
-clean. That edge stays in the pending list.
+clean. That edge stayed in the pending list until the corner blockages of the run record
+"Routing 3" removed it.
 
 Port budgets and the ECO
 ------------------------
