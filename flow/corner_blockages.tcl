@@ -1,20 +1,17 @@
-# Placement blockages at the channel corners of the macros
-#
-# Nets between the cell bands above and below a macro detour round its ends
-# and turn along its edge into the channel at the macro's corners, where the
-# cells beside the corner took the same tracks for their own nets: global
-# routing kept 2 tracks of overflow at the south-east corner of LB14 (run
-# record "Routing 3"). A blockage at each corner that faces both a channel
-# and a band of cells keeps cells out of the turn: one box across the end of
-# the halo below or above the corner, one beside the halo.
+# Macro corner blockages
 
-set corner_blockages 0
+# core edges
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
     [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
 lassign $core_box cx1 cy1 cx2 cy2
+
+# Keep cells out of each macro corner where a channel meets a band of cells.
+# Nets between the bands above and below a macro turn round the corner, and
+# the cells beside it left too few vertical tracks there.
 set reach [expr {$macro_halo + $corner_blockage_size}]
+set corner_blockages 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -31,8 +28,7 @@ foreach inst [$block getInsts] {
     if {$cy2 - $y2 > $reach} { lappend ends north }
     foreach side $sides {
         foreach end $ends {
-            # one box below or above the corner, from inside the macro's
-            # width to the far side of the halo, and one beside the halo
+            # box across the halo's end, box beside the halo
             if {$side eq "east"} {
                 set bx1 [expr {$x2 - $corner_blockage_size}]
                 set bx2 [expr {$x2 + $reach}]

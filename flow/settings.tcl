@@ -173,7 +173,8 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}
 
 # ECO
-# Setup margin of the ECO. On the same routed layout the flow's timing, at
-# the corners' capacitance, read 0.08 ns more slack than sign-off's (run
-# record "Routing 2"), so the ECO repairs to that margin and a little more.
+# Setup margin of the ECO. The flow's timing read 0.08 ns more slack than
+# sign-off's in run record "Routing 2"; since extraction counts the LEF's cut
+# resistance it reads 0.04 to 0.05 ns less (release runs B and C), and the
+# margin is kept.
 set eco_setup_margin 0.15
