@@ -184,3 +184,38 @@ The die was first planned with the supply bars outside the core, on 230 um of ex
      - low
      - The target is taken at the typical 1.20 V, at which sign-off's ir check reads its limit of 1.6% at the workload power.
      - ir check
+
+Corner blockages
+----------------
+
+Release 1.1 added placement blockages at the macros' corners to end the last global-route overflow. The revised section of the plan ("Floorplan") was reviewed again against the requirements alone, by a reviewer who did not see the layout or its scripts. The findings and their answers are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CB-1
+     - The core derivation still used the estimate of 2.0 mm2 of placed cells and a core of 4.96 mm2 (2,570 x 1,928 um), which is the frozen die, not the frozen core. At 2.0 mm2 the frozen core would be 67.9% full, and four pairs leave 96.92 um of column height, not 112 um.
+     - medium
+     - The derivation now starts from the placed area at the freeze, 1,941,729 um2, which gives the frozen core at 65.9%, and the column figures use the core's 1,912.68 um. The estimate is kept as history.
+     - sign-off size and placement; run record "Floorplan 3"
+   * - CB-2
+     - "A corner that faces both a channel and a band of cells" could be read with the pairs' channels (22 to 26 corners, which might leave out LB14's south-east corner) or with the spine and the band (48 or 54), and neither gives 46.
+     - medium
+     - The rule is stated as the script applies it: every macro end that is not on the core's north or south edge, on each side that faces the spine or the band. That gives 14, 24 and 8 corners in columns A, B and C, and LB14's south-east corner is one of them.
+     - flow routing reports and the routing check (0 tracks of overflow), release run C
+   * - CB-3
+     - Column A's gaps between pairs cannot all hold two facing boxes of 30 um each, so boxes overlap the facing macro and halo, and 1,600 um2 a corner overstates the blocked area.
+     - low
+     - Twelve corners stand at back-to-back gaps of 10.45 um that hold no rows. Their boxes block only the spine or the band beside the gap, which costs little, so they stay. The plan now gives the clipped area, 60,434 um2 outside the macros and halos, 2.3% of the placeable area.
+     - release run C (placement, timing and routing)
+   * - CB-4
+     - The spine and the band were given as 209.4 um each, 0.09 um more than the core holds.
+     - low
+     - On the placement grid the spine and the band are 209.17 um each, with columns A and C 10.16 and 10.37 um inside the core's west and east edges.
+     - macro positions of the placed DEF

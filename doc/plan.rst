@@ -225,16 +225,18 @@ Clock gates (wrapper clock_gate on sg13g2_slgcp_1) stop the normalizer, divider 
 Floorplan
 ---------
 
-The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout. The outline is fixed at RTL freeze, at a core of 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). It is 2,575.20 x 1,927.80 um, 4,964,471 um2, with an aspect ratio of 1.336.
+The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout (81.0% in release run C, whose cells fill 68.6% after the clock tree and the ECO). The outline is fixed at RTL freeze, at a core of 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). It is 2,575.20 x 1,927.80 um, 4,964,471 um2, with an aspect ratio of 1.336.
 
-The core size follows from the macro area and the planned cell area:
+The core size follows from the macro area and the placed cell area at the freeze:
 
 * macros: 20 x 702.83 x 136.97 um = 1,925,333 um2
-* cells: about 1.8 mm2 from synthesis, growing to about 2.0 mm2 as placed with scan flops, buffers, hold delay cells and the clock tree (an estimate until the first placement)
-* area outside the macros: 2.0 mm2 / 0.66 = 3.03 mm2
-* core: 1.93 + 3.03 = 4.96 mm2, so at 4:3 the width is the square root of 4.96 x 4/3, 2,570 um, and the height 1,928 um
+* cells: 1,941,729 um2 at the first placement of the frozen RTL, with scan flops and repair buffers (run record "Floorplan 3"); the clock tree, hold cells and ECO add about 4% later
+* area outside the macros: 1,941,729 / 0.66 = 2,941,998 um2
+* core: 1,925,333 + 2,941,998 = 4,867,332 um2, which at 4:3 on the site and two-row grid is 2,547.36 x 1,912.68 um, 4,872,285 um2, with 2,946,952 um2 outside the macros
 
-Metal5 runs east to west and no signal uses TopMetal1, so a stack of macros is a wall for north-to-south signals. Those signals must run in the vertical channels. The macros stand in three columns, mostly in pairs that face their pins into a common channel about 180 um high (upper macro R0, lower macro MX). A pair is then 2 x 136.97 + 180 = 454 um high, and four pairs take 1,816 um of the 1,928 um.
+Before the freeze the plan estimated 2.0 mm2 of placed cells and a core of 4.96 mm2 (2,570 x 1,928 um). The placed area came out 3% lower, and the frozen core follows it.
+
+Metal5 runs east to west and no signal uses TopMetal1, so a stack of macros is a wall for north-to-south signals. Those signals must run in the vertical channels. The macros stand in three columns, mostly in pairs that face their pins into a common channel about 180 um high (upper macro R0, lower macro MX). A pair is then 2 x 136.97 + 180 = 454 um high, and four pairs take 1,816 um of the core's 1,912.68 um. In column A the two macros of neighbouring pairs stand back to back, 10.45 um apart, where their halos leave no rows, except between LB4 and LB5, 59.59 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +261,9 @@ Metal5 runs east to west and no signal uses TopMetal1, so a stack of macros is a
      - 703 um
      - at the east edge, CS1 to CS3 with col_sum in the north, the dividers in the middle, SR1 and SR2 as a pair with nms and the peak output registers next to the east pins
 
-At the frozen outline the core is 2,547.36 um wide. Columns A and C stand 10.08 um inside its west and east edges, and the spine and the band share the rest, 209.4 um each. The pin strips at the west and east edges lie outside the core, in the die's pin margin.
+At the frozen outline the core is 2,547.36 um wide. On the placement grid, columns A and C stand 10.16 and 10.37 um inside its west and east edges, and the spine and the band share the rest, 209.17 um each. The pin strips at the west and east edges lie outside the core, in the die's pin margin.
 
-Signals between the cell bands above and below a macro detour round the macro's ends and turn into the spine or the band at its corners. The gcell at such a corner is cut by the macro's edge, and the cells placed at the corner take the same tracks for their own nets. Each macro corner that faces both a channel and a band of cells therefore gets two placement blockages, 20 um beyond the 10 um halo: one across the end of the halo below or above the corner, 50 um wide, and one beside the halo, 30 um high (``corner_blockage_size``). The 46 corners take 1,600 um2 each, 73,600 um2 in all, 2.5% of the core outside the macros. Without them global routing kept 2 tracks of overflow at the south-east corner of LB14 (run record "Routing 3").
+Signals between the cell bands above and below a macro detour round the macro's ends and turn into the spine or the band at its corners. The gcell at such a corner is cut by the macro's edge, and the cells placed at the corner take the same tracks for their own nets. Each macro end that does not lie on the core's north or south edge therefore gets two placement blockages on each side that faces the spine or the band, 20 um beyond the 10 um halo: one across the end of the halo, from 20 um inside the macro's length to 20 um past its halo (50 x 20 um), and one beside the halo, from the halo's end to 20 um along the macro (20 x 30 um), ``corner_blockage_size``. That gives 14 corners in column A, 24 in column B and 8 in column C, 46 in all. Twelve of them stand at the back-to-back gaps of 10.45 um, where the boxes fall on the facing macro and its halo and block only the spine or the band beside the gap. Outside the macros and their halos the 92 boxes block 60,434 um2, 2.3% of the 2,643,157 um2 in which cells can be placed, so the cells at the frozen outline's 66% fill 75.3% of what remains (73.6% without the boxes). Without them global routing kept 2 tracks of overflow at the south-east corner of LB14, where column B's south band meets the band (run record "Routing 3"); with them it ends without overflow, which the routing check requires.
 
 Each slice sits in the channel next to its macro's pins, with the capture flops under the data pins, so only two 16-bit chords a lane leave the slice for the spine. A chain hop inside a pair is a short wire across the channel, because the pins of bit i line up. A hop between pairs goes through the spine. The disk sums cross column B to the normalizer on Metal5, and the arriving pixels reach col_sum in column C along a pipelined path.
 
