@@ -8,7 +8,7 @@ The picture shows the routed layout of commit 5378235 (release 1.1): the three m
 
 ## Release 1.1
 
-Release 1.1 is the layout of commit 5378235. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit ended with **SIGNOFF PASS** at the release bars, 30 checks passed and 4 not applicable (lock: the checkout had no locked copy beside it, frozen, levels, faults), in func, shift and bist at the slow, typical and fast corners, and the project's own checks passed (run record "Sign-off 4", release run C). The lock check passes in the working tree. Global routing ends without overflow, so no target of the project stays open. Every figure below comes from release run C unless its row names another.
+Release 1.1 is the layout of commit 5378235; later commits change comments and documents only, and a clean build of commit db388db gave the same final DEF. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit ended with **SIGNOFF PASS** at the release bars, 30 checks passed and 4 not applicable (lock: the checkout had no locked copy beside it, frozen, levels, faults), in func, shift and bist at the slow, typical and fast corners, and the project's own checks passed (run record "Sign-off 4", release run C). The lock check passes in the working tree. Global routing ends without overflow, so no target of the project stays open. Every figure below comes from release run C unless its row names another.
 
 Release 1.0, the layout of commit 63dd483, also passed sign-off at the release bars (run record "Sign-off 3", release run B) but kept 2 tracks of global-route overflow at the south-east corner of LB14. Release 1.1 removes it with placement blockages at the macros' channel corners (run record "Routing 3"); the outline, the macros, the pins, the grid and the RTL are unchanged.
 
@@ -53,7 +53,7 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: release 1.1 with SIGNOFF PASS at the release bars and a global route without overflow (corner blockages, run record "Routing 3"); release 1.0 before it, with the die fitted to the core, the supply bars over the macro rows and their design review (findings PG-1 to PG-13), the current-density limits of the process specification, the memory fault run that catches the BIST term of the back end's clock enable, an ECO built from committed inputs only, the hand-off views with their checks, the power hand-off and the integration notes. The specification, plan and review table (doc/), the reference model and its cases, the full RTL and its freeze, the self-checking testbench, constraints for func, shift and bist, the flow from RTL to GDS with its ECO stage, the project's own checks with their self-tests, and CI through detailed routing were closed before. signoff/pending is empty.
+Closed: release 1.1 with SIGNOFF PASS at the release bars and a global route without overflow (corner blockages, run record "Routing 3", reviewed as findings CB-1 to CB-4); release 1.0 before it, with the die fitted to the core, the supply bars over the macro rows and their design review (findings PG-1 to PG-13), the current-density limits of the process specification, the memory fault run that catches the BIST term of the back end's clock enable, an ECO built from committed inputs only, the hand-off views with their checks, the power hand-off and the integration notes. The specification, plan and review table (doc/), the reference model and its cases, the full RTL and its freeze, the self-checking testbench, constraints for func, shift and bist, the flow from RTL to GDS with its ECO stage, the project's own checks with their self-tests, and CI through detailed routing were closed before. signoff/pending is empty.
 
 Open, none of them a sign-off check:
 - The lock check was not applicable in the release run, because a clean checkout has no locked copy of the limits beside it. It passes in the working tree (`signoff run --only lock`).
