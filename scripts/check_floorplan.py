@@ -125,6 +125,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--skip-fill", action="store_true",
+                        help="leave fill cells out of the utilization, for a filled layout")
     args = parser.parse_args()
 
     failures = []
@@ -196,7 +198,8 @@ def main():
         if master == sram or master not in sizes:
             continue
         cell_width, cell_height = sizes[master]
-        cell_area += cell_width * cell_height
+        if not (args.skip_fill and master.startswith("sg13g2_fill_")):
+            cell_area += cell_width * cell_height
         if place is None:
             continue
         x1, y1 = place[0] / dbu, place[1] / dbu
