@@ -1,7 +1,7 @@
 Assabet-NCC plan
 ================
 
-Assabet-NCC scores every position of a detector frame by the normalized correlation of a disk template with the pixels around it, and reports the local maxima above a threshold as peak records with subpixel positions. It is one flat level in IHP SG13G2 with 20 two-port SRAMs, and it runs at 160 MHz at the slow corner (1.08 V, 125 C). What is seen at the ports and registers is specified in "Assabet-NCC interface". This plan describes how the block is built, floorplanned, clocked and powered, and you should read it together with that document.
+Assabet-NCC scores every position of a detector frame by the normalized correlation of a disk template with the pixels around it, and reports the local maxima that pass a threshold as peak records with subpixel positions. It is one flat level in IHP SG13G2 with 20 two-port SRAMs, and it runs at 160 MHz at the slow corner (1.08 V, 125 C). What is seen at the ports and registers is specified in "Assabet-NCC interface". This plan describes how the block is built, floorplanned, clocked and powered, and you should read it together with that document.
 
 Function and data flow
 ----------------------
@@ -476,3 +476,167 @@ Cells and LANES
 The block is planned at about 100,000 cells with two lanes, and the specification's ceiling is 200,000. The first synthesis counts the logic cells by module, leaving buffers and ties aside. LANES (1 or 2, in the design package) stays 2 whenever the two-lane logic-cell count is at most 150,000, because one lane cannot reach the specification's throughput limit of 1,990 pixels per 1,000 cycles. Above 150,000 the two-lane design is restructured before layout, because sign-off on the project's machine fits about 150,000 cells at 130 nm.
 
 At two lanes three back-to-back 512 x 64 frames take 49,152 cycles, and the pixel port waits only in reset, during the configuration load and in BIST.
+
+Revision 1.2 ECO
+----------------
+
+Revision 1.2 makes the peak threshold inclusive and changes the ID register to 0x4E43_0101, as specified in "Assabet-NCC interface", sections "Peaks" and "Registers". It is made as a functional ECO on the routed layout of release 1.1 (commit 5378235). The frozen RTL, testbench and scripts stay as they are. The revision's changes to the RTL, the model and the testbench are kept as patches, and the RTL patch changes two lines: the threshold compare in nms, from greater than to greater than or equal, and the ID constant in ring_node.
+
+The ports, the pin shapes and order, the outline, the power grid, the macros, the clock tree, the scan chains, every other register and every timing target stay as in release 1.1. No cell of the release moves or changes its master. Release 1.1 has no spare cells, so the change cannot be made in the metal layers alone. The ECO places new cells, takes out cells that no longer drive anything and changes the fill, so the base layers (active, poly, implants and contacts) change as well as the metal layers, and the masks of both must be made again.
+
+Method
+~~~~~~
+
+The build copies the frozen RTL to a build folder and applies the RTL patch there, and the model and testbench patches are applied to the same copy. Synthesis runs on the patched copy with the release's own script and settings. Its result is the revision's synthesized netlist, against which sign-off's equivalence check compares the revision's final netlist.
+
+The changed logic is found on the RTL, not on the netlists. Synthesis restructures the whole netlist even for a two-line change, and in a trial only 53% of the nets of the patched synthesis had a structurally equal net in the release's synthesis. Yosys therefore elaborates both RTL versions into single-bit gates without optimization, each register input, macro input and output port is given a structural key of its fan-in cone, and the keys of the two versions are compared. Only three keys differ, all of them register inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register input
+     - Function
+   * - u_back.u_nms.s1_peak[0], s1_peak[1]
+     - peak decisions of the two lanes
+   * - u_ring_node.read_value[0]
+     - bit 0 of the ring node's read data, which carries the changed bit of ID
+
+For each changed register input the build takes its fan-in cone from the patched synthesis, back to registers, macros and ports. Where a net of the cone has a structurally equal net in the release's synthesis whose driving cell still exists in the layout (same instance name and function, any drive strength), the layout's net is used. Only the rest of the cone is copied, as new cells whose names begin with ``eco12_``. Buffers of the synthesis are not copied, because the new nets are buffered in the layout.
+
+The patch is applied to the routed database of release 1.1 as make builds it from the committed files. The new nets and cells are created, each changed register input is moved to its new net, and the cells that drove only the old input are swept. Registers, macros, tie cells and the clock tree are never swept.
+
+Every cell of the release is held fixed (status FIRM) for the whole stage, so that no placement, repair or legalization can move it. A new cell that shares at least two input nets with a swept cell takes that cell's place, because the release's placement chose it for the same logic: 198 of the 320 patch cells do so. Each other new cell is placed at the weighted centre of its neighbours, 40 times over, with a link between two new cells weighing four times a link to a release cell, so that the chains of the new cone stay together. Without the swept places, the comparators' chains of AOI gates zigzagged 40 to 100 um a stage and missed setup by 2 to 5 ns.
+
+The repairs may change only new cells, the nets that reach them and the nets of the release's logic ahead of them up to the registers. Every other cell and net is dont_touch, so no path of the release alone changes. Buffers for fanout and slew come first, then a setup repair on estimated wires aimed at 0.3 ns of slack, because estimates read the new chains 0.3 to 0.6 ns faster than extraction. The legalizer then moves only the new cells into free sites. Fill cells that a new cell covers are taken out, every other fill cell is put back under its own name and in its own place, and the remaining gaps get new fill.
+
+Only the nets whose pins changed (a new, removed, resized or moved cell on them) lose their wires, and an incremental global route and a detailed route route them again. Up to three rounds then repair setup and hold on extracted wires, again on the new logic only, each routing again what it changed. Antennas are checked and repaired if needed. The revision's ECO stage reports the cells added, removed, resized and moved and the nets routed again, and writes the revision's DEF, GDS and netlists.
+
+Size
+~~~~
+
+The size follows from the patch and from the repairs that the new cells need. The fan-in cones of the patched synthesis hold 174 and 161 cells for the two peak decisions and 57 for the read data. Cells that two cones share, cells that the layout already has and buffers make up the difference to the 320 cells that the patch adds. 206 of those are a221oi cells, which select and compare the neighbour scores of the 3 x 3 window. The patch makes 954 connections to nets of the layout, which often carried the library's fanout limit of 8 already, so about 90 buffers are needed for fanout and slew. The two peak decisions had only 0.24 and 0.26 ns of setup slack in the flow's report of release 1.1, and their new cones must close among fixed cells, so about 150 more cells come from the setup repair. The sweep takes out the 300 combinational cells of the old cones. Each new cell brings one new net, and about 500 nets of the release gain or lose a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Estimate
+     - Sign-off goal
+   * - cells added
+     - about 550 (320 patch cells, 90 buffers, 150 from the setup repair)
+     - at most 1,100
+   * - cells removed
+     - about 300
+     - listed by name in the frozen-layout exceptions
+   * - cells moved
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - none possible, every release cell is dont_touch
+   * - nets routed again
+     - about 1,050 (550 new, 500 of the release)
+     - at most 2,100
+
+The sign-off goals on cells added and nets routed again are twice the estimates, and no cell may move. The area of the patch is small against the 537,000 um2 of fill cells in the release layout (the 206 a221oi cells take 14.5 um2 each, about 3,000 um2).
+
+Spare cells
+~~~~~~~~~~~
+
+A later base revision can carry spare cells, so that a change of this size can be made in the metal layers only. Release 1.1 and revision 1.2 carry none, and this section proposes them without building them.
+
+A metal-only ECO cannot copy the cone of a new synthesis, which took 320 cells here. It must add the smallest logic to the release's own netlist. The inclusive compare of one lane is the existing strict compare ORed with an equality term. The equality term takes 16 XNOR2 cells, one for each bit of the score and the threshold, and a tree of 15 two-input gates (10 NAND2, 5 NOR2), and the OR takes a NOR2 and an inverter. That is 33 cells a lane and 66 for both, because each lane compares its own score. The ID bit needs bit 0 of the read mux ORed with the decode of address 0x00 on ring_in_data, another NOR2 and inverter. The eight bits that are 1 in the release's ID value use the same decode, so it may already exist as a net of the layout. If it does not, the decode of the 8 bits takes 7 more two-input gates. The change therefore needs 68 cells (32 XNOR2, 20 NAND2, 13 NOR2, 3 inverters), or 75 with the decode. The new inputs add two loads to each threshold bit and one to each score bit that the lanes compare. A new load can hang on any copy of its signal in a buffer tree that has room, and only where none has room is a spare buffer needed.
+
+A spare group holds the cells below, with every input tied low through the group's tie cell and every output open. The cells are dont_touch, and the groups are placed after global placement. The scan flip-flop is the type that the design uses, so that a register added later can be stitched into a chain. The sizes are those of the kit's LEF, with one site of 0.48 x 3.78 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 18 20
+
+   * - Cell
+     - Count
+     - Width of one, um
+     - Sites
+     - Area, um2
+   * - sg13g2_nand2_1
+     - 4
+     - 1.92
+     - 16
+     - 29.0
+   * - sg13g2_nor2_1
+     - 4
+     - 1.92
+     - 16
+     - 29.0
+   * - sg13g2_inv_1
+     - 4
+     - 1.44
+     - 12
+     - 21.8
+   * - sg13g2_xnor2_1
+     - 4
+     - 3.84
+     - 32
+     - 58.1
+   * - sg13g2_a21oi_1
+     - 2
+     - 2.40
+     - 10
+     - 18.1
+   * - sg13g2_a221oi_1
+     - 2
+     - 3.84
+     - 16
+     - 29.0
+   * - sg13g2_mux2_1
+     - 2
+     - 4.80
+     - 20
+     - 36.3
+   * - sg13g2_buf_2
+     - 2
+     - 2.40
+     - 10
+     - 18.1
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - 16.80
+     - 35
+     - 63.5
+   * - sg13g2_tielo
+     - 1
+     - 1.92
+     - 4
+     - 7.3
+   * - group
+     - 26
+     - 82.08 in all
+     - 171
+     - 310.3
+
+One group is placed in each 100 x 100 um tile of the core that holds logic. On a grid from the core's lower-left corner the release layout has 386 such tiles, so the base revision would carry 386 groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Spares at one group a tile
+     - Value
+   * - groups, cells
+     - 386, 10,036 (113,773 placed cells with those of release 1.1)
+   * - area
+     - 119,800 um2, 5.9% of the 2,022,909 um2 of placed cells
+   * - against the free sites
+     - 20% of about 602,000 um2 of free sites in the rows of release 1.1 (537,000 um2 of them fill)
+   * - utilization
+     - 72.7% instead of 68.6%, at the frozen outline
+
+The frozen outline has room for them, but 52 tiles of release 1.1 have less than 400 um2 of free sites, where a group would take the last of them or move to a neighbouring tile. Whether routing still ends without overflow at 72.7% must be shown by the base revision's own placement and route.
+
+Such an ECO is limited in three ways:
+
+* The spares must lie within reach of the changed logic. Within 200 um of the middle of nms there are 11 tiles with logic. Their groups hold 44 XNOR2 and 88 NAND2 and NOR2 for the 32 XNOR2 and 32 two-input gates of the peak change, but only 22 buffers.
+* The patch must be mapped onto the spare types, and a function that needs more cells of one type than the nearby groups hold cannot be made. The 206 a221oi cells of the trial show how far a fresh synthesis is from such a patch.
+* The wires to the spares add delay. The OR adds two gate delays after the strict compare, and the peak decisions have only 0.24 and 0.26 ns of setup slack in release 1.1, so their group must lie next to the decision flops. A spare flip-flop also needs a clock, which changes the load on the clock tree.

@@ -33,8 +33,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2300
+max = 2100
