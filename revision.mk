@@ -18,7 +18,7 @@ REVISION_RUNS := +test=threshold_boundary
 REVISION_LIBERTY = $(shell echo 'source flow/settings.tcl; puts $$corner_libs(slow)' | tclsh)
 
 .PHONY: revision revision-final revision-bench revision-ci revision-checks revision-handoff revision-signoff \
-        revision-model-test revision-cases-check revision-check-floorplan revision-except
+        revision-model-test revision-cases-check revision-check-floorplan revision-except revision-patch-selftest
 
 revision: revision-final
 
@@ -31,7 +31,7 @@ $(REVISION_SRC)/applied: $(REVISION_DIR)/src.sha
 	@mkdir -p $(REVISION_SRC)
 	cp -r rtl tb model $(REVISION_SRC)/
 	for patch in $(REVISION_PATCHES); do \
-	    patch -d $(REVISION_SRC) -p1 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	    patch -d $(REVISION_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
 	done
 	@touch $@
 
@@ -61,6 +61,8 @@ $(REVISION_SYNTH_DIR)/$(DESIGN).v: $(REVISION_SRC)/applied FORCE
 
 # Elaborate both RTL versions into single-bit gates and find the register
 # inputs whose logic changed, then copy their cones from the new synthesis.
+# The script simulates each changed input after the patch and writes no
+# patch that differs from the new synthesis.
 $(REVISION_DIR)/rtl_release.json: $(RTL_FILES) scripts/elaborate.tcl
 	@mkdir -p $(@D)
 	ELABORATE_FILES="$(RTL_FILES)" ELABORATE_JSON=$@ ELABORATE_LIBERTY="$(REVISION_LIBERTY)" \
@@ -72,13 +74,12 @@ $(REVISION_DIR)/rtl_revision.json: $(REVISION_RTL_FILES) scripts/elaborate.tcl
 	    yosys -q -l $(REVISION_DIR)/rtl_revision.log -c scripts/elaborate.tcl > /dev/null
 
 $(REVISION_DIR)/patch.sha: $(REVISION_DIR)/rtl_release.json $(REVISION_DIR)/rtl_revision.json \
-                           $(SYNTH_DIR)/$(DESIGN).v $(REVISION_SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds \
-                           scripts/eco_patch.py FORCE
+                           $(REVISION_SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds scripts/eco_patch.py FORCE
 	$(call update_stamp)
 
 $(REVISION_DIR)/patch.txt: $(REVISION_DIR)/patch.sha
 	python3 scripts/eco_patch.py --old-rtl $(REVISION_DIR)/rtl_release.json --new-rtl $(REVISION_DIR)/rtl_revision.json \
-	    --old-synth $(SYNTH_DIR)/$(DESIGN).v --new-synth $(REVISION_SYNTH_DIR)/$(DESIGN).v \
+	    --new-synth $(REVISION_SYNTH_DIR)/$(DESIGN).v \
 	    --layout $(FINAL_DIR)/$(DESIGN).v $(addprefix --lib ,$(REVISION_LIBERTY)) --prefix $(REVISION_PREFIX) \
 	    --out $@ | tee $(REVISION_DIR)/patch.log
 
@@ -91,6 +92,17 @@ $(REVISION_FINAL_DIR)/$(DESIGN).gds: $(REVISION_ECO_DIR)/$(DESIGN).def flow/gds.
 	$(PYTHON_EXE) flow/gds.py --def $(REVISION_FINAL_DIR)/$(DESIGN).def --settings flow/settings.tcl --out $@
 
 revision-final: $(REVISION_FINAL_DIR)/$(DESIGN).gds
+
+# The patch's own check must fail on a patch with one input on a wrong net.
+revision-patch-selftest: $(REVISION_DIR)/patch.txt
+	@if python3 scripts/eco_patch.py --old-rtl $(REVISION_DIR)/rtl_release.json --new-rtl $(REVISION_DIR)/rtl_revision.json \
+	        --new-synth $(REVISION_SYNTH_DIR)/$(DESIGN).v --layout $(FINAL_DIR)/$(DESIGN).v \
+	        $(addprefix --lib ,$(REVISION_LIBERTY)) --prefix $(REVISION_PREFIX) --spoil \
+	        --out $(REVISION_DIR)/patch_spoiled.txt > $(REVISION_DIR)/patch_selftest.log 2>&1; then \
+	    echo "revision-patch-selftest: FAIL, the spoiled patch passed"; exit 1; \
+	fi
+	@grep -E "spoiled|FAIL|agrees" $(REVISION_DIR)/patch_selftest.log
+	@echo "revision-patch-selftest: PASS, the spoiled patch was refused"
 
 # Frozen-layout exceptions of the revision's sign-off: the cells that the
 # ECO swept. The file is committed, so a change of the ECO shows in review.
@@ -117,12 +129,12 @@ revision-bench: $(REVISION_DIR)/design.json
 	signoff run $(REVISION_CONFIG) -j $(THREADS) --only lock,design,bench --out $(REVISION_DIR)/signoff-bench
 
 # the revision's part of every landing
-revision-ci: revision-model-test revision-cases-check $(REVISION_DIR)/design.json revision-final
+revision-ci: revision-model-test revision-cases-check $(REVISION_DIR)/design.json revision-final revision-patch-selftest
 	$(REVISION_CHECK_MAKE) xcheck-rtl bench-ci check-route
 	$(MAKE) --no-print-directory revision-check-floorplan
 
 # the checks of a sign-off
-revision-checks: $(REVISION_DIR)/design.json revision-final revision-check-floorplan
+revision-checks: $(REVISION_DIR)/design.json revision-final revision-check-floorplan revision-patch-selftest
 	$(REVISION_CHECK_MAKE) check-route check-route-selftest scan-sim scan-sim-selftest bist-faults-sim \
 	    bist-faults-selftest xcheck xcheck-selftest equiv equiv-selftest handoff handoff-check handoff-check-selftest \
 	    handoff-timing-check handoff-timing-check-selftest

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import random
 import re
 import sys
 from collections import defaultdict
@@ -366,33 +367,115 @@ def changed_rtl_sinks(old_path, new_path):
 
 
 
+
+# Random simulation of a net's cone, 64-bit words at a time: register and
+# macro outputs and ports take random values, scan_en and test_mode 0.
+class Simulator:
+    def __init__(self, netlist, cells, width, seed):
+        self.netlist = netlist
+        self.structure = Structure(netlist, cells, set())
+        self.cells = cells
+        self.mask = (1 << width) - 1
+        self.width = width
+        self.seed = seed
+        self.values = {}
+        self.expressions = {}
+
+    def leaf(self, name):
+        if name in ("PORT:scan_en", "PORT:test_mode"):
+            return 0
+        generator = random.Random(f"{self.seed}:{name}")
+        return generator.getrandbits(self.width)
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.expressions:
+            text = self.cells[master]["functions"][pin]
+            text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            self.expressions[key] = compile(text, key[0], "eval")
+        return self.expressions[key]
+
+    def value(self, net):
+        structure = self.structure
+        stack = [structure.resolve(net)]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current.startswith("1'b"):
+                self.values[current] = self.mask if current.endswith("1") else 0
+                stack.pop()
+                continue
+            if current not in structure.driver:
+                self.values[current] = self.leaf("PORT:" + current)
+                stack.pop()
+                continue
+            instance, pin = structure.driver[current]
+            master, pins = self.netlist.instances[instance]
+            if structure.is_state(master):
+                self.values[current] = self.leaf(f"STATE:{instance}/{pin}")
+                stack.pop()
+                continue
+            inputs = {name: structure.resolve(value) for name, value in pins.items()
+                      if pin_direction(self.cells, master, name) != "output"}
+            missing = [value for value in inputs.values() if value not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            environment = {name: self.values[value] for name, value in inputs.items()}
+            self.values[current] = eval(self.function(master, pin), {}, environment) & self.mask
+        return self.values[structure.resolve(net)]
+
+
+def patched_layout(layout, patch, sinks):
+    # the layout's netlist with the patch applied, for simulation
+    copy = Netlist.__new__(Netlist)
+    copy.inputs, copy.outputs, copy.aliases, copy.buses = layout.inputs, layout.outputs, layout.aliases, layout.buses
+    copy.instances = dict(layout.instances)
+
+    def net_of(reference):
+        kind = next(iter(reference))
+        if kind == "pin":
+            instance, pin = reference["pin"]
+            return layout.instances[instance][1][pin]
+        return reference[kind]
+    for instance in patch.instances.values():
+        copy.instances[instance["name"]] = (instance["master"],
+                                            {pin: net_of(reference) for pin, reference in instance["pins"].items()})
+    for sink in sinks:
+        master, pins = copy.instances[sink["instance"]]
+        pins = dict(pins)
+        pins[sink["pin"]] = net_of(sink["net"])
+        copy.instances[sink["instance"]] = (master, pins)
+    return copy
+
+
 # Copy the fan-in of each changed sink from the new netlist into the layout
 class Patch:
-    def __init__(self, old, new, layout, cells, transparent, prefix):
-        self.old, self.new, self.layout = old, new, layout
+    def __init__(self, new, layout, cells, transparent, prefix):
+        self.new, self.layout = new, layout
         self.cells = cells
         self.transparent = transparent
         self.prefix = prefix
-        self.old_structure = Structure(old, cells, transparent)
+
+        # Key the layout's own nets. Names of the synthesis cannot be trusted
+        # there: the release's repairs reused cells in inverter pairs, so a
+        # cell may keep its name and drive the complement.
+        self.layout_structure = Structure(layout, cells, transparent)
         self.new_structure = Structure(new, cells, transparent)
-        self.new_structure.interned = self.old_structure.interned
-        self.new_structure.inverse = self.old_structure.inverse = {}
-        self.old_by_key = {}
-        for net in list(self.old_structure.driver):
-            instance, pin = self.old_structure.driver[net]
-            master = old.instances[instance][0]
-            key = self.old_structure.key(net)
-            if base_type(master) in transparent or not self.usable(instance, master):
+        self.new_structure.interned = self.layout_structure.interned
+        self.new_structure.inverse = self.layout_structure.inverse = {}
+        self.layout_by_key = {}
+        for net in list(self.layout_structure.driver):
+            instance, pin = self.layout_structure.driver[net]
+            if base_type(layout.instances[instance][0]) in transparent:
                 continue
-            self.old_by_key.setdefault(key, (instance, pin))
+            self.layout_by_key.setdefault(self.layout_structure.key(net), (instance, pin))
         self.instances = {}
         self.nets = set()
         self.reused = 0
-
-    def usable(self, instance, master):
-        # the layout still has the cell, maybe at another size
-        placed = self.layout.instances.get(instance)
-        return placed is not None and base_type(placed[0]) == base_type(master)
 
     def through_buffers(self, net):
         # Buffers of the new netlist are not copied: the repair after the
@@ -421,7 +504,7 @@ class Patch:
             if instance not in self.layout.instances:
                 raise SystemExit(f"eco_patch: {instance} of the new netlist is not in the layout")
             return {"pin": [instance, pin]}
-        match = self.old_by_key.get(structure.key(net))
+        match = self.layout_by_key.get(structure.key(net))
         if match is not None:
             self.reused += 1
             return {"pin": list(match)}
@@ -447,15 +530,18 @@ class Patch:
                 continue
             master, pins = self.new.instances[current]
             connections = {}
+            meanings = {}
             waiting = False
             for pin, net in sorted(pins.items()):
                 if pin_direction(self.cells, master, pin) == "output":
                     connections[pin] = {"new": self.prefix + "n" + self.new_structure.resolve(net).strip("_")}
+                    meanings[pin] = self.new_structure.resolve(net)
                     continue
                 resolved = self.through_buffers(net)
+                meanings[pin] = resolved
                 driver = self.new_structure.driver.get(resolved)
                 if driver is not None and not self.new_structure.is_state(self.new.instances[driver[0]][0]) \
-                        and self.new_structure.key(resolved) not in self.old_by_key \
+                        and self.new_structure.key(resolved) not in self.layout_by_key \
                         and self.prefix + driver[0].strip("_") not in self.instances:
                     pending.append(driver[0])
                     waiting = True
@@ -468,7 +554,7 @@ class Patch:
                 if "new" in reference:
                     self.nets.add(reference["new"])
             self.instances[current_name] = {"name": current_name, "master": master, "pins": connections,
-                                            "source": current}
+                                            "source": current, "meanings": meanings}
         output = [reference for pin, reference in self.instances[name]["pins"].items()
                   if pin_direction(self.cells, self.new.instances[instance][0], pin) == "output"]
         return output[0]
@@ -478,12 +564,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old-rtl", required=True, help="elaborated released RTL (JSON)")
     parser.add_argument("--new-rtl", required=True, help="elaborated patched RTL (JSON)")
-    parser.add_argument("--old-synth", required=True, help="synthesized netlist of the released RTL")
     parser.add_argument("--new-synth", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist written from the released layout")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, once each")
     parser.add_argument("--prefix", default="eco12_", help="prefix of new instance and net names")
-    parser.add_argument("--out", required=True, help="patch file (JSON)")
+    parser.add_argument("--vectors", type=int, default=4096, help="random vectors of the patch's check")
+    parser.add_argument("--seed", default="1", help="seed of the random vectors")
+    parser.add_argument("--spoil", action="store_true",
+                        help="connect one reused net to the wrong layout cell, to show that the check fails")
+    parser.add_argument("--out", required=True, help="patch file")
     arguments = parser.parse_args()
 
     # state inputs and outputs whose logic the RTL change touches
@@ -498,16 +587,15 @@ def main():
     transparent = {base_type(name) for name, cell in cells.items()
                    if not cell["state"] and len(cell["functions"]) == 1
                    and list(cell["functions"].values())[0].strip() == "A"}
-    old = Netlist(arguments.old_synth)
     new = Netlist(arguments.new_synth)
     layout = Netlist(arguments.layout)
-    print(f"eco_patch: {len(old.instances)} old, {len(new.instances)} new and {len(layout.instances)} layout cells")
+    print(f"eco_patch: {len(new.instances)} cells in the new netlist and {len(layout.instances)} in the layout")
 
     # find each changed sink in the new netlist by its register or instance name
     registers = {}
     for instance, (master, pins) in new.instances.items():
         registers[re.sub(r"\$_[A-Z0-9_]+_$", "", instance)] = instance
-    patch = Patch(old, new, layout, cells, transparent, arguments.prefix)
+    patch = Patch(new, layout, cells, transparent, arguments.prefix)
     sinks = []
     for label, pin in changed:
         if label == "PORT":
@@ -521,6 +609,45 @@ def main():
         reference = patch.reference(pins[pin])
         sinks.append({"instance": instance, "pin": pin, "net": reference})
         print(f"eco_patch: {instance}/{pin} takes {reference}")
+
+    # for the check's self-test, give one reused input another cell's net
+    if arguments.spoil:
+        references = [(instance, pin, reference) for instance in patch.instances.values()
+                      for pin, reference in sorted(instance["pins"].items()) if "pin" in reference]
+        first, pin, reference = references[0]
+        other = next(item[2] for item in references if item[2] != reference)
+        first["pins"][pin] = other
+        print(f"eco_patch: spoiled {first['name']}/{pin}, now on {other['pin'][0]}/{other['pin'][1]}")
+
+    # Simulate the new netlist and the patched layout side by side: every pin
+    # of every new cell and every changed input must carry the same values in
+    # both. A patch that differs anywhere is not written. Pins inside the
+    # cones are checked too, because a peak decision rarely passes all of its
+    # compares under random values and hides a wrong input behind them.
+    reference_simulator = Simulator(new, cells, arguments.vectors, arguments.seed)
+    patched_simulator = Simulator(patched_layout(layout, patch, sinks), cells, arguments.vectors, arguments.seed)
+    checked = differing = 0
+    for instance in patch.instances.values():
+        pins = patched_simulator.netlist.instances[instance["name"]][1]
+        for pin, meaning in instance.get("meanings", {}).items():
+            checked += 1
+            if reference_simulator.value(meaning) != patched_simulator.value(pins[pin]):
+                differing += 1
+                if differing <= 10:
+                    print(f"eco_patch: {instance['name']}/{pin} differs from {meaning} of the new netlist")
+    for sink in sinks:
+        master, pins = new.instances[sink["instance"]]
+        expected = reference_simulator.value(pins[sink["pin"]])
+        got = patched_simulator.value(patched_simulator.netlist.instances[sink["instance"]][1][sink["pin"]])
+        misses = bin(expected ^ got).count("1")
+        checked += 1
+        differing += misses > 0
+        print(f"eco_patch: {sink['instance']}/{sink['pin']} agrees with the new netlist in "
+              f"{arguments.vectors - misses} of {arguments.vectors} random vectors")
+    print(f"eco_patch: {checked - differing} of {checked} pins of the patch agree with the new netlist "
+          f"in {arguments.vectors} random vectors")
+    if differing:
+        raise SystemExit(f"eco_patch: FAIL, {differing} pins differ from the new netlist after the patch")
 
     print(f"eco_patch: {len(patch.instances)} cells to add, {len(patch.nets)} new nets, "
           f"{patch.reused} connections to nets of the layout")
