@@ -219,3 +219,93 @@ Release 1.1 added placement blockages at the macros' corners to end the last glo
      - low
      - On the placement grid the spine and the band are 209.17 um each, with columns A and C 10.16 and 10.37 um inside the core's west and east edges.
      - macro positions of the placed DEF
+
+Revision 1.2 ECO
+----------------
+
+The plan's section "Revision 1.2 ECO" was reviewed against the requirements and the change request alone, by a reviewer who did not see the scripts, the layouts or the reports. Findings EC-1 to EC-15 and their answers are below. Where a finding asked for a run that was not made, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EC-1
+     - A repair aimed at 0.3 ns on estimated wires, with estimates 0.3 to 0.6 ns optimistic, leaves the peak decisions between -0.3 and 0 ns after extraction, and the plan did not state the +0.151 and +0.135 ns gate.
+     - high
+     - Up to three repair rounds on extracted wires follow the first route. The plan now states the gate, and a path that stays below it is named in the run record.
+     - sign-off slack of the revision in func, shift and bist at every corner; run record "ECO 1"
+   * - EC-2
+     - A score exactly equal to THRESHOLD is rare under random stimulus, so a bench that never plays one passes a strict compare too. A patch applied with fuzz could land on a neighbour compare of the same form.
+     - high
+     - The directed run threshold_boundary plays a positive, a negative and a saturated peak with THRESHOLD at the score and one above it, and reads ID. The patches are applied with no fuzz.
+     - threshold_boundary on the patched RTL (pass) and on the release 1.1 RTL (20 failed checks); sign-off bench, coverage and mutants on the patched RTL
+   * - EC-3
+     - The final netlist compared only with the patched synthesis would pass a synthesis fault in a copied cone, and nothing would show that the other registers stay.
+     - high
+     - Sign-off compares the final netlist with the patched synthesis and with the patched RTL. The RTL comparison keys every input of every register, macro and clock gate (clock, reset and data pins) and every output, and only the three named inputs differ. Scan is compared by simulation.
+     - sign-off equiv and rtl; make revision-checks (scan shift through all 16 chains on the revision's netlist)
+   * - EC-4
+     - Release nets that gain loads or buffers also time release paths, and a rerouted net can change a scan path's hold, where the repair may not act.
+     - high
+     - The repair may act on the nets ahead of the new logic up to the registers. Every path is timed by sign-off, and a release path that moved is named in the run record.
+     - sign-off slack and clocks of the revision; run record "ECO 1"
+   * - EC-5
+     - With the reset THRESHOLD unstated, a reset of 0 would make flat areas pass, and a reset of +32767 would let saturated scores through before software configures the block.
+     - medium
+     - The reset THRESHOLD is 0x7FFF and the reset template gives every score 0. "Assabet-NCC interface", section "Peaks", states what each revision reports at reset and with a loaded template.
+     - threshold_boundary (saturated peak at the reset THRESHOLD)
+   * - EC-6
+     - Freeing the release nets ahead of the new logic would let the repair upsize a release driver in place.
+     - medium
+     - No fix needed. Only those nets are freed; every release cell stays dont_touch, so none can be resized. The plan says so.
+     - sign-off frozen figure cells_resized
+   * - EC-7
+     - The router can change wires of nets not on the list, fill changes are not counted, and an exception list taken from the sweep cannot catch an over-sweep. Scan and grid are not in the frozen list, and no GDS comparison is made.
+     - medium
+     - Sign-off counts rerouted nets and changed cells from the layouts itself, and the goals bound its figures. A cell swept wrongly changes a function, which the equivalence checks would show. The grid and scan are checked by sign-off grid and the scan shift. A GDS comparison against release 1.1 was not run.
+     - sign-off frozen, goals, grid, equiv and rtl; make revision-checks
+   * - EC-8
+     - If make does not rebuild release 1.1 exactly, the frozen start differs from the signed-off layout.
+     - medium
+     - make rebuilds release 1.1 from the committed files, and the release run signs it off again before the revision.
+     - release run of revision 1.2 (both configurations from one clean checkout); DEF checksum in run record "ECO 1"
+   * - EC-9
+     - Room near nms is not shown, a wider cell may not fit a swept cell's place, and two new cells could claim one place.
+     - medium
+     - Each swept place is taken once. The legalizer moves only new cells into free sites, and the ECO's placement check must pass.
+     - check_placement in the ECO stage; sign-off placement
+   * - EC-10
+     - Rerouted nets can break antenna rules, and the density of the changed area is not checked.
+     - medium
+     - The stage checks antennas and repairs them with diodes where needed. The layout uses standard fill cells only, as release 1.1 does, and the whole GDS goes through the kit's DRC deck.
+     - sign-off antenna and drc
+   * - EC-11
+     - The spare proposal's free area and utilization used two denominators without saying so.
+     - medium
+     - The table now names both: the core outside the macros and the rows outside the halos and corner blockages.
+     - plan, section "Spare cells"
+   * - EC-12
+     - One tie cell per spare group drives 57 inputs against the library's fanout limit of 8.
+     - low
+     - Eight tie cells a group, and the areas are recomputed.
+     - plan, section "Spare cells" (not built)
+   * - EC-13
+     - The 32 XNOR2 of a metal-only peak change come from about eight groups up to 200 um apart, too far for a path with 0.24 ns of slack.
+     - low
+     - Kept as a stated limit of the proposal: a base revision that plans such a change needs denser groups near nms.
+     - plan, section "Spare cells" (not built)
+   * - EC-14
+     - 320 + 90 + 150 is 560, not 550, and the goals were set from the wrong sum.
+     - low
+     - The estimate is 560 cells and 1,060 nets, and the goals are 1,120 and 2,120.
+     - sign-off goals of the revision
+   * - EC-15
+     - The hand-off views and the crossings of THRESHOLD into the core are not covered by the ECO's outputs.
+     - low
+     - make handoff builds the revision's LEF, Liberty, SDC, netlists and SPEF, those that differ from release 1.1 are committed, and sign-off compares them. The crossings check runs on the revision.
+     - sign-off rebuilt and crossings of the revision

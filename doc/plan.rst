@@ -502,7 +502,9 @@ The changed logic is found on the RTL, not on the netlists. Synthesis restructur
    * - u_ring_node.read_value[0]
      - bit 0 of the ring node's read data, which carries the changed bit of ID
 
-For each changed register input the build takes its fan-in cone from the patched synthesis, back to registers, macros and ports. Where a net of the cone has a structurally equal net in the release's synthesis whose driving cell still exists in the layout (same instance name and function, any drive strength), the layout's net is used. Only the rest of the cone is copied, as new cells whose names begin with ``eco12_``. Buffers of the synthesis are not copied, because the new nets are buffered in the layout.
+For each changed register input the build takes its fan-in cone from the patched synthesis, back to registers, macros and ports. Where a net of the cone has a structurally equal net in the layout's own netlist (any drive strength, through buffers and inverter pairs), the layout's net is used. Only the rest of the cone is copied, as new cells whose names begin with ``eco12_``. Buffers of the synthesis are not copied, because the new nets are buffered in the layout. Matching by the synthesis's instance names is not safe: the release's repairs reused some of those cells in inverter pairs, so a cell may keep its name and drive the complement, and a first patch built that way failed sign-off's equivalence check on both peak decisions.
+
+Before the patch is used, the build simulates 4,096 random vectors through the patched synthesis and through the layout with the patch applied, and refuses the patch if any pin of a new cell or any changed register input differs. Pins inside the cones are compared too, because a peak decision rarely passes all of its compares under random values and would hide a wrong input behind them. A patch with one input moved to another net must fail this check. Random vectors cannot show a difference that only a rare value exposes, such as a score exactly equal to THRESHOLD, so the proofs of sign-off remain the test of record.
 
 The patch is applied to the routed database of release 1.1 as make builds it from the committed files. The new nets and cells are created, each changed register input is moved to its new net, and the cells that drove only the old input are swept. Registers, macros, tie cells and the clock tree are never swept.
 
@@ -525,8 +527,8 @@ The size follows from the patch and from the repairs that the new cells need. Th
      - Estimate
      - Sign-off goal
    * - cells added
-     - about 550 (320 patch cells, 90 buffers, 150 from the setup repair)
-     - at most 1,100
+     - about 560 (320 patch cells, 90 buffers, 150 from the setup repair)
+     - at most 1,120
    * - cells removed
      - about 300
      - listed by name in the frozen-layout exceptions
@@ -537,10 +539,10 @@ The size follows from the patch and from the repairs that the new cells need. Th
      - 0
      - none possible, every release cell is dont_touch
    * - nets routed again
-     - about 1,050 (550 new, 500 of the release)
-     - at most 2,100
+     - about 1,060 (560 new, 500 of the release)
+     - at most 2,120
 
-The sign-off goals on cells added and nets routed again are twice the estimates, and no cell may move. The area of the patch is small against the 537,000 um2 of fill cells in the release layout (the 206 a221oi cells take 14.5 um2 each, about 3,000 um2).
+The sign-off goals on cells added and nets routed again are twice the estimates, and no cell may move. Sign-off counts the cells and nets itself, from the layouts, not from the ECO's report. Setup and hold must stay at least at release 1.1's +0.151 and +0.135 ns in every mode and corner of sign-off; a path that ends below that after the repair rounds is named in the run record of the revision with its cause. Sign-off proves the final netlist equal to the patched synthesis (equiv) and to the patched RTL (rtl), so a fault of the synthesis in a copied cone, and a change of any register outside the three, would fail there. The area of the patch is small against the 537,000 um2 of fill cells in the release layout (the 206 a221oi cells take 14.5 um2 each, about 3,000 um2).
 
 Spare cells
 ~~~~~~~~~~~
@@ -549,7 +551,7 @@ A later base revision can carry spare cells, so that a change of this size can b
 
 A metal-only ECO cannot copy the cone of a new synthesis, which took 320 cells here. It must add the smallest logic to the release's own netlist. The inclusive compare of one lane is the existing strict compare ORed with an equality term. The equality term takes 16 XNOR2 cells, one for each bit of the score and the threshold, and a tree of 15 two-input gates (10 NAND2, 5 NOR2), and the OR takes a NOR2 and an inverter. That is 33 cells a lane and 66 for both, because each lane compares its own score. The ID bit needs bit 0 of the read mux ORed with the decode of address 0x00 on ring_in_data, another NOR2 and inverter. The eight bits that are 1 in the release's ID value use the same decode, so it may already exist as a net of the layout. If it does not, the decode of the 8 bits takes 7 more two-input gates. The change therefore needs 68 cells (32 XNOR2, 20 NAND2, 13 NOR2, 3 inverters), or 75 with the decode. The new inputs add two loads to each threshold bit and one to each score bit that the lanes compare. A new load can hang on any copy of its signal in a buffer tree that has room, and only where none has room is a spare buffer needed.
 
-A spare group holds the cells below, with every input tied low through the group's tie cell and every output open. The cells are dont_touch, and the groups are placed after global placement. The scan flip-flop is the type that the design uses, so that a register added later can be stitched into a chain. The sizes are those of the kit's LEF, with one site of 0.48 x 3.78 um.
+A spare group holds the cells below, with every input tied low and every output open. The group's 57 inputs need eight tie cells, because the library's fanout limit of 8 holds for tie nets too. The cells are dont_touch, and the groups are placed after global placement. The scan flip-flop is the type that the design uses, so that a register added later can be stitched into a chain. The sizes are those of the kit's LEF, with one site of 0.48 x 3.78 um.
 
 .. list-table::
    :header-rows: 1
@@ -606,15 +608,15 @@ A spare group holds the cells below, with every input tied low through the group
      - 35
      - 63.5
    * - sg13g2_tielo
-     - 1
+     - 8
      - 1.92
-     - 4
-     - 7.3
+     - 32
+     - 58.1
    * - group
-     - 26
-     - 82.08 in all
-     - 171
-     - 310.3
+     - 33
+     - 95.52 in all
+     - 199
+     - 361.4
 
 One group is placed in each 100 x 100 um tile of the core that holds logic. On a grid from the core's lower-left corner the release layout has 386 such tiles, so the base revision would carry 386 groups.
 
@@ -625,15 +627,15 @@ One group is placed in each 100 x 100 um tile of the core that holds logic. On a
    * - Spares at one group a tile
      - Value
    * - groups, cells
-     - 386, 10,036 (113,773 placed cells with those of release 1.1)
+     - 386, 12,738 (116,475 placed cells with those of release 1.1)
    * - area
-     - 119,800 um2, 5.9% of the 2,022,909 um2 of placed cells
+     - 139,500 um2, 6.9% of the 2,022,909 um2 of placed cells
    * - against the free sites
-     - 20% of about 602,000 um2 of free sites in the rows of release 1.1 (537,000 um2 of them fill)
+     - 23% of about 602,000 um2 of free sites in the rows of release 1.1 (537,000 um2 of them fill); the rows leave out the macros' halos and the corner blockages, so they hold 2,625,000 um2, not the 2,946,952 um2 of the core outside the macros
    * - utilization
-     - 72.7% instead of 68.6%, at the frozen outline
+     - 73.4% instead of 68.6% of the core outside the macros, at the frozen outline (81.9% instead of 77.1% of the rows)
 
-The frozen outline has room for them, but 52 tiles of release 1.1 have less than 400 um2 of free sites, where a group would take the last of them or move to a neighbouring tile. Whether routing still ends without overflow at 72.7% must be shown by the base revision's own placement and route.
+The frozen outline has room for them, but 52 tiles of release 1.1 have less than 400 um2 of free sites, where a group would take the last of them or move to a neighbouring tile. Whether routing still ends without overflow at 73.4% must be shown by the base revision's own placement and route.
 
 Such an ECO is limited in three ways:
 

@@ -33,8 +33,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1100
+max = 1120
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2100
+max = 2120
