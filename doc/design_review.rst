@@ -237,7 +237,7 @@ The plan's section "Revision 1.2 ECO" was reviewed against the requirements and 
    * - EC-1
      - A repair aimed at 0.3 ns on estimated wires, with estimates 0.3 to 0.6 ns optimistic, leaves the peak decisions between -0.3 and 0 ns after extraction, and the plan did not state the +0.151 and +0.135 ns gate.
      - high
-     - Up to three repair rounds on extracted wires follow the first route. The plan now states the gate, and a path that stays below it is named in the run record.
+     - The first repair now aims at 0.5 ns, since at 0.3 ns the peak decisions ended 0.03 ns short after extraction, and up to three repair rounds on extracted wires follow the first route. The plan states the gate, and a path that stays below it is named in the run record.
      - sign-off slack of the revision in func, shift and bist at every corner; run record "ECO 1"
    * - EC-2
      - A score exactly equal to THRESHOLD is rare under random stimulus, so a bench that never plays one passes a strict compare too. A patch applied with fuzz could land on a neighbour compare of the same form.

@@ -510,7 +510,7 @@ The patch is applied to the routed database of release 1.1 as make builds it fro
 
 Every cell of the release is held fixed (status FIRM) for the whole stage, so that no placement, repair or legalization can move it. A new cell that shares at least two input nets with a swept cell takes that cell's place, because the release's placement chose it for the same logic: 198 of the 320 patch cells do so. Each other new cell is placed at the weighted centre of its neighbours, 40 times over, with a link between two new cells weighing four times a link to a release cell, so that the chains of the new cone stay together. Without the swept places, the comparators' chains of AOI gates zigzagged 40 to 100 um a stage and missed setup by 2 to 5 ns.
 
-The repairs may change only new cells, the nets that reach them and the nets of the release's logic ahead of them up to the registers. Every other cell and net is dont_touch, so no path of the release alone changes. Buffers for fanout and slew come first, then a setup repair on estimated wires aimed at 0.3 ns of slack, because estimates read the new chains 0.3 to 0.6 ns faster than extraction. The legalizer then moves only the new cells into free sites. Fill cells that a new cell covers are taken out, every other fill cell is put back under its own name and in its own place, and the remaining gaps get new fill.
+The repairs may change only new cells, the nets that reach them and the nets of the release's logic ahead of them up to the registers. Every other cell and net is dont_touch, so no path of the release alone changes. Buffers for fanout and slew come first, then a setup repair on estimated wires aimed at 0.5 ns of slack, because estimates read the new chains 0.3 to 0.6 ns faster than extraction. Aimed at 0.3 ns, the peak decisions ended 0.03 ns short of zero after extraction. The legalizer then moves only the new cells into free sites. Fill cells that a new cell covers are taken out, every other fill cell is put back under its own name and in its own place, and the remaining gaps get new fill.
 
 Only the nets whose pins changed (a new, removed, resized or moved cell on them) lose their wires, and an incremental global route and a detailed route route them again. Up to three rounds then repair setup and hold on extracted wires, again on the new logic only, each routing again what it changed. Antennas are checked and repaired if needed. The revision's ECO stage reports the cells added, removed, resized and moved and the nets routed again, and writes the revision's DEF, GDS and netlists.
 

@@ -14,8 +14,10 @@ set eco_padding 0
 
 # timing repair
 # Estimates read the new logic 0.3 to 0.6 ns faster than extraction did in
-# the ECO's trial runs, so the repair on estimated wires aims further.
-set eco_estimate_margin 0.3
+# the ECO's trial runs, so the repair on estimated wires aims further. At 0.3
+# the peak decisions ended 0.03 ns short after extraction, at 0.5 above the
+# release's own worst path.
+set eco_estimate_margin 0.5
 # Rounds of repair on extracted wires after the first route
 set eco_timing_rounds 3
 # The release's ECO weighs 10% of area against 1% of the period, which
