@@ -112,11 +112,14 @@ revision-except: $(REVISION_ECO_DIR)/$(DESIGN).def scripts/frozen_except.py
 	python3 scripts/frozen_except.py $(REVISION_ECO_DIR)/changes.rpt --out $(REVISION_EXCEPT)
 
 # The release's checks run on the revision in its own build folder, with the
-# copy's RTL and benches, and with the revision's layout taken as built.
+# copy's RTL and benches, and with the revision's layout taken as built. The
+# folders that the release exports are named again, or the sub-make would
+# write the release's views.
 REVISION_CHECK_MAKE = $(REVISION_SUBMAKE) SIM_RTL_FILES="$(REVISION_RTL_FILES)" EQUIV_RTL_FILES="$(REVISION_RTL_FILES)" \
     XCHECK_BENCH="$(SIM_KIT_MODELS) $(REVISION_SRC)/tb/xcheck_tb.sv --top xcheck_tb" \
     BIST_FAULTS_BENCH="$(subst tb/,$(REVISION_SRC)/tb/,$(BIST_FAULTS_BENCH))" \
     SIGNOFF_CONFIG=$(REVISION_CONFIG) VIEWS_DIR=views/r12 \
+    HANDOFF_DIR=$(REVISION_DIR)/handoff TIMING_VIEWS_DIR=$(REVISION_DIR)/timing_views \
     -o $(REVISION_SYNTH_DIR)/$(DESIGN).v -o $(REVISION_ECO_DIR)/$(DESIGN).def -o $(REVISION_ECO_DIR)/$(DESIGN).odb \
     -o $(REVISION_FINAL_DIR)/$(DESIGN).gds
 
@@ -129,8 +132,10 @@ revision-bench: $(REVISION_DIR)/design.json
 	signoff run $(REVISION_CONFIG) -j $(THREADS) --only lock,design,bench --out $(REVISION_DIR)/signoff-bench
 
 # the revision's part of every landing
-revision-ci: revision-model-test revision-cases-check $(REVISION_DIR)/design.json revision-final revision-patch-selftest
-	$(REVISION_CHECK_MAKE) xcheck-rtl bench-ci check-route
+# Coverage and mutants of the copy are measured by make signoff, to keep CI
+# within half an hour.
+revision-ci: revision-model-test revision-cases-check revision-bench revision-final revision-patch-selftest
+	$(REVISION_CHECK_MAKE) xcheck-rtl check-route
 	$(MAKE) --no-print-directory revision-check-floorplan
 
 # the checks of a sign-off

@@ -468,10 +468,16 @@ class Patch:
         self.new_structure.interned = self.layout_structure.interned
         self.new_structure.inverse = self.layout_structure.inverse = {}
         self.layout_by_key = {}
+        # An input port is taken behind its input buffer, as the release's own
+        # logic takes it.
         for net in list(self.layout_structure.driver):
             instance, pin = self.layout_structure.driver[net]
-            if base_type(layout.instances[instance][0]) in transparent:
-                continue
+            master, pins = layout.instances[instance]
+            if base_type(master) in transparent:
+                inputs = [self.layout_structure.resolve(value) for name, value in pins.items()
+                          if pin_direction(cells, master, name) != "output"]
+                if not inputs or inputs[0] in self.layout_structure.driver or inputs[0] not in layout.inputs:
+                    continue
             self.layout_by_key.setdefault(self.layout_structure.key(net), (instance, pin))
         self.instances = {}
         self.nets = set()
@@ -497,6 +503,10 @@ class Patch:
         if net.startswith("1'b"):
             return self.constant(net)
         if net not in structure.driver:
+            match = self.layout_by_key.get(structure.key(net))
+            if match is not None:
+                self.reused += 1
+                return {"pin": list(match)}
             return {"port": net}
         instance, pin = structure.driver[net]
         master = self.new.instances[instance][0]
