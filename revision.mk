@@ -18,7 +18,7 @@ REVISION_RUNS := +test=threshold_boundary
 REVISION_LIBERTY = $(shell echo 'source flow/settings.tcl; puts $$corner_libs(slow)' | tclsh)
 
 .PHONY: revision revision-final revision-bench revision-ci revision-checks revision-handoff revision-signoff \
-        revision-model-test revision-cases-check revision-check-floorplan revision-except revision-patch-selftest
+        revision-model-test revision-cases-check revision-check-floorplan revision-except revision-patch-selftest revision-views
 
 revision: revision-final
 
@@ -146,6 +146,13 @@ revision-checks: $(REVISION_DIR)/design.json revision-final revision-check-floor
 
 revision-handoff: revision-final
 	$(REVISION_CHECK_MAKE) handoff
+
+# Copy the revision's LEF, Liberty models and integration constraints into
+# views/r12, for sign-off to compare with a rebuild. Every one of them
+# differs from release 1.1's.
+revision-views: revision-handoff
+	@mkdir -p views/r12
+	cp $(addprefix $(REVISION_DIR)/handoff/$(DESIGN),.lef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc _bist.sdc) views/r12/
 
 revision-signoff: revision-checks
 	signoff run $(REVISION_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(REVISION_DIR)/signoff-full

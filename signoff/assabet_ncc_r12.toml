@@ -38,3 +38,17 @@ max = 1120
 [[goal]]
 figure = "nets_rerouted"
 max = 2120
+
+# Hand-off views of the revision, rebuilt from its final layout by make
+# handoff and copied by make revision-views
+[[rebuilt]]
+committed = "views/r12/assabet_ncc.lef"
+built = "build/rev12/handoff/assabet_ncc.lef"
+
+[[rebuilt]]
+committed = "views/r12/assabet_ncc_*.lib"
+built = "build/rev12/handoff/assabet_ncc_*.lib"
+
+[[rebuilt]]
+committed = "views/r12/assabet_ncc_*.sdc"
+built = "build/rev12/handoff/assabet_ncc_*.sdc"
