@@ -16,3 +16,20 @@ assabet_ncc,setup_slack_ns,0.150922
 assabet_ncc,synth_cells,83594
 assabet_ncc,timed_endpoints,124205
 assabet_ncc,wire_length_um,5.90751e+06
+assabet_ncc_r12,bench_cycles,49152
+assabet_ncc_r12,bench_pixels_per_kcycle,2000
+assabet_ncc_r12,bench_stream_end_ns,311894
+assabet_ncc_r12,bench_stream_start_ns,4700
+assabet_ncc_r12,cell_area_um2,2.02457e+06
+assabet_ncc_r12,core_area_um2,4.87228e+06
+assabet_ncc_r12,die_area_um2,4.96447e+06
+assabet_ncc_r12,excepted_endpoints,4968
+assabet_ncc_r12,exceptions,9
+assabet_ncc_r12,hold_slack_ns,0.133662
+assabet_ncc_r12,max_delays_ns,6.25
+assabet_ncc_r12,period_ns,6.25
+assabet_ncc_r12,power_mw,449.937
+assabet_ncc_r12,setup_slack_ns,0.15048
+assabet_ncc_r12,synth_cells,83475
+assabet_ncc_r12,timed_endpoints,124205
+assabet_ncc_r12,wire_length_um,5.94079e+06
