@@ -112,7 +112,8 @@ revision-except: $(REVISION_ECO_DIR)/$(DESIGN).def scripts/frozen_except.py
 	python3 scripts/frozen_except.py $(REVISION_ECO_DIR)/changes.rpt --out $(REVISION_EXCEPT)
 
 # The release's checks run on the revision in its own build folder, with the
-# copy's RTL and benches, and with the revision's layout taken as built. The
+# copy's RTL and benches, and with the revision's ECO taken as built (its
+# final GDS is not, so that the views follow a new layout). The
 # folders that the release exports are named again, or the sub-make would
 # write the release's views.
 REVISION_CHECK_MAKE = $(REVISION_SUBMAKE) SIM_RTL_FILES="$(REVISION_RTL_FILES)" EQUIV_RTL_FILES="$(REVISION_RTL_FILES)" \
@@ -120,8 +121,7 @@ REVISION_CHECK_MAKE = $(REVISION_SUBMAKE) SIM_RTL_FILES="$(REVISION_RTL_FILES)" 
     BIST_FAULTS_BENCH="$(subst tb/,$(REVISION_SRC)/tb/,$(BIST_FAULTS_BENCH))" \
     SIGNOFF_CONFIG=$(REVISION_CONFIG) VIEWS_DIR=views/r12 \
     HANDOFF_DIR=$(REVISION_DIR)/handoff TIMING_VIEWS_DIR=$(REVISION_DIR)/timing_views \
-    -o $(REVISION_SYNTH_DIR)/$(DESIGN).v -o $(REVISION_ECO_DIR)/$(DESIGN).def -o $(REVISION_ECO_DIR)/$(DESIGN).odb \
-    -o $(REVISION_FINAL_DIR)/$(DESIGN).gds
+    -o $(REVISION_SYNTH_DIR)/$(DESIGN).v -o $(REVISION_ECO_DIR)/$(DESIGN).def -o $(REVISION_ECO_DIR)/$(DESIGN).odb
 
 # floorplan targets on the revision's final layout
 revision-check-floorplan: $(REVISION_FINAL_DIR)/$(DESIGN).gds
@@ -147,12 +147,13 @@ revision-checks: $(REVISION_DIR)/design.json revision-final revision-check-floor
 revision-handoff: revision-final
 	$(REVISION_CHECK_MAKE) handoff
 
-# Copy the revision's LEF, Liberty models and integration constraints into
-# views/r12, for sign-off to compare with a rebuild. Every one of them
-# differs from release 1.1's.
+# Copy the revision's Liberty models and integration constraints, which
+# differ from release 1.1's, into views/r12, for sign-off to compare with a
+# rebuild. Its LEF abstract equals release 1.1's, and sign-off compares it
+# with that one.
 revision-views: revision-handoff
 	@mkdir -p views/r12
-	cp $(addprefix $(REVISION_DIR)/handoff/$(DESIGN),.lef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc _bist.sdc) views/r12/
+	cp $(addprefix $(REVISION_DIR)/handoff/$(DESIGN),_slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc _bist.sdc) views/r12/
 
 revision-signoff: revision-checks
 	signoff run $(REVISION_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(REVISION_DIR)/signoff-full

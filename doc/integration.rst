@@ -137,7 +137,7 @@ Memory BIST tests both ports of all 20 SRAMs with March C- and solid and checker
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout into build/handoff/, and the views of revision 1.2 into build/rev12/handoff/. The LEF abstract, the Liberty models and the integration constraints are also committed, release 1.1's in views/ and revision 1.2's in views/r12/, and sign-off checks that they equal the ones that it rebuilds. Use the views of the revision that you integrate. Revision 1.2 keeps the outline, the pins, their order and the tap landings of release 1.1, but its views differ in the antenna figures of some ports, in the clock arrivals that the integration constraints carry (a few ps) and in the timing arcs.
+``make handoff`` builds every view from the final layout into build/handoff/, and the views of revision 1.2 into build/rev12/handoff/. The LEF abstract, the Liberty models and the integration constraints are also committed, release 1.1's in views/ and revision 1.2's models and constraints in views/r12/, and sign-off checks that they equal the ones that it rebuilds. Use the views of the revision that you integrate. Revision 1.2's LEF abstract is the same file as release 1.1's, so it is not copied. Its Liberty models differ in the timing arcs, and its integration constraints in the clock arrivals that they carry (core_clk 2.2492 ns against 2.2520 ns in function mode at the slow corner).
 
 .. list-table::
    :header-rows: 1

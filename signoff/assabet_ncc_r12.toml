@@ -40,9 +40,10 @@ figure = "nets_rerouted"
 max = 2120
 
 # Hand-off views of the revision, rebuilt from its final layout by make
-# handoff and copied by make revision-views
+# handoff. The LEF abstract is release 1.1's; the models and constraints
+# differ and are copied by make revision-views.
 [[rebuilt]]
-committed = "views/r12/assabet_ncc.lef"
+committed = "views/assabet_ncc.lef"
 built = "build/rev12/handoff/assabet_ncc.lef"
 
 [[rebuilt]]

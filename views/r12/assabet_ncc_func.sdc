@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.2542
-        set ring_clk_arrival 1.6519
+        set core_clk_arrival 2.2520
+        set ring_clk_arrival 1.6487
     }
     typ - typical {
-        set core_clk_arrival 1.4694
-        set ring_clk_arrival 1.0307
+        set core_clk_arrival 1.4681
+        set ring_clk_arrival 1.0289
     }
     fast {
-        set core_clk_arrival 1.0105
-        set ring_clk_arrival 0.6854
+        set core_clk_arrival 1.0099
+        set ring_clk_arrival 0.6844
     }
     default {
         error "unknown corner $corner"

@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.2514
+        set core_clk_arrival 2.2491
     }
     typ - typical {
-        set core_clk_arrival 1.4666
+        set core_clk_arrival 1.4653
     }
     fast {
-        set core_clk_arrival 1.0082
+        set core_clk_arrival 1.0076
     }
     default {
         error "unknown corner $corner"
