@@ -44,3 +44,8 @@ routing_3,timing-driven and routability-driven placement (global route; trial),,
 routing_3,corner blockages of 30 um at 40% density (global route; trial),,,,1,,
 routing_3,corner blockages of 20 um without cells (flow after ECO),0.098,0.000,0.136,0,0,2022909
 signoff_4,release run C: SIGNOFF PASS --release and the project's checks pass (commit 5378235),0.151,0.000,0.135,0,0,2022909
+eco_1,first patch reusing nets by synthesis instance names (trial; equiv failed on s1_peak),,,,,,
+eco_1,new cells at the centre of their neighbours (flow after ECO; trial),-5.280,-7.704,0.133,2,0,2024143
+eco_1,swept places and averaging with setup repair at 0.3 ns (flow after ECO; trial),-0.027,-0.038,0.134,1,0,
+eco_1,revision 1.2 ECO with setup repair at 0.5 ns (flow after ECO),0.097,0.000,0.134,0,0,2024566
+eco_1,release run D: SIGNOFF PASS --release for release 1.1 and revision 1.2 (commit 5c295f9),0.150,0.000,0.134,0,0,2024566

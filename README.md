@@ -1,14 +1,46 @@
 # Assabet-NCC
 
-Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-STEM detector processor, built as one flat block in IHP SG13G2 at 160 MHz at the slow corner. Frames of 12-bit pixels arrive two a cycle on an AXI4-Stream port. Fifteen line buffers hold the window rows, each row keeps a running prefix sum, and a masked, widening adder tree forms the disk sum at every position from the chord differences of those prefixes. Column sums give the mean and energy of the 15 x 15 box, a pipelined divider forms the signed, normalized score without a square root, and 3 x 3 suppression with a threshold and a parabolic subpixel fit turns the local maxima into 64-bit peak records on a second AXI4-Stream port. Configuration comes over a daisy-chained register ring. The block holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains and a memory BIST of all 20 macros.
+Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-STEM detector processor, built as one flat block in IHP SG13G2 at 160 MHz at the slow corner. Frames of 12-bit pixels arrive two a cycle on an AXI4-Stream port. Fifteen line buffers hold the window rows, each row keeps a running prefix sum, and a masked, widening adder tree forms the disk sum at every position from the chord differences of those prefixes. Column sums give the mean and energy of the 15 x 15 box, a pipelined divider forms the signed, normalized score without a square root, and 3 x 3 suppression with a threshold and a parabolic subpixel fit turns the local maxima into 64-bit peak records on a second AXI4-Stream port. Configuration comes over a daisy-chained register ring. The block holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains and a memory BIST of all 20 macros. Revision 1.2 changes the peak threshold to inclusive and the ID value, as a functional ECO on release 1.1's routed layout.
 
 ![Routed layout](doc/layout.png)
 
 The picture shows the routed layout of commit 5378235 (release 1.1): the three macro columns with their pin-facing pairs, the TopMetal1 straps, the slit supply bars over the macro rows at the north and south ends with the five taps a rail, the signal wiring in the channels, and the pins on the west (pixels), east (peaks) and south (ring, test, clocks, scan) edges. It is made by `make readme-picture`.
 
+## Revision 1.2
+
+Revision 1.2 counts a score that equals THRESHOLD as passing it (release 1.1 required it to be greater), so that THRESHOLD is the lowest score that counts, and ID reads 0x4E43_0101 (release 1.1: 0x4E43_0100). Nothing else changes: the ports, pins, outline, grid, macros, clock tree, scan chains and timing targets are release 1.1's. The frozen RTL, testbench and model stay as they are; the revision's changes are the patches in eco/, which the build applies to a copy of them ("Assabet-NCC interface", sections "Peaks" and "Registers", states both revisions).
+
+It is made by `make revision-final` as a functional ECO on the routed database of release 1.1 that make builds from the committed files ("Assabet-NCC plan", section "Revision 1.2 ECO"; run record "ECO 1"). Comparing the two elaborated RTL versions finds three changed register inputs (s1_peak[0], s1_peak[1], read_value[0]); their cones are copied from the patched synthesis and checked by simulation against it, every release cell stays in place and unchanged, and only changed nets are routed again. Release 1.1 has no spare cells, so the change reaches the base layers.
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 5c295f9, made beside the locked limits so that the lock check ran, signed off release 1.1 and then revision 1.2 in one run (64 minutes, release run D). Both ended with **SIGNOFF PASS** at the release bars: release 1.1 with 31 checks passed and frozen, levels and faults not applicable, revision 1.2 with 32 passed (its frozen-layout check and its goals included) and levels and faults not applicable. The project's own checks passed on both layouts in the same run: scan shift through all 16 chains, the memory fault run on the final netlist, the reset check, the equivalence proof, the hand-off views' checks, the floorplan and routing checks and the power-grid checks, each with its self-test. Release 1.1's final DEF was the same file as in release run C. Setup and hold of revision 1.2 are 0.4 ps and 1.3 ps below release 1.1's, on the same two endpoints, which are far from the new logic; run record "ECO 1" gives the cause.
+
+| ECO | Estimate (plan) | Sign-off goal | Result (release run D) |
+|---|---|---|---|
+| cells added | about 560 | at most 1,120 | 518 (518 in the ECO's own report, 320 of them the patch) |
+| cells removed | about 300 | listed by name | 300 combinational cells of the old cones |
+| cells moved, resized | 0 | 0 moved | 0, 0 |
+| nets routed again | about 1,060 | at most 2,120 | 1,514 by sign-off's count (1,016 in the ECO's report; the router also redrew neighbouring wires) |
+
+| Figure | Release 1.1 (release run D) | Revision 1.2 (release run D) |
+|---|---|---|
+| Setup slack, worst of func, shift and bist at every corner | +0.151 ns (u_front.g_lb[10] row chord, prefix[16][15]) | +0.150 ns (same endpoint) |
+| Hold slack | +0.135 ns (u_cfg_cdc.u_core.cfg[223] scan input) | +0.134 ns (same endpoint) |
+| Peak decisions s1_peak[0], s1_peak[1], setup at the slow corner | +0.280, +0.320 ns | +0.159, +0.196 ns |
+| Clock insertion at the slow corner, skew, port skew | 2.229, 0.350, 0.186 ns | 2.232, 0.355, 0.188 ns |
+| Placed cells without fill, cell area | 103,737, 2,022,909 um2 | 103,955, 2,024,566 um2 |
+| Synthesized netlist | 83,594 cells | 83,475 cells (the patched copy) |
+| Power at the workload | 449.7 mW | 449.9 mW |
+| Static IR drop at the workload | 0.61% (7.29 mV) | 0.61% (7.29 mV) |
+| Wire length, vias | 5,907,512 um, 797,387 | 5,940,792 um, 800,667 |
+| Global-route overflow (flow), router violations, DRC markers, LVS | 0, 0, 0, 10 of 10 | 0, 0, 0, 10 of 10 |
+| Testbench runs on RTL and netlists | 11 of 11 | 12 of 12 (threshold_boundary added) |
+| Coverage, mutants (design bench alone) | 99.37% lines, 98.05% branches; 29 of 30, 19 of 20 | 99.37% lines, 98.05% branches; 29 of 30, 19 of 20 |
+| Equivalence | final netlist equal to the synthesis and to the RTL | final netlist equal to the patched synthesis and to the patched RTL |
+| Hand-off views equal to a rebuild | 7 of 7 | 7 of 7 (LEF as release 1.1's) |
+
 ## Release 1.1
 
-Release 1.1 is the layout of commit 5378235; later commits change comments and documents only, and a clean build of commit db388db gave the same final DEF. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit ended with **SIGNOFF PASS** at the release bars, 30 checks passed and 4 not applicable (lock: the checkout had no locked copy beside it, frozen, levels, faults), in func, shift and bist at the slow, typical and fast corners, and the project's own checks passed (run record "Sign-off 4", release run C). The lock check passes in the working tree. Global routing ends without overflow, so no target of the project stays open. Every figure below comes from release run C unless its row names another.
+Release 1.1 is the layout of commit 5378235; later commits leave its build unchanged, and release run D rebuilt the same final DEF and signed it off again at the release bars, with the lock check passing (see Revision 1.2). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit ended with **SIGNOFF PASS** at the release bars, 30 checks passed and 4 not applicable (lock: the checkout had no locked copy beside it, frozen, levels, faults), in func, shift and bist at the slow, typical and fast corners, and the project's own checks passed (run record "Sign-off 4", release run C). The lock check passes in the working tree. Global routing ends without overflow, so no target of the project stays open. Every figure below comes from release run C unless its row names another. In release run D the mutant sample of both layouts left a different survivor (rtl/assabet_ncc.sv:124, the BIST term of the back end's clock enable, which the memory fault run catches outside a release), again 29 of 30.
 
 Release 1.0, the layout of commit 63dd483, also passed sign-off at the release bars (run record "Sign-off 3", release run B) but kept 2 tracks of global-route overflow at the south-east corner of LB14. Release 1.1 removes it with placement blockages at the macros' channel corners (run record "Routing 3"); the outline, the macros, the pins, the grid and the RTL are unchanged.
 
@@ -26,7 +58,7 @@ The RTL is frozen at commit c126a89, the last change under rtl/. The core was co
 | after placement (flow of release run C) | 1,939,323 um2 | 65.8% | 63.8% |
 | final, after the clock tree, repairs and ECO (sign-off placement, release run C) | 2,022,909 um2 | 68.6% | 66.6% |
 
-## Targets and results
+## Targets and results of release 1.1
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -53,11 +85,12 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: release 1.1 with SIGNOFF PASS at the release bars and a global route without overflow (corner blockages, run record "Routing 3", reviewed as findings CB-1 to CB-4); release 1.0 before it, with the die fitted to the core, the supply bars over the macro rows and their design review (findings PG-1 to PG-13), the current-density limits of the process specification, the memory fault run that catches the BIST term of the back end's clock enable, an ECO built from committed inputs only, the hand-off views with their checks, the power hand-off and the integration notes. The specification, plan and review table (doc/), the reference model and its cases, the full RTL and its freeze, the self-checking testbench, constraints for func, shift and bist, the flow from RTL to GDS with its ECO stage, the project's own checks with their self-tests, and CI through detailed routing were closed before. signoff/pending is empty.
+Closed: revision 1.2 as a functional ECO on release 1.1's layout, with SIGNOFF PASS for both in one release run from a clean checkout beside the locked limits (release run D): its specification and plan, the patches and the directed boundary run, the ECO stage with its patch check and self-test, the revision's sign-off configuration with its frozen-layout check and goals, the review of the ECO plan (findings EC-1 to EC-15), the revision's hand-off views, and the revision's bench and ECO stage in CI. Before it: release 1.1 with SIGNOFF PASS at the release bars and a global route without overflow (corner blockages, run record "Routing 3", reviewed as findings CB-1 to CB-4); release 1.0 before it, with the die fitted to the core, the supply bars over the macro rows and their design review (findings PG-1 to PG-13), the current-density limits of the process specification, the memory fault run that catches the BIST term of the back end's clock enable, an ECO built from committed inputs only, the hand-off views with their checks, the power hand-off and the integration notes. The specification, plan and review table (doc/), the reference model and its cases, the full RTL and its freeze, the self-checking testbench, constraints for func, shift and bist, the flow from RTL to GDS with its ECO stage, the project's own checks with their self-tests, and CI through detailed routing were closed before. signoff/pending is empty.
 
 Open, none of them a sign-off check:
-- The lock check was not applicable in the release run, because a clean checkout has no locked copy of the limits beside it. It passes in the working tree (`signoff run --only lock`).
-- One control mutant survives (rtl/mbist.sv:158): it moves the clearing of the BIST background register by one CLEAR cycle in which nothing is written or compared, so no output can differ. The memory fault run counts for coverage and mutants only outside a release, since sign-off counts no extra bench at a release.
+- Setup and hold of revision 1.2 (+0.150 and +0.134 ns) are 0.4 and 1.3 ps below release 1.1's on the same endpoints, far from the new logic, because new and rerouted signal wires beside the clock tree add capacitance and the clocks arrive a few ps later (run record "ECO 1").
+- No XOR of revision 1.2's GDS against release 1.1's was made; the frozen checks compare cells, places, pins, outline and the clock tree. The patch's own simulation check uses random vectors, so sign-off's proofs are its test of record.
+- One mutant survives at the release bars: in release run D it is rtl/assabet_ncc.sv:124 (the BIST term of the back end's clock enable), which the memory fault run catches; earlier runs left rtl/mbist.sv:158, which moves the clearing of the BIST background register by one CLEAR cycle in which nothing is written or compared, so no output can differ. The memory fault run counts for coverage and mutants only outside a release, since sign-off counts no extra bench at a release.
 - The equivalence proof treats the peak FIFO's reads past its 13-entry store, which its 4-bit pointer never makes after reset, as free values.
 - The second global placement, which places the stitched netlist, made no timing-driven change (it runs with `-skip_io`); running it without that option raised the global-route overflow to 47 tracks, so it stays as it is (run record "Routing 3").
 - Against sign-off's parasitics the timing models ask up to 67 ps less input setup and give outputs up to 40 ps late; the integration notes ask for that margin (run record "Sign-off 4").
@@ -68,13 +101,17 @@ You need the installed `signoff` command (the project's sign-off), the IHP SG13G
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, case check, reset check, testbench with coverage and mutants, the flow through detailed routing and GDS, the floorplan, routing, scan, memory fault and equivalence checks with their self-tests, the hand-off views with their checks, and the early sign-off run |
+| `make ci` | the test command: model self-check, case check, reset check, testbench with coverage and mutants, the flow through detailed routing and GDS, the floorplan, routing, scan, memory fault and equivalence checks with their self-tests, the hand-off views with their checks, the early sign-off run, and for revision 1.2 the model and case checks, its testbench on the patched copy, the ECO stage through detailed routing with the patch's self-test, and its reset, routing and floorplan checks |
 | `make all` | the flow from RTL to GDS, with pictures and the floorplan check |
 | `make signoff` | rebuilds to GDS, builds and checks the hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--release` for a release) and the project's own checks |
-| `make handoff` | the hand-off views in build/handoff/ |
+| `make handoff` | the hand-off views in build/handoff/, and revision 1.2's in build/rev12/handoff/ |
 | `make power-handoff POWER_SIGNOFF_DIR=build/signoff-full POWER_LAYOUT_COMMIT=COMMIT` | the tables and maps of doc/power.rst from a whole sign-off run |
 | `make bench` | the testbench runs through sign-off |
 | `make cases` | regenerates tests/cases from model/gen_cases.py |
+| `make revision-final` | revision 1.2: the patched copy, its synthesis, the patch and the ECO on release 1.1's database, to the revision's GDS in build/rev12/final/ |
+| `make revision-checks` | the project's own checks on revision 1.2, with the patch's self-test |
+| `make revision-signoff` | the checks and the whole sign-off of revision 1.2 (`make signoff` runs it after release 1.1) |
+| `make revision-except`, `make revision-views` | rewrite the committed list of swept cells and the revision's committed views from a new ECO |
 
 ## Documents
 
@@ -84,4 +121,5 @@ You need the installed `signoff` command (the project's sign-off), the IHP SG13G
 - doc/verification.rst: the test plan
 - doc/integration.rst: notes for chip integration, with the hand-off views
 - doc/power.rst: the power hand-off, with tap currents, IR drop and current-density maps
-- runs/: the run table (runs/runs.csv) and a record of each run that decided something
+- eco/: revision 1.2's patches of the RTL, the model and the testbench
+- runs/: the run table (runs/runs.csv) and a record of each run that decided something; "ECO 1" for revision 1.2
