@@ -131,4 +131,4 @@ clean:
 include verify.mk
 include handoff.mk
 include timing_views.mk
-include revision.mk
+include functional_eco.mk

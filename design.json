@@ -76,7 +76,8 @@
       "+test=bist_race +seed=6",
       "+test=overflow +seed=7",
       "+test=gating +seed=8",
-      "+test=ring +seed=9"
+      "+test=ring +seed=9",
+      "+test=threshold_boundary"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,7 +35,7 @@ bench-ci:
 # the checks of every landing
 ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci final check-floorplan check-floorplan-selftest check-route check-route-selftest scan-sim scan-sim-selftest equiv equiv-selftest early \
     handoff handoff-check handoff-check-selftest handoff-timing-check handoff-timing-check-selftest \
-    bist-faults-sim bist-faults-selftest revision-ci
+    bist-faults-sim bist-faults-selftest
 
 test: ci
 
@@ -44,7 +44,6 @@ signoff: final scan-sim scan-sim-selftest bist-faults-sim bist-faults-selftest x
          handoff handoff-check handoff-check-selftest handoff-timing-check handoff-timing-check-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
 	$(MAKE) power-grid power-pictures power-grid-selftest POWER_SIGNOFF_DIR=$(BUILD)/signoff-full
-	$(MAKE) --no-print-directory revision-signoff
 
 # Layout picture of the README, scaled down from the latest layout's picture
 LAYOUT_PICTURE ?= $(ROUTE_DIR)/$(DESIGN).png

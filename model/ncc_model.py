@@ -256,7 +256,7 @@ def find_peaks(score, config):
     s = np.asarray(score, dtype=np.int64)
     c = s[1:-1, 1:-1]
     candidate = (
-        (c > config.threshold)
+        (c >= config.threshold)
         & (c > s[:-2, :-2]) & (c > s[:-2, 1:-1]) & (c > s[:-2, 2:]) & (c > s[1:-1, :-2])
         & (c >= s[1:-1, 2:]) & (c >= s[2:, :-2]) & (c >= s[2:, 1:-1]) & (c >= s[2:, 2:])
     )

@@ -97,7 +97,7 @@ def slow_peaks(score, threshold):
             c = score[r, k]
             before = [score[r - 1, k - 1], score[r - 1, k], score[r - 1, k + 1], score[r, k - 1]]
             after = [score[r, k + 1], score[r + 1, k - 1], score[r + 1, k], score[r + 1, k + 1]]
-            if c > threshold and all(c > v for v in before) and all(c >= v for v in after):
+            if c >= threshold and all(c > v for v in before) and all(c >= v for v in after):
                 peaks.append((k + 7, r + 7))
     return peaks
 
@@ -131,6 +131,15 @@ def test_peaks(rng):
     plateau[1:4, 1:4] = 7
     found = model.find_peaks(plateau, replace(config, threshold=0))
     check("3 x 3 plateau gives one peak at its top left", [(p.x, p.y) for p in found] == [(8, 8)])
+
+    inclusive = True
+    for centre in (500, -700, 32767):
+        single = np.full((3, 3), centre - 300, dtype=np.int64)
+        single[1, 1] = centre
+        inclusive &= len(model.find_peaks(single, replace(config, threshold=centre))) == 1
+        if centre < 32767:
+            inclusive &= not model.find_peaks(single, replace(config, threshold=centre + 1))
+    check("a score equal to THRESHOLD is a peak, one below is not", inclusive)
 
 
 # Records and configuration

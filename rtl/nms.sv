@@ -73,8 +73,8 @@ module nms
 
     assign c = window_middle[k+1];
 
-    // compare strictly left and up
-    assign above_rule = (c > $signed(selected_threshold))
+    // revision 1.2: at or above the threshold; strictly above left and up
+    assign above_rule = (c >= $signed(selected_threshold))
                      && (c > $signed(window_above[k]))
                      && (c > $signed(window_above[k+1]))
                      && (c > $signed(window_above[k+2]))

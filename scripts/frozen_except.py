@@ -23,7 +23,7 @@ def main():
     names = sorted(name.replace("\\", "") for name in removed)
     with open(arguments.out, "w") as handle:
         handle.write("# Cells that the revision's ECO swept, written by scripts/frozen_except.py from the\n")
-        handle.write("# ECO stage's report (make revision-except); do not edit\n")
+        handle.write("# ECO stage's report (make functional-eco-except); do not edit\n")
         handle.write("[frozen]\n")
         handle.write('reason = "combinational cells that drove only the old inputs of the changed registers, '
                      'swept once those inputs moved to the new logic"\n')

@@ -1,4 +1,4 @@
-# Modes, macros, scan, power sources and crossings of every revision
+# Modes, macros, scan, power sources and crossings
 
 [[mode]]
 name = "func"

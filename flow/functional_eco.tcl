@@ -1,9 +1,9 @@
-# Functional ECO of a revision on the released layout
+# Functional ECO on a routed layout
 
 source flow/open.tcl
-source flow/revision_settings.tcl
-set out $::env(REVISION_ECO_DIR)
-read_db $::env(REVISION_START)
+source flow/functional_eco_settings.tcl
+set out $::env(FUNCTIONAL_ECO_STAGE_DIR)
+read_db $::env(FUNCTIONAL_ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $signal_layers
@@ -77,7 +77,7 @@ proc patch_net {kind args} {
 }
 
 # read the patch: new nets and cells first, then their pins, then the sinks
-set patch [open $::env(REVISION_PATCH)]
+set patch [open $::env(FUNCTIONAL_ECO_PATCH_FILE)]
 set lines {}
 while {[gets $patch line] >= 0} {
     if {[string index $line 0] ne "#" && $line ne ""} {
@@ -191,7 +191,7 @@ while {[llength $work] > 0} {
 puts "eco: [llength $removed] cells swept"
 
 # Place the new cells for short wires between the fixed ones: start each at
-# the centre of the release cells that it joins, then move every new cell to
+# the centre of the base cells that it joins, then move every new cell to
 # the weighted centre of all its neighbours, a few dozen times. Links between
 # new cells weigh more, which draws the comparators' chains of AOI gates
 # together; from the centres alone they zigzagged 100 um a stage and missed
@@ -231,7 +231,7 @@ foreach inst $new_cells {
     }
 }
 # A new cell that shares at least eco_match_inputs input nets with a swept
-# cell takes that cell's place, which the release's placement chose for the
+# cell takes that cell's place, which the base layout's placement chose for the
 # same logic, and stays there.
 set anchored {}
 set taken {}
@@ -308,18 +308,18 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Hold every cell of the release in place, so that placement, repair and
+# Hold every cell of the base layout in place, so that placement, repair and
 # legalization move only new cells. The repair legalizes what it adds, and
-# with the release's cells merely placed it shifted 17 of them by a site.
+# with the base layout's cells merely placed it shifted 17 of them by a site.
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
 
-# Let a repair change only the cells that the release does not have, the
-# nets that reach them, and the nets of the release's logic ahead of them up
-# to the registers, so that no path of the release alone is touched.
+# Let a repair change only the cells that the base layout does not have, the
+# nets that reach them, and the nets of the base layout's logic ahead of them up
+# to the registers, so that no path of the base layout alone is touched.
 proc free_new_cells {} {
     global start_cells
     set_dont_touch [get_cells *]
@@ -519,7 +519,7 @@ if {[check_antennas] > 0} {
     route_changes $snapshot
 }
 
-# give the release's cells their own status again
+# give the base layout's cells their own status again
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name]} {
@@ -527,7 +527,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# changes against the release
+# changes against the base layout
 set added 0
 set resized 0
 set moved 0

@@ -27,7 +27,7 @@ def main():
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"revision_design: {len(design['files'])} RTL files and {len(design['bench']['plusargs'])} bench runs "
+    print(f"patched_design: {len(design['files'])} RTL files and {len(design['bench']['plusargs'])} bench runs "
           f"from {arguments.copy}")
 
 

@@ -1,0 +1,157 @@
+# Functional ECO of Assabet-NCC on a routed layout
+
+# A functional ECO patches a copy of the sources and copies the changed
+# register cones into the routed database of a base layout. Name the patches
+# and, where the base is not this checkout's own final layout, its folder and
+# RTL, for example:
+#   make functional-eco FUNCTIONAL_ECO_PATCHES="eco/rtl.patch eco/tb.patch"
+FUNCTIONAL_ECO_PATCHES ?=
+FUNCTIONAL_ECO_BASE ?= $(FINAL_DIR)
+FUNCTIONAL_ECO_BASE_RTL ?= $(RTL_FILES)
+FUNCTIONAL_ECO_RUNS ?=
+FUNCTIONAL_ECO_PREFIX ?= eco_
+FUNCTIONAL_ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
+FUNCTIONAL_ECO_EXCEPT ?= signoff/$(DESIGN)_eco.swept.toml
+FUNCTIONAL_ECO_VIEWS ?= views/eco
+
+# The rules below run from the top level only; the ECO's own build folder
+# runs the flow's rules.
+ifndef FUNCTIONAL_ECO_BUILD
+
+FUNCTIONAL_ECO_DIR := $(BUILD)/functional_eco
+FUNCTIONAL_ECO_SRC := $(FUNCTIONAL_ECO_DIR)/src
+FUNCTIONAL_ECO_SYNTH_DIR := $(FUNCTIONAL_ECO_DIR)/synth
+FUNCTIONAL_ECO_STAGE_DIR := $(FUNCTIONAL_ECO_DIR)/eco
+FUNCTIONAL_ECO_FINAL_DIR := $(FUNCTIONAL_ECO_DIR)/final
+FUNCTIONAL_ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.rst model/*.py model/*.rst))
+FUNCTIONAL_ECO_RTL_FILES := $(addprefix $(FUNCTIONAL_ECO_SRC)/,$(RTL_FILES))
+FUNCTIONAL_ECO_LIBERTY = $(shell echo 'source flow/settings.tcl; puts $$corner_libs(slow)' | tclsh)
+
+.PHONY: functional-eco functional-eco-bench functional-eco-checks functional-eco-handoff functional-eco-signoff \
+        functional-eco-except functional-eco-selftest functional-eco-views functional-eco-check-floorplan \
+        functional-eco-patches
+
+functional-eco-patches:
+	@if [ -z "$(FUNCTIONAL_ECO_PATCHES)" ]; then \
+	    echo "functional-eco: FAIL, no patch named in FUNCTIONAL_ECO_PATCHES"; exit 1; \
+	fi
+
+# copy of the sources with the patches applied
+$(FUNCTIONAL_ECO_DIR)/src.sha: $(FUNCTIONAL_ECO_SOURCES) $(FUNCTIONAL_ECO_PATCHES) FORCE | functional-eco-patches
+	$(call update_stamp,$(FUNCTIONAL_ECO_PATCHES))
+
+$(FUNCTIONAL_ECO_SRC)/applied: $(FUNCTIONAL_ECO_DIR)/src.sha
+	rm -rf $(FUNCTIONAL_ECO_SRC)
+	@mkdir -p $(FUNCTIONAL_ECO_SRC)
+	cp -r rtl tb model $(FUNCTIONAL_ECO_SRC)/
+	for patch in $(FUNCTIONAL_ECO_PATCHES); do \
+	    patch -d $(FUNCTIONAL_ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	done
+	@touch $@
+
+$(FUNCTIONAL_ECO_RTL_FILES): $(FUNCTIONAL_ECO_SRC)/applied ;
+
+# design description of the copy, with the ECO's own bench runs added
+$(FUNCTIONAL_ECO_DIR)/design.json: design.json scripts/patched_design.py $(FUNCTIONAL_ECO_SRC)/applied
+	python3 scripts/patched_design.py design.json --copy $(FUNCTIONAL_ECO_SRC) \
+	    $(addprefix --run ,$(FUNCTIONAL_ECO_RUNS)) --out $@
+
+# synthesis of the copy, by the flow's own rule in a build folder of its own
+FUNCTIONAL_ECO_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(FUNCTIONAL_ECO_DIR) FUNCTIONAL_ECO_BUILD=1 \
+    RTL_FILES="$(FUNCTIONAL_ECO_RTL_FILES)"
+
+$(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN).v: $(FUNCTIONAL_ECO_SRC)/applied FORCE
+	$(FUNCTIONAL_ECO_SUBMAKE) $@
+
+# Elaborate both RTL versions into single-bit gates and find the register
+# inputs whose logic changed, then copy their cones from the new synthesis.
+# The script simulates each changed input after the patch and writes no
+# patch that differs from the new synthesis.
+$(FUNCTIONAL_ECO_DIR)/rtl_base.json: $(FUNCTIONAL_ECO_BASE_RTL) scripts/elaborate.tcl | functional-eco-patches
+	@mkdir -p $(@D)
+	ELABORATE_FILES="$(FUNCTIONAL_ECO_BASE_RTL)" ELABORATE_JSON=$@ ELABORATE_LIBERTY="$(FUNCTIONAL_ECO_LIBERTY)" \
+	    yosys -q -l $(FUNCTIONAL_ECO_DIR)/rtl_base.log -c scripts/elaborate.tcl > /dev/null
+
+$(FUNCTIONAL_ECO_DIR)/rtl_patched.json: $(FUNCTIONAL_ECO_RTL_FILES) scripts/elaborate.tcl
+	@mkdir -p $(@D)
+	ELABORATE_FILES="$(FUNCTIONAL_ECO_RTL_FILES)" ELABORATE_JSON=$@ ELABORATE_LIBERTY="$(FUNCTIONAL_ECO_LIBERTY)" \
+	    yosys -q -l $(FUNCTIONAL_ECO_DIR)/rtl_patched.log -c scripts/elaborate.tcl > /dev/null
+
+$(FUNCTIONAL_ECO_DIR)/patch.sha: $(FUNCTIONAL_ECO_DIR)/rtl_base.json $(FUNCTIONAL_ECO_DIR)/rtl_patched.json \
+                                 $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN).v $(FUNCTIONAL_ECO_BASE)/$(DESIGN).v \
+                                 scripts/eco_patch.py FORCE
+	$(call update_stamp,$(FUNCTIONAL_ECO_PREFIX))
+
+FUNCTIONAL_ECO_PATCH_ARGS = --old-rtl $(FUNCTIONAL_ECO_DIR)/rtl_base.json --new-rtl $(FUNCTIONAL_ECO_DIR)/rtl_patched.json \
+    --new-synth $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN).v --layout $(FUNCTIONAL_ECO_BASE)/$(DESIGN).v \
+    $(addprefix --lib ,$(FUNCTIONAL_ECO_LIBERTY)) --prefix $(FUNCTIONAL_ECO_PREFIX)
+
+$(FUNCTIONAL_ECO_DIR)/patch.txt: $(FUNCTIONAL_ECO_DIR)/patch.sha
+	python3 scripts/eco_patch.py $(FUNCTIONAL_ECO_PATCH_ARGS) --out $@ | tee $(FUNCTIONAL_ECO_DIR)/patch.log
+
+include tools/functional_eco.mk
+
+# final views of the ECO: database, DEF, netlist and merged GDS
+$(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN).gds: $(FUNCTIONAL_ECO_STAGE_DIR)/$(DESIGN).def flow/gds.py flow/settings.tcl
+	@mkdir -p $(FUNCTIONAL_ECO_FINAL_DIR)
+	cp $(addprefix $(FUNCTIONAL_ECO_STAGE_DIR)/$(DESIGN),.odb .def .v) $(FUNCTIONAL_ECO_FINAL_DIR)/
+	$(PYTHON_EXE) flow/gds.py --def $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN).def --settings flow/settings.tcl --out $@
+
+functional-eco: $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN).gds
+
+# The patch's own check must fail on a patch with one input on a wrong net.
+functional-eco-selftest: $(FUNCTIONAL_ECO_DIR)/patch.txt
+	@if python3 scripts/eco_patch.py $(FUNCTIONAL_ECO_PATCH_ARGS) --spoil \
+	        --out $(FUNCTIONAL_ECO_DIR)/patch_spoiled.txt > $(FUNCTIONAL_ECO_DIR)/patch_selftest.log 2>&1; then \
+	    echo "functional-eco-selftest: FAIL, the spoiled patch passed"; exit 1; \
+	fi
+	@grep -E "spoiled|FAIL|agrees" $(FUNCTIONAL_ECO_DIR)/patch_selftest.log
+	@echo "functional-eco-selftest: PASS, the spoiled patch was refused"
+
+# Frozen-layout exceptions of the ECO's sign-off: the cells that it swept.
+# The file is committed, so a change of the ECO shows in review.
+functional-eco-except: $(FUNCTIONAL_ECO_STAGE_DIR)/$(DESIGN).def scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(FUNCTIONAL_ECO_STAGE_DIR)/changes.rpt --out $(FUNCTIONAL_ECO_EXCEPT)
+
+# The flow's checks run on the ECO in its own build folder, with the copy's
+# RTL and benches, and with the ECO's database taken as built (its final GDS
+# is not, so that the views follow a new layout). The folders that the flow
+# exports are named again, or the sub-make would write the base's views.
+FUNCTIONAL_ECO_CHECK_MAKE = $(FUNCTIONAL_ECO_SUBMAKE) SIM_RTL_FILES="$(FUNCTIONAL_ECO_RTL_FILES)" \
+    EQUIV_RTL_FILES="$(FUNCTIONAL_ECO_RTL_FILES)" \
+    XCHECK_BENCH="$(SIM_KIT_MODELS) $(FUNCTIONAL_ECO_SRC)/tb/xcheck_tb.sv --top xcheck_tb" \
+    BIST_FAULTS_BENCH="$(subst tb/,$(FUNCTIONAL_ECO_SRC)/tb/,$(BIST_FAULTS_BENCH))" \
+    SIGNOFF_CONFIG=$(FUNCTIONAL_ECO_CONFIG) VIEWS_DIR=$(FUNCTIONAL_ECO_VIEWS) \
+    HANDOFF_DIR=$(FUNCTIONAL_ECO_DIR)/handoff TIMING_VIEWS_DIR=$(FUNCTIONAL_ECO_DIR)/timing_views \
+    -o $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN).v -o $(FUNCTIONAL_ECO_STAGE_DIR)/$(DESIGN).def \
+    -o $(FUNCTIONAL_ECO_STAGE_DIR)/$(DESIGN).odb
+
+# floorplan targets on the ECO's final layout
+functional-eco-check-floorplan: $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN).gds
+	python3 scripts/check_floorplan.py --def $(FUNCTIONAL_ECO_FINAL_DIR)/$(DESIGN).def --settings flow/settings.tcl \
+	    --skip-fill
+
+# testbench of the copy through sign-off
+functional-eco-bench: $(FUNCTIONAL_ECO_DIR)/design.json
+	signoff run $(FUNCTIONAL_ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(FUNCTIONAL_ECO_DIR)/signoff-bench
+
+functional-eco-checks: $(FUNCTIONAL_ECO_DIR)/design.json functional-eco functional-eco-check-floorplan functional-eco-selftest
+	$(FUNCTIONAL_ECO_CHECK_MAKE) check-route check-route-selftest scan-sim scan-sim-selftest bist-faults-sim \
+	    bist-faults-selftest xcheck xcheck-selftest equiv equiv-selftest handoff handoff-check handoff-check-selftest \
+	    handoff-timing-check handoff-timing-check-selftest
+
+functional-eco-handoff: functional-eco
+	$(FUNCTIONAL_ECO_CHECK_MAKE) handoff
+
+# Copy the ECO's Liberty models and integration constraints into their own
+# views folder, for sign-off to compare with a rebuild.
+functional-eco-views: functional-eco-handoff
+	@mkdir -p $(FUNCTIONAL_ECO_VIEWS)
+	cp $(addprefix $(FUNCTIONAL_ECO_DIR)/handoff/$(DESIGN),_slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc _bist.sdc) \
+	    $(FUNCTIONAL_ECO_VIEWS)/
+
+functional-eco-signoff: functional-eco-checks
+	signoff run $(FUNCTIONAL_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(FUNCTIONAL_ECO_DIR)/signoff-full
+	$(FUNCTIONAL_ECO_CHECK_MAKE) power-grid power-pictures power-grid-selftest POWER_SIGNOFF_DIR=$(FUNCTIONAL_ECO_DIR)/signoff-full
+
+endif
