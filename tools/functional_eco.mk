@@ -1,5 +1,20 @@
 # Tool rules of the functional ECO stage
 
+# Elaborate an RTL version into single-bit gates, by a synthesis that stops
+# before any optimization, and write them as JSON for scripts/eco_patch.py.
+FUNCTIONAL_ECO_ELABORATE = { gatesyn tools/elaborate.tcl $(@:.json=.gates.v) $(filter-out tools/elaborate.tcl,$^) \
+    && gatesyn json --generic --lib $(firstword $(FUNCTIONAL_ECO_LIBERTY)) \
+       $(addprefix --macro-lib ,$(filter-out $(firstword $(FUNCTIONAL_ECO_LIBERTY)),$(FUNCTIONAL_ECO_LIBERTY))) \
+       --top $(DESIGN) -o $@ $(@:.json=.gates.v); } > $(@:.json=.log) 2>&1 || { tail -20 $(@:.json=.log); exit 1; }
+
+$(FUNCTIONAL_ECO_DIR)/rtl_base.json: $(FUNCTIONAL_ECO_BASE_RTL) tools/elaborate.tcl | functional-eco-patches
+	@mkdir -p $(@D)
+	$(FUNCTIONAL_ECO_ELABORATE)
+
+$(FUNCTIONAL_ECO_DIR)/rtl_patched.json: $(FUNCTIONAL_ECO_RTL_FILES) tools/elaborate.tcl
+	@mkdir -p $(@D)
+	$(FUNCTIONAL_ECO_ELABORATE)
+
 FUNCTIONAL_ECO_SCRIPTS := flow/settings.tcl flow/functional_eco_settings.tcl flow/open.tcl flow/functional_eco.tcl \
                           flow/timing.tcl flow/reports.tcl flow/route_reports.tcl
 
