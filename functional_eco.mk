@@ -44,8 +44,8 @@ $(FUNCTIONAL_ECO_SRC)/applied: $(FUNCTIONAL_ECO_DIR)/src.sha
 	rm -rf $(FUNCTIONAL_ECO_SRC)
 	@mkdir -p $(FUNCTIONAL_ECO_SRC)
 	cp -r rtl tb model $(FUNCTIONAL_ECO_SRC)/
-	for patch in $(FUNCTIONAL_ECO_PATCHES); do \
-	    patch -d $(FUNCTIONAL_ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	for patch in $(abspath $(FUNCTIONAL_ECO_PATCHES)); do \
+	    patch -d $(FUNCTIONAL_ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -i $$patch || exit 1; \
 	done
 	@touch $@
 
@@ -63,20 +63,10 @@ FUNCTIONAL_ECO_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(FUNCTIONAL_ECO_DIR
 $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN).v: $(FUNCTIONAL_ECO_SRC)/applied FORCE
 	$(FUNCTIONAL_ECO_SUBMAKE) $@
 
-# Elaborate both RTL versions into single-bit gates and find the register
-# inputs whose logic changed, then copy their cones from the new synthesis.
-# The script simulates each changed input after the patch and writes no
-# patch that differs from the new synthesis.
-$(FUNCTIONAL_ECO_DIR)/rtl_base.json: $(FUNCTIONAL_ECO_BASE_RTL) scripts/elaborate.tcl | functional-eco-patches
-	@mkdir -p $(@D)
-	ELABORATE_FILES="$(FUNCTIONAL_ECO_BASE_RTL)" ELABORATE_JSON=$@ ELABORATE_LIBERTY="$(FUNCTIONAL_ECO_LIBERTY)" \
-	    yosys -q -l $(FUNCTIONAL_ECO_DIR)/rtl_base.log -c scripts/elaborate.tcl > /dev/null
-
-$(FUNCTIONAL_ECO_DIR)/rtl_patched.json: $(FUNCTIONAL_ECO_RTL_FILES) scripts/elaborate.tcl
-	@mkdir -p $(@D)
-	ELABORATE_FILES="$(FUNCTIONAL_ECO_RTL_FILES)" ELABORATE_JSON=$@ ELABORATE_LIBERTY="$(FUNCTIONAL_ECO_LIBERTY)" \
-	    yosys -q -l $(FUNCTIONAL_ECO_DIR)/rtl_patched.log -c scripts/elaborate.tcl > /dev/null
-
+# Find the register inputs whose logic changed between the two elaborated RTL
+# versions, then copy their cones from the new synthesis. The script
+# simulates each changed input after the patch and writes no patch that
+# differs from the new synthesis.
 $(FUNCTIONAL_ECO_DIR)/patch.sha: $(FUNCTIONAL_ECO_DIR)/rtl_base.json $(FUNCTIONAL_ECO_DIR)/rtl_patched.json \
                                  $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN).v $(FUNCTIONAL_ECO_BASE)/$(DESIGN).v \
                                  scripts/eco_patch.py FORCE

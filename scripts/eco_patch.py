@@ -24,7 +24,7 @@ def read_liberty(paths):
                 text = line.strip()
                 match = re.match(r"cell\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
                 if match and "{" in text:
-                    cell = {"pins": {}, "state": False, "functions": {}}
+                    cell = {"pins": {}, "state": False, "functions": {}, "resets": set()}
                     cells[match.group(1)] = cell
                     cell_depth = depth
                 match = re.match(r"(?:pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
@@ -41,6 +41,9 @@ def read_liberty(paths):
                     match = re.match(r"function\s*:\s*\"([^\"]*)\"", text)
                     if match and pin is not None:
                         cell["functions"][pin] = match.group(1)
+                    match = re.match(r"(?:clear|preset)\s*:\s*\"[!(\s]*(\w+)", text)
+                    if match:
+                        cell["resets"].add(match.group(1))
                 depth += text.count("{") - text.count("}")
                 if pin is not None and depth <= pin_depth:
                     pin = None
@@ -259,8 +262,11 @@ class Structure:
 # Elaborated RTL (JSON of single-bit gates): the state inputs whose logic differs
 def rtl_sinks(path):
     module = json.load(open(path))["modules"]
-    top = [name for name, body in module.items() if body["attributes"].get("top")][0]
-    body = module[top]
+    # Take the one module that is no black box where none is marked as top,
+    # as in the JSON of synthesis.
+    top = [name for name, body in module.items() if body["attributes"].get("top")] \
+        or [name for name, body in module.items() if not body["attributes"].get("blackbox")]
+    body = module[top[0]]
     names = {}
     for name, net in sorted(body["netnames"].items(), key=lambda item: item[1].get("hide_name", 0)):
         if net.get("hide_name"):
@@ -338,29 +344,36 @@ def rtl_sinks(path):
     return sinks, interned
 
 
+SYMMETRIC = {"$_AND_", "$_OR_", "$_XOR_", "$_NAND_", "$_NOR_", "$_XNOR_"}
+
+
 def changed_rtl_sinks(old_path, new_path):
     old_sinks, old_table = rtl_sinks(old_path)
     new_sinks, new_table = rtl_sinks(new_path)
 
-    # give both tables one numbering of equal signatures
+    # Hash both tables alike. The inputs of symmetric gates are sorted first,
+    # because their order follows the elaboration's own numbering of nets.
     def canonical(table):
         reverse = {number: signature for signature, number in table.items()}
         memo = {}
 
         def expand(value):
             if isinstance(value, tuple):
-                return value
+                return hash(value)
             if value not in memo:
                 kind, inputs = reverse[value]
-                memo[value] = (kind, tuple((pin, expand(key)) for pin, key in inputs))
+                children = tuple((pin, expand(key)) for pin, key in inputs)
+                if kind in SYMMETRIC:
+                    children = tuple(sorted(child for _, child in children))
+                memo[value] = hash((kind, children))
             return memo[value]
         return expand
 
     expand_old, expand_new = canonical(old_table), canonical(new_table)
-    hashed_old = {sink: hash(expand_old(key)) for sink, key in old_sinks.items()}
+    hashed_old = {sink: expand_old(key) for sink, key in old_sinks.items()}
     changed = []
     for sink, key in new_sinks.items():
-        if sink not in old_sinks or hash(expand_new(key)) != hashed_old[sink]:
+        if sink not in old_sinks or expand_new(key) != hashed_old[sink]:
             changed.append(sink)
     missing = [sink for sink in old_sinks if sink not in new_sinks]
     return sorted(changed), sorted(missing)
@@ -614,11 +627,23 @@ def main():
         if instance is None:
             raise SystemExit(f"eco_patch: no cell of the new netlist holds {label}")
         master, pins = new.instances[instance]
-        if pin not in pins:
-            raise SystemExit(f"eco_patch: {instance} has no pin {pin}")
-        reference = patch.reference(pins[pin])
-        sinks.append({"instance": instance, "pin": pin, "net": reference})
-        print(f"eco_patch: {instance}/{pin} takes {reference}")
+        # The elaboration can keep an enable, reset or set pin that the
+        # library flop lacks. Synthesis folds the enable into the D logic and
+        # takes a reset or set at the flop's clear or preset pin, so the
+        # change is copied there.
+        targets = [pin]
+        if pin == "E" and pin not in pins:
+            targets = ["D"]
+        elif pin in ("R", "S") and pin not in pins:
+            targets = sorted(cells[master]["resets"]) or [pin]
+        for target in targets:
+            if target not in pins:
+                raise SystemExit(f"eco_patch: {instance} has no pin {target}")
+            if any(sink["instance"] == instance and sink["pin"] == target for sink in sinks):
+                continue
+            reference = patch.reference(pins[target])
+            sinks.append({"instance": instance, "pin": target, "net": reference})
+            print(f"eco_patch: {instance}/{target} takes {reference}")
 
     # for the check's self-test, give one reused input another cell's net
     if arguments.spoil:
