@@ -25,7 +25,7 @@ export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/floorplan.tcl flow/macros.tcl \
                      flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/edge_bars.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/open.tcl flow/place.tcl flow/corner_blockages.tcl flow/capture_flops.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/settings.tcl flow/open.tcl flow/place.tcl flow/tie_cells.tcl flow/spare_cells.tcl flow/corner_blockages.tcl flow/capture_flops.tcl flow/scan_stitch.tcl \
                  flow/reports.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/open.tcl flow/cts.tcl flow/macro_clocks.tcl flow/reports.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/open.tcl flow/route.tcl flow/timing.tcl flow/reports.tcl flow/route_reports.tcl
@@ -90,7 +90,8 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN).def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
 # The same check must fail on a copy of the placed design with one macro
-# flipped, which the test writes itself.
+# flipped, and on one without its last spare group, which the test writes
+# itself.
 check-floorplan-selftest: $(PLACE_DIR)/$(DESIGN).def
 	@mkdir -p $(SELFTEST_DIR)
 	python3 scripts/flip_macro.py $< $(SELFTEST_DIR)/flipped.def
@@ -98,6 +99,12 @@ check-floorplan-selftest: $(PLACE_DIR)/$(DESIGN).def
 	    echo "check-floorplan-selftest: FAIL, the flipped macro passed"; exit 1; \
 	else \
 	    echo "check-floorplan-selftest: PASS, the flipped macro was found"; \
+	fi
+	python3 scripts/drop_spare_group.py $< $(SELFTEST_DIR)/spare_missing.def
+	@if python3 scripts/check_floorplan.py --def $(SELFTEST_DIR)/spare_missing.def --settings flow/settings.tcl; then \
+	    echo "check-floorplan-selftest: FAIL, the missing spare group passed"; exit 1; \
+	else \
+	    echo "check-floorplan-selftest: PASS, the missing spare group was found"; \
 	fi
 
 # Router violations, negative slack, open ends and overflow of the final

@@ -26,6 +26,14 @@ dict for {role macro} [macro_roles] {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -balance_levels
 
+# The spare flip-flops join the tree as sinks, and only then become
+# dont_touch, because the tree builder cannot connect a dont_touch sink.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 source flow/macro_clocks.tcl
 

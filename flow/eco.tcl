@@ -28,6 +28,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 extract_for_timing $out/$design.spef
 set ::clock_tree_built 1
 load_constraints
+set_max_transition $max_signal_slew [current_design]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 set setup [worst_slack -max]
@@ -65,8 +66,8 @@ if {$electrical > 0} {
 if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 }
-if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 }
 detailed_placement
 

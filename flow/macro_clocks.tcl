@@ -39,50 +39,84 @@ proc is_tree_buffer {inst} {
     return [expr {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
 
-# Each macro takes its clock from the tree net two levels above the leaf
-# of a capture flop, through a buffer of its own at the clock pins. That
-# gives the macro about 0.2 ns of lead and a sharp edge at its pins. Only
-# branches with room under the fanout limit are taken.
-set row_step [expr {round($row_height * $dbu)}]
-set halo_dbu [expr {round($macro_halo * $dbu)}]
+proc flop_clock_arrival {flops} {
+    set total 0.0
+    foreach inst $flops {
+        set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $flops])}]
+}
+
+# Return the clock arrival at a macro and the mean one at its capture
+# flops, at the slow corner.
+proc macro_clock_arrivals {macro} {
+    set macro_arrival [get_property [get_pins "[$macro getName]/B_CLK"] arrival_max_rise]
+    return [list $macro_arrival [flop_clock_arrival [capture_flops $macro]]]
+}
+
+proc macro_lead {macro} {
+    lassign [macro_clock_arrivals $macro] macro_arrival flop_arrival
+    return [expr {$flop_arrival - $macro_arrival}]
+}
+
+# every net of the tree between the root and the given flops
+proc tree_nets_above {flops} {
+    set nets {}
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        while {[is_tree_buffer [set driver [driver_of $net]]]} {
+            dict set nets [$net getName] $net
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return [dict values $nets]
+}
+
+# Return the distance from a point to the nearest pin of a net, and that
+# pin's place.
+proc nearest_pin {net x y} {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $pin_x $pin_y]
+        }
+    }
+    return $nearest
+}
+
+# Each macro takes its clock through a buffer of its own from a net of the
+# tree above its capture flops. The net is the nearest one whose arrival,
+# plus the buffer's delay, lets the macro lead its flops by macro_clock_lead
+# to macro_clock_lead + macro_clock_lead_range; failing that, the one that
+# comes closest. Only nets with room under the fanout limit are taken.
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 dict for {role macro} $macro_clocks {
     lassign [[$macro findITerm B_CLK] getAvgXY] ok pin_x pin_y
-
-    # order the capture flops by distance from the clock pins
-    set flops {}
-    foreach inst [capture_flops $macro] {
-        lassign [[$inst findITerm CLK] getAvgXY] ok x y
-        lappend flops [list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    }
+    set flops [capture_flops $macro]
     if {![llength $flops]} {
         error "macro clocks: $role has no capture flop"
     }
 
-    # Climb from the leaf nets of the nearest flops while the drivers are
-    # tree buffers, and take the highest branch that the clock reaches first.
-    set levels -1
-    set earliest 0.0
-    foreach entry [lrange [lsort -integer -index 1 $flops] 0 [expr {$macro_clock_candidates - 1}]] {
-        set net [[[lindex $entry 0] findITerm CLK] getNet]
-        set climbed 0
-        for {set step 0} {$step < $macro_clock_levels} {incr step} {
-            set driver [driver_of $net]
-            if {![is_tree_buffer $driver]} break
-            set above [[$driver findITerm A] getNet]
-            if {[load_count $above] >= $max_fanout} break
-            set net $above
-            incr climbed
-        }
+    # rank the tree nets by their miss of the lead range, then by distance
+    set flop_arrival [flop_clock_arrival $flops]
+    set choices {}
+    foreach net [tree_nets_above $flops] {
+        if {[load_count $net] >= $max_fanout} continue
         set arrival [get_property [get_pins "[[driver_of $net] getName]/X"] arrival_max_rise]
-        if {$climbed > $levels || ($climbed == $levels && $arrival < $earliest)} {
-            set levels $climbed
-            set earliest $arrival
-            set source $net
-        }
+        set lead [expr {$flop_arrival - $arrival - $macro_clock_delay}]
+        set miss [expr {max(0.0, $macro_clock_lead - $lead, $lead - $macro_clock_lead - $macro_clock_lead_range)}]
+        lappend choices [list $miss {*}[nearest_pin $net $pin_x $pin_y] $lead $net]
     }
+    if {![llength $choices]} {
+        error "macro clocks: no net above the capture flops of $role has room"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -real -index 1 $choices]] 0] miss distance x y lead source
 
-    # drive both clock pins from a buffer beside them
+    # Place the buffer at the tap, not at the macro. The long wire to the
+    # macro then hangs on the macro's own net, and the tree keeps the load
+    # that its balance was built for.
     set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$role"]
     set net [odb::dbNet_create $block "macro_clock_$role"]
     $net setSigType CLOCK
@@ -90,55 +124,41 @@ dict for {role macro} $macro_clocks {
     [$buffer findITerm X] connect $net
     [$macro findITerm A_CLK] connect $net
     [$macro findITerm B_CLK] connect $net
-    set box [$macro getBBox]
-    if {[$macro getOrient] eq "R0"} {
-        set y [expr {[$box yMin] - $halo_dbu - $row_step}]
-    } else {
-        set y [expr {[$box yMax] + $halo_dbu}]
-    }
-    $buffer setLocation $pin_x $y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "macro clocks: $role hangs $levels levels above its leaf, on [$source getName]"
+    puts [format "macro clocks: %s hangs on %s, %.0f um away, for %.3f ns of lead" $role [$source getName] \
+        [expr {double($distance) / $dbu}] $lead]
 }
 
-# Return the clock arrival at a macro and the mean one at its capture
-# flops, at the slow corner.
-proc macro_clock_arrivals {macro} {
-    set macro_arrival [get_property [get_pins "[$macro getName]/B_CLK"] arrival_max_rise]
-    set total 0.0
-    set flops [capture_flops $macro]
-    foreach inst $flops {
-        set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
-    }
-    return [list $macro_arrival [expr {$total / max(1, [llength $flops])}]]
-}
-
-# A macro that still has too little lead takes its buffer's input further
-# up, on the first branch above its own whose fanout has room. Where every
-# branch next to the leaves is full, the nearest flops can hang on another
-# branch than the capture flops, and the macro then trails them.
+# A macro whose lead came out below macro_clock_least_lead moves its
+# buffer's input up the tree, one branch at a time while the branch above
+# has room. The long wire to a high branch slows the buffer more than
+# macro_clock_delay allows for.
 estimate_parasitics -placement
 dict for {role macro} $macro_clocks {
-    lassign [macro_clock_arrivals $macro] macro_arrival flop_arrival
-    if {$flop_arrival - $macro_arrival >= $macro_clock_least_lead} continue
     set input [[$block findInst "macro_clock_buffer_$role"] findITerm A]
-    set net [$input getNet]
-    set above ""
-    for {set step 0} {$step < $macro_clock_levels + 2} {incr step} {
-        set driver [driver_of $net]
+    while {[set lead [macro_lead $macro]] < $macro_clock_least_lead} {
+        set driver [driver_of [$input getNet]]
         if {![is_tree_buffer $driver]} break
-        set net [[$driver findITerm A] getNet]
-        if {[load_count $net] < $max_fanout} {
-            set above $net
-            break
-        }
+        set above [[$driver findITerm A] getNet]
+        if {[load_count $above] >= $max_fanout} break
+        $input disconnect
+        $input connect $above
+        puts [format "macro clocks: %s had %.3f ns of lead, now hangs on %s" $role $lead [$above getName]]
+        estimate_parasitics -placement
     }
-    if {$above eq ""} continue
-    $input disconnect
-    $input connect $above
-    puts [format "macro clocks: %s had %.3f ns of lead, now hangs on %s" $role \
-        [expr {$flop_arrival - $macro_arrival}] [$above getName]]
-    estimate_parasitics -placement
+}
+
+# stop where a macro still trails
+set short {}
+dict for {role macro} $macro_clocks {
+    set lead [macro_lead $macro]
+    if {$lead < $macro_clock_least_lead} {
+        lappend short [format "%s (%.3f ns)" $role $lead]
+    }
+}
+if {[llength $short]} {
+    error "macro clocks: [join $short {, }] lead their capture flops by less than $macro_clock_least_lead ns"
 }
 
 # Report each macro's clock lead over its capture flops.

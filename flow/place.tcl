@@ -17,16 +17,17 @@ source flow/capture_flops.tcl
 global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl
 
-# Give each tied pin a tie cell beside it, now that the loads have places;
-# the repair below merges neighbouring ones again.
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+# share tie cells among neighbouring loads
+source flow/tie_cells.tcl
 
 # timing-driven placement of the stitched netlist
 global_placement -density $place_density -skip_io -timing_driven -incremental
 foreach inst $capture_flops {
     $inst setPlacementStatus PLACED
 }
+
+# spare cell groups among the placed logic
+source flow/spare_cells.tcl
 
 # Move each scan input gate beside the first flop of its chain. The gate's
 # output is constant outside shift, which the repairs in function mode

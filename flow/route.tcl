@@ -20,9 +20,11 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
     -allow_congestion
 puts "routing: global route overflow [congestion_overflow $out/congestion_first.rpt] tracks"
 
-# repair hold on the global routes
+# repair slew and hold on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_max_transition $max_signal_slew [current_design]
+repair_design -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file [fresh_report $out/congestion.rpt]

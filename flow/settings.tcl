@@ -20,11 +20,12 @@ set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
-# Outline of the RTL freeze (run record "Floorplan 3"). The placed standard
-# cells of the frozen RTL cover 1,941,729 um2; at 66% of the core area outside
-# the macros they need 2,941,998 um2, and the 20 macros take 1,925,333 um2, so
-# the core is 4,867,332 um2 at 4:3.
-set core_area_um2 4867332
+# Outline of release 2.0 (plan, section "Release 2.0"). The placed standard
+# cells of the frozen RTL, spares included, cover 1,928,954 um2 at release
+# 1.1's outline; at 66% of the core area outside the macros they need
+# 2,922,658 um2, and the 20 macros take 1,925,333 um2, so the core is
+# 4,847,991 um2 at 4:3.
+set core_area_um2 4847991
 set core_aspect 0.75
 set site CoreSite
 set site_width 0.48
@@ -133,6 +134,27 @@ set south_outer_net VSS
 
 # placement
 set place_density 0.70
+# Flops without a reset take a tie cell at their reset pin, and the
+# library's fanout limit is 8.
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+set tie_fanout 8
+# Spare cells for metal-only changes, one group of this content for about
+# every 1,200 placed cells (plan, section "Spare cells").
+set spare_group {
+    sg13g2_xnor2_1 6 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 2
+    sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1
+}
+set spare_groups 80
+set spare_tile 150.0
+# every area of this side with at least spare_least_logic cells holds a
+# group
+set spare_reach_tile 300.0
+set spare_least_logic 100
+set spare_tie sg13g2_tielo
+# sites left free between the cells of a group, which stand in the densest
+# logic of their tile
+set spare_gap 4
+set spare_clock core_clk
 # side of the placement blockages at the macros' channel corners, beyond the
 # halo, in um
 set corner_blockage_size 20.0
@@ -151,18 +173,32 @@ set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_buffer sg13g2_buf_8
-set macro_clock_levels 2
-set macro_clock_candidates 8
-set macro_clock_least_lead 0.15
+# Each macro's clock leads its capture flops by 0.55 to 0.80 ns. The
+# macros hold write data 0.96 to 1.03 ns after their clock at the slow
+# corner, and a flop's fastest clock to output is about 0.37 ns, so at this
+# lead a direct path needs at most one delay cell, while the read path,
+# whose clock to output takes 5.3 to 5.6 ns, gains the whole lead. The
+# buffer and its wire to the macro take about macro_clock_delay.
+set macro_clock_lead 0.55
+set macro_clock_lead_range 0.25
+set macro_clock_least_lead 0.4
+set macro_clock_delay 0.3
 # The SRAM inputs hold data for up to 1.03 ns after their clock at the slow
 # corner, and estimated wires read that hold too well.
 set hold_margin 0.1
 
 # routing
-# Only Metal2 keeps a large reserve for the cell pins. The upper layers
-# carry no pins, and the channel mouths beside the spine need their tracks.
-set route_layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+# Only Metal2 keeps a reserve for the cell pins. The upper layers carry no
+# pins, and the channel mouths beside the spine need their tracks. At 25% on
+# Metal2 the release 2.0 layout kept 5 gcell edges over the reserve, each
+# with free tracks, in the east pin margin beside SR1, where no cell stands.
+set route_layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 set congestion_iterations 100
+# Routing and the ECO bound the slew of every net well under the library's
+# limits. Release 1.1 had no such bound, and a weak gate drove the
+# normalizer's mean term across the band at 1.22 ns at the slow corner.
+# Bound at the ECO alone, the repair's buffers left 5 tracks of overflow.
+set max_signal_slew 1.0
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -173,8 +209,12 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}
 
 # ECO
-# Setup margin of the ECO. The flow's timing read 0.08 ns more slack than
-# sign-off's in run record "Routing 2"; since extraction counts the LEF's cut
-# resistance it reads 0.04 to 0.05 ns less (release runs B and C), and the
-# margin is kept.
-set eco_setup_margin 0.15
+# Setup margin of the ECO. Since extraction counts the LEF's cut resistance
+# the flow reads 0.04 to 0.05 ns less slack than sign-off (release runs B, C
+# and D), so a margin of 0.05 ns leaves about 0.1 ns at sign-off. At 0.15 ns
+# the repair bought 2,500 buffers for paths that sign-off passes anyway.
+set eco_setup_margin 0.05
+# The ECO repairs hold on extracted wires, whose hold the flow read within
+# 1 ps of sign-off in release runs C and D, so it keeps a smaller margin
+# than the stages before it.
+set eco_hold_margin 0.05

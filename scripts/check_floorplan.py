@@ -11,6 +11,7 @@ SETTINGS = [
     "tech_lef", "cell_lef", "sram_lef", "sram_master", "target_utilization",
     "macro_halo", "macro_role_regex", "column_a", "column_b", "column_c",
     "scan_chains", "signal_layers", "sync_first_stage_net",
+    "spare_groups", "spare_tie", "tie_fanout",
 ]
 ALLOWED_SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_TOLERANCE = 0.03
@@ -21,6 +22,7 @@ def read_settings(path):
 
     A list of lists (a macro column) comes back as a list of word lists."""
     script = "source {%s}\n" % path
+    script += "puts \"spare_group\\t[join $spare_group]\"\n"
     for name in SETTINGS:
         if name.startswith("column_"):
             script += "puts \"%s\\t[join [lmap item $%s {join $item \\x1f}] \\x1e]\"\n" % (name, name)
@@ -39,6 +41,7 @@ def read_lef(paths):
     """Return the size and the pin directions of every macro in the LEF files."""
     sizes = {}
     outputs = {}
+    signals = {}
     for path in paths:
         macro = None
         pin = None
@@ -50,15 +53,19 @@ def read_lef(paths):
                 if words[0] == "MACRO":
                     macro = words[1]
                     outputs[macro] = set()
+                    signals[macro] = set()
                 elif macro and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "PIN":
                     pin = words[1]
+                    signals[macro].add(pin)
+                elif macro and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    signals[macro].discard(pin)
                 elif macro and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                     outputs[macro].add(pin)
                 elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
-    return sizes, outputs
+    return sizes, outputs, signals
 
 
 def def_statements(path, section):
@@ -139,7 +146,7 @@ def main():
     print("check_floorplan: reading the settings")
     settings = read_settings(args.settings)
     print("check_floorplan: reading the LEF views")
-    sizes, outputs = read_lef([settings["tech_lef"], settings["cell_lef"], settings["sram_lef"]])
+    sizes, outputs, signals = read_lef([settings["tech_lef"], settings["cell_lef"], settings["sram_lef"]])
     print("check_floorplan: reading %s" % args.def_file)
     layout = read_def(args.def_file)
     dbu = layout["dbu"]
@@ -309,6 +316,55 @@ def main():
     if lengths:
         check(max(lengths) - min(lengths) <= max(2, max(lengths) // 50),
               "chain lengths %d to %d are balanced" % (min(lengths), max(lengths)))
+
+    # spare cell groups
+    content = settings["spare_group"].split()
+    expected = {content[i]: int(content[i + 1]) for i in range(0, len(content), 2)}
+    fanout = int(settings["tie_fanout"])
+    groups = {}
+    for name, (master, place) in layout["components"].items():
+        found = re.match(r"spare_(\d+)_", name)
+        if found:
+            groups.setdefault(int(found.group(1)), []).append((name, master, place))
+    counted = len(groups) == int(settings["spare_groups"]) and sorted(groups) == list(range(len(groups)))
+    check(counted, "%d spare groups, numbered 0 to %d (settings: %s)"
+          % (len(groups), len(groups) - 1, settings["spare_groups"]))
+    faulty = []
+    tied_inputs = 0
+    open_outputs = 0
+    for group, cells in sorted(groups.items()):
+        ties = [name for name, master, place in cells if master == settings["spare_tie"]]
+        gates = [(name, master) for name, master, place in cells if master != settings["spare_tie"]]
+        counts = {}
+        for name, master in gates:
+            counts[master] = counts.get(master, 0) + 1
+        inputs = [(name, pin) for name, master in gates for pin in sorted(signals[master] - outputs[master])
+                  if pin != "CLK"]
+        problems = []
+        if counts != expected:
+            problems.append("content %s" % counts)
+        if len(ties) != -(-len(inputs) // fanout):
+            problems.append("%d tie cells for %d inputs" % (len(ties), len(inputs)))
+        if any(place is None for name, master, place in cells):
+            problems.append("unplaced cells")
+        for name, pin in inputs:
+            drivers = [member for member in layout["nets"].get(net_of.get((name, pin)), [])
+                       if member[0] in ties]
+            if len(drivers) == 1:
+                tied_inputs += 1
+            else:
+                problems.append("%s/%s not on a tie of its group" % (name, pin))
+        for name, master in gates:
+            for pin in outputs[master]:
+                net = net_of.get((name, pin))
+                if net is None or len(layout["nets"][net]) == 1:
+                    open_outputs += 1
+                else:
+                    problems.append("%s/%s is connected" % (name, pin))
+        if problems:
+            faulty.append("group %d: %s" % (group, ", ".join(problems[:3])))
+    check(not faulty, "spare groups hold their cells and ties, %d inputs tied, %d outputs open%s"
+          % (tied_inputs, open_outputs, "; " + "; ".join(faulty[:3]) if faulty else ""))
 
     if failures:
         print("check_floorplan: FAIL, %d checks missed" % len(failures))

@@ -25,8 +25,8 @@ reason = "scan flops are swapped after the floorplan and stitched into sixteen c
 # The chip's TopMetal2 straps land on five taps a rail, three north and two south.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 429.12, 1904.80], ["TopMetal1", 1287.84, 1904.80], ["TopMetal1", 2146.08, 1904.80], ["TopMetal1", 643.68, 95.00], ["TopMetal1", 1931.52, 95.00]]
-sources.VSS = [["TopMetal1", 429.12, 1856.80], ["TopMetal1", 1287.84, 1856.80], ["TopMetal1", 2146.08, 1856.80], ["TopMetal1", 643.68, 31.00], ["TopMetal1", 1931.52, 31.00]]
+sources.VDD = [["TopMetal1", 428.64, 1897.24], ["TopMetal1", 1285.44, 1897.24], ["TopMetal1", 2141.76, 1897.24], ["TopMetal1", 642.72, 95.00], ["TopMetal1", 1927.68, 95.00]]
+sources.VSS = [["TopMetal1", 428.64, 1849.24], ["TopMetal1", 1285.44, 1849.24], ["TopMetal1", 2141.76, 1849.24], ["TopMetal1", 642.72, 31.00], ["TopMetal1", 1927.68, 31.00]]
 
 # The pixel word carries twelve bits a lane in [11:0] and [27:16].
 [[allow]]

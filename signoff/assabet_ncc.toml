@@ -11,6 +11,21 @@ synth = "$synthesis/assabet_ncc.v"
 def = "$layout/assabet_ncc.def"
 gds = "$layout/assabet_ncc.gds"
 
+# Goals of release 2.0 beside the specification's limits: 3% less cell area
+# than release 1.1 (2,022,909 um2) with the spare cells, a smaller die, and
+# no more power than release 1.1 at the workload (449.7 mW).
+[[goal]]
+figure = "cell_area_um2"
+max = 1960000
+
+[[goal]]
+figure = "die_area_um2"
+max = 4900000
+
+[[goal]]
+figure = "power_mw"
+max = 449.7
+
 # The memory fault run plants faults in the macros' read data from the
 # testbench, which the design's own runs may not reach into, so it is an
 # extra bench of its own.
