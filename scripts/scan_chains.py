@@ -370,6 +370,7 @@ def main():
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="tie the scan input of the middle flop of CHAIN to 0")
     parser.add_argument("--output", help="netlist copy written by --cut")
+    parser.add_argument("--spares", default=r"spare_\d+_", help="names of spare flops, which no chain may hold")
     arguments = parser.parse_args()
 
     # read the netlist
@@ -398,10 +399,16 @@ def main():
             notes.append("inverted")
         print(f"scan_chains: chain {index:2d}: {len(flops):5d} flops, {', '.join(notes)}", flush=True)
 
-    # every scan flop must be on a chain
-    missing = [flop.name for flop in tracer.flops if flop.name not in tracer.owner]
+    # Every scan flop but the spares must be on a chain, and no spare may be.
+    spare = re.compile(arguments.spares)
+    missing = [flop.name for flop in tracer.flops if flop.name not in tracer.owner and not spare.match(flop.name)]
     if missing:
         faults.append(f"{count(len(missing), 'scan flop')} on no chain, for example {missing[0]}")
+    spares = [flop.name for flop in tracer.flops if spare.match(flop.name)]
+    chained = [name for name in spares if name in tracer.owner]
+    if chained:
+        faults.append(f"{count(len(chained), 'spare flop')} on a chain, for example {chained[0]}")
+    print(f"scan_chains: {count(len(spares), 'spare flop')} off the chains", flush=True)
 
     if arguments.lengths:
         with open(arguments.lengths, "w") as handle:
