@@ -151,6 +151,8 @@ set spare_tile 150.0
 set spare_reach_tile 300.0
 set spare_least_logic 100
 set spare_tie sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_high_pins {RESET_B}
 # sites left free between the cells of a group, which stand in the densest
 # logic of their tile
 set spare_gap 4
@@ -189,10 +191,11 @@ set hold_margin 0.1
 
 # routing
 # Only Metal2 keeps a reserve for the cell pins. The upper layers carry no
-# pins, and the channel mouths beside the spine need their tracks. At 25% on
-# Metal2 the release 2.0 layout kept 5 gcell edges over the reserve, each
-# with free tracks, in the east pin margin beside SR1, where no cell stands.
-set route_layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+# pins, and the channel mouths beside the spine need their tracks. With
+# reserves of 25, 15, 10 and 10% the release 2.0 layouts kept 1 to 10 gcell
+# edges over the reserve, each with free tracks, at the pin margins and the
+# macros' edges, in another place in each trial.
+set route_layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 set congestion_iterations 100
 # Routing and the ECO bound the slew of every net well under the library's
 # limits. Release 1.1 had no such bound, and a weak gate drove the

@@ -60,10 +60,9 @@ dict for {area keys} $areas {
 # Build each group around the centre of its tile's logic: the cells in a
 # row, every input on a tie cell of the group, every output open. The
 # flip-flop is clocked by core_clk, so that sign-off finds every register
-# clocked and a later ECO needs no clock wiring, and it stays off the scan
-# chains, which are stitched already.
+# clocked and a later ECO needs no clock wiring, and its reset is tied off
+# high. It stays off the scan chains, which are stitched already.
 set db [ord::get_db]
-set tie_master [$db findMaster $spare_tie]
 set clock_net [$block findNet $spare_clock]
 set gap [expr {round($spare_gap * $site_width * $dbu)}]
 set group 0
@@ -74,7 +73,7 @@ dict for {key count} $shares {
     for {set copy 0} {$copy < $count} {incr copy} {
         set x $centre_x
         set y [expr {$centre_y + $copy * round(2 * $row_height * $dbu)}]
-        set inputs {}
+        set inputs [dict create $spare_tie {} $spare_tie_high {}]
         set spare_gates {}
         foreach {name number} $spare_group {
             set master [$db findMaster $name]
@@ -85,12 +84,14 @@ dict for {key count} $shares {
                 $cell setPlacementStatus PLACED
                 set x [expr {$x + [$master getWidth] + $gap}]
                 foreach iterm [$cell getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        if {[[$iterm getMTerm] getName] eq "CLK"} {
-                            $iterm connect $clock_net
-                        } else {
-                            lappend inputs $iterm
-                        }
+                    if {![$iterm isInputSignal]} continue
+                    set pin [[$iterm getMTerm] getName]
+                    if {$pin eq "CLK"} {
+                        $iterm connect $clock_net
+                    } elseif {[lsearch -exact $spare_high_pins $pin] >= 0} {
+                        dict lappend inputs $spare_tie_high $iterm
+                    } else {
+                        dict lappend inputs $spare_tie $iterm
                     }
                 }
                 if {![$master isSequential]} {
@@ -100,22 +101,27 @@ dict for {key count} $shares {
         }
 
         # tie the inputs, tie_fanout to a tie cell
-        for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
-            set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie_[expr {$first / $tie_fanout}]"]
-            set net [odb::dbNet_create $block "spare_${group}_tie_[expr {$first / $tie_fanout}]_net"]
-            foreach iterm [$tie getITerms] {
-                if {[$iterm isOutputSignal]} {
+        set ties 0
+        dict for {tie_name tied} $inputs {
+            set tie_master [$db findMaster $tie_name]
+            for {set first 0} {$first < [llength $tied]} {incr first $tie_fanout} {
+                set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie_$ties"]
+                set net [odb::dbNet_create $block "spare_${group}_tie_${ties}_net"]
+                foreach iterm [$tie getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        $iterm connect $net
+                    }
+                }
+                foreach iterm [lrange $tied $first [expr {$first + $tie_fanout - 1}]] {
                     $iterm connect $net
                 }
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+                $tie setDoNotTouch 1
+                $net setDoNotTouch 1
+                set x [expr {$x + [$tie_master getWidth] + $gap}]
+                incr ties
             }
-            foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
-                $iterm connect $net
-            }
-            $tie setLocation $x $y
-            $tie setPlacementStatus PLACED
-            $tie setDoNotTouch 1
-            $net setDoNotTouch 1
-            set x [expr {$x + [$tie_master getWidth] + $gap}]
         }
         foreach cell $spare_gates {
             $cell setDoNotTouch 1

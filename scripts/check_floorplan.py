@@ -11,7 +11,7 @@ SETTINGS = [
     "tech_lef", "cell_lef", "sram_lef", "sram_master", "target_utilization",
     "macro_halo", "macro_role_regex", "column_a", "column_b", "column_c",
     "scan_chains", "signal_layers", "sync_first_stage_net",
-    "spare_groups", "spare_tie", "tie_fanout",
+    "spare_groups", "spare_tie", "spare_tie_high", "spare_high_pins", "tie_fanout",
 ]
 ALLOWED_SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_TOLERANCE = 0.03
@@ -333,8 +333,9 @@ def main():
     tied_inputs = 0
     open_outputs = 0
     for group, cells in sorted(groups.items()):
-        ties = [name for name, master, place in cells if master == settings["spare_tie"]]
-        gates = [(name, master) for name, master, place in cells if master != settings["spare_tie"]]
+        tie_masters = {settings["spare_tie"]: "low", settings["spare_tie_high"]: "high"}
+        ties = {name: tie_masters[master] for name, master, place in cells if master in tie_masters}
+        gates = [(name, master) for name, master, place in cells if master not in tie_masters]
         counts = {}
         for name, master in gates:
             counts[master] = counts.get(master, 0) + 1
@@ -343,17 +344,20 @@ def main():
         problems = []
         if counts != expected:
             problems.append("content %s" % counts)
-        if len(ties) != -(-len(inputs) // fanout):
+        high = [(name, pin) for name, pin in inputs if pin in settings["spare_high_pins"].split()]
+        needed = -(-len(high) // fanout) + -(-(len(inputs) - len(high)) // fanout)
+        if len(ties) != needed:
             problems.append("%d tie cells for %d inputs" % (len(ties), len(inputs)))
         if any(place is None for name, master, place in cells):
             problems.append("unplaced cells")
         for name, pin in inputs:
-            drivers = [member for member in layout["nets"].get(net_of.get((name, pin)), [])
-                       if member[0] in ties]
-            if len(drivers) == 1:
+            members = layout["nets"].get(net_of.get((name, pin)), [])
+            drivers = [member[0] for member in members if member[0] in ties]
+            level = "high" if (name, pin) in high else "low"
+            if len(drivers) == 1 and ties[drivers[0]] == level and len(members) <= fanout + 1:
                 tied_inputs += 1
             else:
-                problems.append("%s/%s not on a tie of its group" % (name, pin))
+                problems.append("%s/%s not on a tie %s of its group" % (name, pin, level))
         for name, master in gates:
             for pin in outputs[master]:
                 net = net_of.get((name, pin))
