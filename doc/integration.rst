@@ -6,7 +6,7 @@ Assabet-NCC is delivered as one hard block in IHP SG13G2 that sits behind the ch
 Outline and pins
 ----------------
 
-The die is 2,575.20 x 1,927.80 um (4,964,471 um2, an aspect ratio of 1.336). The core runs from 13.92 um to 2,561.28 um in x and from 7.56 um to 1,920.24 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
+The die of release 2.0 is 2,570.40 x 1,920.24 um (4,935,785 um2, an aspect ratio of 1.339). The core runs from 13.92 um to 2,556.48 um in x and from 7.56 um to 1,912.68 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
 
 .. list-table::
    :header-rows: 1
@@ -50,19 +50,19 @@ VDD and VSS each enter the block through five taps on TopMetal1, three on the no
      - Landing (y), in um
    * - VDD
      - north
-     - 429.12, 1,287.84 and 2,146.08
-     - 1,882.80 to 1,926.80
+     - 428.64, 1,285.44 and 2,141.76
+     - 1,875.24 to 1,919.24
    * - VSS
      - north
-     - 429.12, 1,287.84 and 2,146.08
-     - 1,834.80 to 1,878.80
+     - 428.64, 1,285.44 and 2,141.76
+     - 1,827.24 to 1,871.24
    * - VDD
      - south
-     - 643.68 and 1,931.52
+     - 642.72 and 1,927.68
      - 65.00 to 125.00
    * - VSS
      - south
-     - 643.68 and 1,931.52
+     - 642.72 and 1,927.68
      - 1.00 to 61.00
 
 Each landing is 16 um wide and spans its bar's height. The bars are slit lengthwise into two fingers, and the landing is solid metal across the slit. The LEF abstract leaves each landing open on TopMetal1 and obstructs the rest of TopMetal1. The current of each tap and the least number of TopVia2 cuts on each landing, at 70% of the 10 mA a cut that the process allows, are given in "Assabet-NCC power hand-off", section "Tap currents". You should fill each landing with cuts rather than place only that minimum, because the cuts' resistance adds to the drop below.
@@ -137,7 +137,7 @@ Memory BIST tests both ports of all 20 SRAMs with March C- and solid and checker
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout into build/handoff/, and the views of revision 1.2 into build/rev12/handoff/. The LEF abstract, the Liberty models and the integration constraints are also committed, release 1.1's in views/ and revision 1.2's models and constraints in views/r12/, and sign-off checks that they equal the ones that it rebuilds. Use the views of the revision that you integrate. Revision 1.2's LEF abstract is the same file as release 1.1's, so it is not copied. Its Liberty models differ in the timing arcs, and its integration constraints in the clock arrivals that they carry (core_clk 2.2492 ns against 2.2520 ns in function mode at the slow corner).
+``make handoff`` builds every view from the final layout into build/handoff/. The LEF abstract, the Liberty models and the integration constraints of release 2.0 are also committed in views/, and sign-off checks that they equal the ones that it rebuilds. The views of release 1.1 and revision 1.2 are those of commit 5c295f9.
 
 .. list-table::
    :header-rows: 1

@@ -150,7 +150,7 @@ Software sets AREA_RATIO to N_d x 2^16 / 225 rounded, where N_d is the number of
 Peaks
 -----
 
-A scored position (x, y) with 8 <= x <= W - 9 and 8 <= y <= H - 9 is a peak when its score s(x, y) passes THRESHOLD, is greater than each of s(x - 1, y - 1), s(x, y - 1), s(x + 1, y - 1) and s(x - 1, y), and is greater than or equal to each of s(x + 1, y), s(x - 1, y + 1), s(x, y + 1) and s(x + 1, y + 1). In revision 1.2 the score passes when it is greater than or equal to THRESHOLD, and in release 1.1 only when it is greater than THRESHOLD. The score and THRESHOLD are compared as signed values. Two neighbours can never both be peaks.
+A scored position (x, y) with 8 <= x <= W - 9 and 8 <= y <= H - 9 is a peak when its score s(x, y) passes THRESHOLD, is greater than each of s(x - 1, y - 1), s(x, y - 1), s(x + 1, y - 1) and s(x - 1, y), and is greater than or equal to each of s(x + 1, y), s(x - 1, y + 1), s(x, y + 1) and s(x + 1, y + 1). In revision 1.2 and release 2.0 the score passes when it is greater than or equal to THRESHOLD, and in release 1.1 only when it is greater than THRESHOLD. The score and THRESHOLD are compared as signed values. Two neighbours can never both be peaks.
 
 Each peak gets a parabolic subpixel offset in x and in y, in units of 1/64 pixel:
 
@@ -167,9 +167,9 @@ Each peak gets a parabolic subpixel offset in x and in y, in units of 1/64 pixel
 
 The peak rules keep both denominators positive and both offsets within -32 to 32. On a plateau of equal scores only the top-left position can be a peak, and a field of zeros gives no peak whatever the threshold.
 
-THRESHOLD resets to +32767 (0x7FFF), which is also the value at which scores saturate. In release 1.1 no score can exceed it, so the reset value means that no peak is reported. In revision 1.2 a position whose score is +32767 and which meets the neighbour rules is a peak even at the reset THRESHOLD, and no value of THRESHOLD excludes every score. To report no peaks in revision 1.2, set GAIN to 0, which makes every score 0. End-of-frame records are still sent.
+THRESHOLD resets to +32767 (0x7FFF), which is also the value at which scores saturate. In release 1.1 no score can exceed it, so the reset value means that no peak is reported. In revision 1.2 and release 2.0 a position whose score is +32767 and which meets the neighbour rules is a peak even at the reset THRESHOLD, and no value of THRESHOLD excludes every score. To report no peaks in revision 1.2 or release 2.0, set GAIN to 0, which makes every score 0. End-of-frame records are still sent.
 
-At the reset values the template is empty (TEMPLATE_LO and TEMPLATE_HI are 0) and AREA_RATIO is 0, so D and every score are 0, and neither revision reports a peak. If you load a template but leave THRESHOLD at its reset value, revision 1.2 sends a record for each saturated position that meets the neighbour rules, and release 1.1 sends none. Note that a score saturates only at a high GAIN or a mismatched AREA_RATIO. With AREA_RATIO set for the template as in section "Scores", D squared stays within about N_d x (225 - N_d) / 225^2 times V, at most about V/4, so q stays at or below about 16,384 and no score saturates unless GAIN is above about 0x0800 (2.0). An AREA_RATIO that does not match the template (0 with a template loaded, for example, where D = S) lets scores saturate at any GAIN.
+At the reset values the template is empty (TEMPLATE_LO and TEMPLATE_HI are 0) and AREA_RATIO is 0, so D and every score are 0, and no revision reports a peak. If you load a template but leave THRESHOLD at its reset value, revision 1.2 and release 2.0 send a record for each saturated position that meets the neighbour rules, and release 1.1 sends none. Note that a score saturates only at a high GAIN or a mismatched AREA_RATIO. With AREA_RATIO set for the template as in section "Scores", D squared stays within about N_d x (225 - N_d) / 225^2 times V, at most about V/4, so q stays at or below about 16,384 and no score saturates unless GAIN is above about 0x0800 (2.0). An AREA_RATIO that does not match the template (0 with a template loaded, for example, where D = S) lets scores saturate at any GAIN.
 
 Records
 -------
@@ -256,7 +256,7 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x4E43_0100 (release 1.1), 0x4E43_0101 (revision 1.2)
+     - 0x4E43_0100 (release 1.1), 0x4E43_0101 (revision 1.2 and release 2.0)
      - block identifier and revision
    * - 0x01
      - CONTROL

@@ -225,7 +225,7 @@ Clock gates (wrapper clock_gate on sg13g2_slgcp_1) stop the normalizer, divider 
 Floorplan
 ---------
 
-The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout (81.0% in release run C, whose cells fill 68.6% after the clock tree and the ECO). The outline is fixed at RTL freeze, at a core of 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). It is 2,575.20 x 1,927.80 um, 4,964,471 um2, with an aspect ratio of 1.336.
+The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout (81.0% in release run C, whose cells fill 68.6% after the clock tree and the ECO). The outline is fixed at RTL freeze. Release 2.0's core is 2,542.56 x 1,905.12 um (4,843,882 um2, section "Release 2.0"), and release 1.1's was 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). Release 2.0's die is 2,570.40 x 1,920.24 um, 4,935,785 um2, with an aspect ratio of 1.339 (release 1.1: 2,575.20 x 1,927.80 um, 4,964,471 um2).
 
 The core size follows from the macro area and the placed cell area at the freeze:
 
@@ -547,7 +547,7 @@ The sign-off goals on cells added and nets routed again are twice the estimates,
 Spare cells
 ~~~~~~~~~~~
 
-A later base revision can carry spare cells, so that a change of this size can be made in the metal layers only. Release 1.1 and revision 1.2 carry none, and this section proposes them without building them.
+A later base revision can carry spare cells, so that a change of this size can be made in the metal layers only. Release 1.1 and revision 1.2 carry none. This section proposed them, and release 2.0 builds a smaller set (section "Release 2.0").
 
 A metal-only ECO cannot copy the cone of a new synthesis, which took 320 cells here. It must add the smallest logic to the release's own netlist. The inclusive compare of one lane is the existing strict compare ORed with an equality term. The equality term takes 16 XNOR2 cells, one for each bit of the score and the threshold, and a tree of 15 two-input gates (10 NAND2, 5 NOR2), and the OR takes a NOR2 and an inverter. That is 33 cells a lane and 66 for both, because each lane compares its own score. The ID bit needs bit 0 of the read mux ORed with the decode of address 0x00 on ring_in_data, another NOR2 and inverter. The eight bits that are 1 in the release's ID value use the same decode, so it may already exist as a net of the layout. If it does not, the decode of the 8 bits takes 7 more two-input gates. The change therefore needs 68 cells (32 XNOR2, 20 NAND2, 13 NOR2, 3 inverters), or 75 with the decode. The new inputs add two loads to each threshold bit and one to each score bit that the lanes compare. A new load can hang on any copy of its signal in a buffer tree that has room, and only where none has room is a spare buffer needed.
 
@@ -642,3 +642,194 @@ Such an ECO is limited in three ways:
 * The spares must lie within reach of the changed logic. Within 200 um of the middle of nms there are 11 tiles with logic. Their groups hold 44 XNOR2 and 88 NAND2 and NOR2 for the 32 XNOR2 and 32 two-input gates of the peak change, but only 22 buffers.
 * The patch must be mapped onto the spare types, and a function that needs more cells of one type than the nearby groups hold cannot be made. The 206 a221oi cells of the trial show how far a fresh synthesis is from such a patch.
 * The wires to the spares add delay. The OR adds two gate delays after the strict compare, and the peak decisions have only 0.24 and 0.26 ns of setup slack in release 1.1, so their group must lie next to the decision flops. A spare flip-flop also needs a clock, which changes the load on the clock tree.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with revision 1.2's function and ID (0x4E43_0101). Its RTL is revision 1.2's, folded into the sources, and its testbench is revision 1.2's. Only the layout differs from revision 1.2: the standard cells that release 1.1 spent without need are recovered, spare cells are placed for later metal-only changes, and the outline is sized again at 66% utilization. The RTL freeze of release 2.0 is the commit that folded revision 1.2 into rtl/ (d363f97), because none of the recoveries below needs an RTL change.
+
+Where the area went
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/cell_breakdown.py`` classifies every standard cell of a layout by its master, by whether synthesis made it and by the name that the layout gave it, and assigns cells without a hierarchical name to the unit of their loads. With sign-off's table of instance power it also splits the workload's power by the same classes. Fill cells are left out. On the final layout of release 1.1 (release run D) it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 16 10 14
+
+   * - Class
+     - Cells
+     - Area, um2
+     - Area
+     - Power, mW
+   * - scan flip-flops
+     - 19,535
+     - 1,241,111
+     - 61.4%
+     - 179.9
+   * - other flip-flops (synchronizer first stages)
+     - 18
+     - 882
+     - 0.0%
+     - 0.1
+   * - logic
+     - 47,601
+     - 492,240
+     - 24.3%
+     - 23.5
+   * - buffers and inverters of synthesis
+     - 13,071
+     - 76,245
+     - 3.8%
+     - 4.7
+   * - buffers of the layout's repairs
+     - 9,871
+     - 74,459
+     - 3.7%
+     - 4.9
+   * - clock tree
+     - 3,054
+     - 52,806
+     - 2.6%
+     - 49.2
+   * - hold delay cells
+     - 2,913
+     - 29,477
+     - 1.5%
+     - 1.3
+   * - tie cells
+     - 7,671
+     - 55,673
+     - 2.8%
+     - 0.0
+   * - antenna diodes
+     - 3
+     - 16
+     - 0.0%
+     - 0.0
+   * - all standard cells
+     - 103,737
+     - 2,022,909
+     - 100%
+     - 263.5
+   * - the 20 macros
+     - 20
+     - 1,925,333
+     -
+     - 186.2
+
+The scan flip-flops and the logic are the design itself. Three classes hold area that the design does not need: the tie cells, the hold delay cells and part of the repair buffers. Most of the power is the clock: the flip-flops' 163 mW of internal power is drawn at their clock pins, and the tree takes another 49 mW. No recovery below changes the clocked registers, so the power can fall by a few milliwatts at most, and the goal is to spend no more than release 1.1.
+
+Recoveries
+~~~~~~~~~~
+
+Each recovery removes a cause, and each was judged at placement or after the first global route (run record "Recovery 1").
+
+* Tie cells. Synthesis gives each constant one tie cell, and the layout gave every tied pin a tie cell of its own: 5,080 for the constant pins of the macros (254 per macro), 2,557 for the reset pins of the 18,309 flip-flops without a reset, and 34 for constant data inputs. The library allows 8 loads on any output, so 23,432 tied pins need 2,929 tie cells. The placement stage now splits each constant's loads across their longer side, always at a whole number of parts of 8, until a part has at most 8, so that a constant with n loads gets exactly n/8 tie cells, rounded up. Each part gets one tie cell at its centre. The tie cells and their nets are dont_touch, because the repairs otherwise give every macro pin its own tie cell again. Expected saving: 4,742 cells and 34,400 um2. Tie cells draw no switching power. The shared nets add about 150,000 um of wire, 2.5% of the total.
+* Buffers of synthesis. Of the 13,071 cells in this class only 1,927 are buffers, most of them on the select lines of the read multiplexers. The other 11,144 are inverters, 6,812 of them in front of flip-flop data pins, which the rule that keeps each register's polarity requires. Taking the buffers out before global placement (``remove_buffers``) made the placement's repair insert 3,704 buffers more, and the placed area grew by 3,400 um2 and the final area by 5,500 um2. The buffers of synthesis therefore stay.
+* Repair margins. The ECO stage repairs on extracted wires, whose setup the flow reads 0.04 to 0.05 ns below sign-off and whose hold it reads within 1 ps of sign-off (release runs C and D). Its setup margin falls from 0.15 to 0.05 ns and its hold margin from 0.1 to 0.05 ns, which leaves about 0.1 ns of setup and 0.05 ns of hold at sign-off. At the old setup margin the ECO of a trial layout bought 2,512 buffers for paths that sign-off passes anyway. The stages before the ECO keep their margins, because estimated wires read the SRAMs' hold too well. Recovery of area and power after routing was tried with ``repair_timing -recover_power`` and with ``set_opt_config -spend_slack 1``. Neither changed a cell on the routed database, so nothing is recovered after routing.
+* Hold delay cells in front of the macros. The macros hold write data 0.96 to 1.03 ns after their clock at the slow corner at the library's sharpest clock edge, and up to 1.09 ns at the tree's slews, and a flip-flop's fastest clock to output is about 0.34 to 0.37 ns. Release 1.1 gave each macro 0.19 to 0.29 ns of clock lead over its capture flip-flops, so most paths into a macro needed two or three delay cells. Each macro's clock buffer now hangs on the tree net whose arrival gives 0.55 to 0.80 ns of lead, and the stage stops if a macro ends below 0.4 ns. A direct path then needs one delay cell (dlygate4sd3_1) at most. The read path gains the same lead, because the macro's clock to output takes 5.3 to 5.6 ns, and the paths into the macros lose it. Their worst slack fell from 0.51 to 0.38 ns in the trial, which removed 578 of 3,396 hold cells (5,400 um2).
+* The mean-term net of the normalizer. In release 1.1 an xor2_1 drove the register of bit 14 of the mean term across the band, 94 fF at 1.22 ns of slew at the slow corner. The register had been pulled toward its loads on the other side, and nothing in the flow bounded the slew of a net under the library's limits, which lie far above. Routing and the ECO now repair every net to 1.0 ns of slew at most, on the global routes and then on extracted wires. On the final layout of a trial, 785 nets broke that bound. The repair costs about 1,800 cells and 13,000 um2 on global routes. Bounding the slew at the ECO alone cost about 4,000 um2, but its buffers left 5 tracks of global-route overflow beside column B (run record "Recovery 1").
+* The BIST expected-data bus. Three of release 1.1's ten worst setup paths ran from mbist to the compare registers of the corner macros, at +0.157 ns and more. A register stage per column would add a cycle to the BIST's compare pipeline, which the BIST runs of the testbench check. The stage is built only if a BIST path of release 2.0 ends below 0.1 ns of setup slack at sign-off in BIST mode, the margin that the ECO aims at.
+
+The estimate of release 2.0's cell area follows from these and from the spares below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change from release 1.1
+     - Area, um2
+   * - shared tie cells
+     - -34,400
+   * - fewer hold delay cells (lead and ECO margin), measured in release 2.0's flow
+     - -14,600
+   * - slew bound
+     - +13,000
+   * - spare cells
+     - +23,950
+   * - estimate for release 2.0
+     - about 2,010,000
+
+That is 0.6% below release 1.1, not the 3% of the goal (at most 1,960,000 um2). The setup repairs of routing and the ECO, whose buffers grow with every layout's worst path, add 5,000 to 20,000 um2 on top. The goal would need a further 50,000 um2 from the design's own registers and logic, which no layout step can remove, so the goal is expected to be missed and is listed as pending with the measured figure.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups follow section "Spare cells" of the revision 1.2 ECO, cut to about 1% of the cell area. A group holds 20 cells and 6 tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18
+
+   * - Cell
+     - Count
+     - Sites
+     - Area, um2
+   * - sg13g2_xnor2_1
+     - 6
+     - 48
+     - 87.1
+   * - sg13g2_nand2_1
+     - 4
+     - 16
+     - 29.0
+   * - sg13g2_nor2_1
+     - 4
+     - 16
+     - 29.0
+   * - sg13g2_inv_1
+     - 2
+     - 6
+     - 10.9
+   * - sg13g2_a21oi_1
+     - 1
+     - 5
+     - 9.1
+   * - sg13g2_mux2_1
+     - 1
+     - 10
+     - 18.1
+   * - sg13g2_buf_2
+     - 1
+     - 5
+     - 9.1
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - 35
+     - 63.5
+   * - sg13g2_tielo
+     - 5
+     - 20
+     - 36.3
+   * - sg13g2_tiehi
+     - 1
+     - 4
+     - 7.3
+   * - group
+     - 26
+     - 165
+     - 299.4
+
+The group's 41 inputs, the flip-flop's clock aside, are tied, 8 to a tie cell: the flip-flop's reset high and the rest low. Every output is open. Every spare cell and tie is dont_touch, the flip-flop only once the clock tree is built, because the tree builder cannot connect a dont_touch sink. The flip-flop is the design's scan type and is clocked by core_clk, so that sign-off finds every register clocked and a later change needs no clock wiring. It is not on a scan chain, because the chains are stitched before the spares are placed.
+
+Release 2.0 carries 80 groups: 2,080 cells and 23,950 um2, 1.2% of the cell area. They are placed after the timing-driven global placement, among the placed cells. The core is cut into 150 um tiles, and the groups are shared out over the tiles in proportion to the cells in each, so dense logic gets more of them. Every 300 um tile with at least 100 cells gets at least one group, taken from the tile with the most, so that sparse logic such as the register ring has spares too. A group is placed around the centre of its tile's cells with four sites free between its cells, and the legalizer puts its cells in free sites nearby.
+
+Revision 1.2's change needed 68 cells beside nms (32 XNOR2, 20 NAND2, 13 NOR2, 3 inverters), and for the ID a NOR2 and an inverter beside the ring node, with 7 more two-input gates if the address decode has to be built. In release 2.0's final layout (``scripts/spare_reach.py``, release run E) seven groups lie within 350 um of the middle of nms's registers, with 42 XNOR2, 28 NAND2, 28 NOR2 and 14 inverters, which covers the peak change, and one group lies within 350 um of the middle of the ring node, with 4 NAND2, 4 NOR2 and 2 inverters, which covers the ID bit and its decode. Every register lies within 305 um of a group. The count does not time the change: a metal-only change must show its own slew and setup, and a wire of 350 um from a spare xnor2_1 comes near the slew bound of 1.0 ns, so the groups' buffers would serve its longest nets. The floorplan check counts the groups, their cells and ties, and their tied inputs and open outputs, holds every tie to 8 loads, and fails on a layout with one group missing.
+
+Outline
+~~~~~~~
+
+The outline is sized as section "Floorplan" defines it, from the placed standard cells of the frozen RTL with the spares, at release 1.1's outline: 1,928,954 um2. At 66% of the core area outside the macros they need 2,922,658 um2, and the macros take 1,925,333 um2, so the core is 4,847,991 um2. At 4:3 on the placement grid it is 2,542.56 x 1,905.12 um (4,843,882 um2), and the die, with release 1.1's pin margins, is 2,570.40 x 1,920.24 um (4,935,785 um2, aspect ratio 1.339). The three macro columns, the spine, the band, the corner blockages and the pins keep their places relative to the core's edges. The spine and the band are each 2.4 um narrower than in release 1.1.
+
+The die goal of at most 4,900,000 um2 needs a core of at most 4,808,000 um2, that is at most 1,902,500 um2 of placed cells with the spares. Without spares the placed cells take 1,905,200 um2, so the goal cannot be met at 66% even without them. It is listed as pending with the measured figure.
+
+Power grid
+~~~~~~~~~~
+
+The grid is drawn from pitches and shares of the core, so it follows the new size without a change of settings: the straps keep their pitch, the bars keep their widths over the north and south macro rows, and the five taps a rail stay at a sixth, half and five sixths of the width at the north edge and at a quarter and three quarters at the south edge. The taps move with the die's width. The supply current falls with the power, and the grid's resistance between a tap and the farthest cell changes with the width by 0.2%, so the static IR drop and the current densities of release 1.1 (0.61% and at most 91.1% of the allowance on the Metal4 macro stripes) are expected to stay within their limits. Sign-off's IR check and the project's power-grid checks judge them.
+
+Goals
+~~~~~
+
+Sign-off judges release 2.0 by the specification's limits and by three goals of its own: cell area at most 1,960,000 um2 (3% below release 1.1), die area at most 4,900,000 um2 and workload power at most 449.7 mW (release 1.1's). From the estimates above the first two will be missed, and they are listed in the pending list with their measured figures.

@@ -49,3 +49,9 @@ eco_1,new cells at the centre of their neighbours (flow after ECO; trial),-5.280
 eco_1,swept places and averaging with setup repair at 0.3 ns (flow after ECO; trial),-0.027,-0.038,0.134,1,0,
 eco_1,revision 1.2 ECO with setup repair at 0.5 ns (flow after ECO),0.097,0.000,0.134,0,0,2024566
 eco_1,release run D: SIGNOFF PASS --release for release 1.1 and revision 1.2 (commit 5c295f9),0.150,0.000,0.134,0,0,2024566
+recovery_1,shared tie cells with buffers of synthesis kept (flow after ECO; trial),0.069,0.000,0.101,,0,1977251
+recovery_1,shared tie cells with buffers of synthesis removed (flow after ECO; trial),0.084,0.000,0.096,,0,1982738
+recovery_1,macro clock lead 0.55 to 0.85 ns (flow after ECO; trial),0.168,0.000,0.123,,0,2018593
+floorplan_5,release 2.0 outline with ECO setup margin 0.15 ns (flow after ECO; trial),0.183,0.000,0.102,10,0,2028610
+floorplan_5,release 2.0 outline with slew bound at routing and the ECO (flow after ECO; trial),0.065,0.000,0.104,0,0,2011925
+floorplan_5,release 2.0 flow with reserves 20/10/5/5% (flow after ECO),0.051,0.000,0.104,0,0,2017740
