@@ -24,7 +24,7 @@ export DESIGN THREADS RTL_FILES SDC_FILE
 export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/floorplan.tcl flow/macros.tcl \
-                     flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/edge_bars.tcl
+                     flow/pins.tcl flow/pin_order.tcl flow/scan_swap.tcl flow/pdn.tcl flow/edge_bars.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/open.tcl flow/place.tcl flow/tie_cells.tcl flow/spare_cells.tcl flow/corner_blockages.tcl flow/capture_flops.tcl flow/scan_stitch.tcl \
                  flow/reports.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/open.tcl flow/cts.tcl flow/macro_clocks.tcl flow/reports.tcl

@@ -194,8 +194,9 @@ set hold_margin 0.1
 # pins, and the channel mouths beside the spine need their tracks. With
 # reserves of 25, 15, 10 and 10% the release 2.0 layouts kept 1 to 10 gcell
 # edges over the reserve, each with free tracks, at the pin margins and the
-# macros' edges, in another place in each trial.
-set route_layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+# macros' edges, in another place in each trial. The last of them stood on
+# Metal4 in the strip east of SR1, which no cell pin reaches.
+set route_layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.05}
 set congestion_iterations 100
 # Routing and the ECO bound the slew of every net well under the library's
 # limits. Release 1.1 had no such bound, and a weak gate drove the

@@ -132,6 +132,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pin-order", default="flow/pin_order.tcl", help="pins of release 1.1 by edge, in order")
     parser.add_argument("--skip-fill", action="store_true",
                         help="leave fill cells out of the utilization, for a filled layout")
     args = parser.parse_args()
@@ -249,6 +250,17 @@ def main():
             misplaced.append(name)
     check(not misplaced, "pins on their edges (pixel west, peak east, the rest south); %d misplaced %s"
           % (len(misplaced), " ".join(misplaced[:5])))
+    # pin order against the committed list of release 1.1
+    with open(args.pin_order) as order_file:
+        listed = re.findall(r"^\s*\{(\S+) (west|east|south|north) [-\d.]+\}", order_file.read(), re.M)
+    if not listed:
+        check(False, "pin order list %s holds no pins" % args.pin_order)
+    for edge in ("west", "east", "south"):
+        names = [name for name, side in listed if side == edge]
+        axis = 0 if edge == "south" else 1
+        order = sorted((name for name in names if name in layout["pins"] and layout["pins"][name][1]),
+                       key=lambda name: layout["pins"][name][1][axis])
+        check(order == names, "%d %s pins in release 1.1's order" % (len(names), edge))
     unplaced_pins = [name for name, (layer, place) in layout["pins"].items() if place is None]
     check(not unplaced_pins, "every pin is placed (%d unplaced)" % len(unplaced_pins))
 
