@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.2492
-        set ring_clk_arrival 1.6459
+        set core_clk_arrival 2.1220
+        set ring_clk_arrival 1.6330
     }
     typ - typical {
-        set core_clk_arrival 1.4662
-        set ring_clk_arrival 1.0272
+        set core_clk_arrival 1.3928
+        set ring_clk_arrival 1.0413
     }
     fast {
-        set core_clk_arrival 1.0086
-        set ring_clk_arrival 0.6834
+        set core_clk_arrival 0.9741
+        set ring_clk_arrival 0.7096
     }
     default {
         error "unknown corner $corner"

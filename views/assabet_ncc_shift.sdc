@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.2463
+        set core_clk_arrival 2.1216
     }
     typ - typical {
-        set core_clk_arrival 1.4634
+        set core_clk_arrival 1.3919
     }
     fast {
-        set core_clk_arrival 1.0063
+        set core_clk_arrival 0.9732
     }
     default {
         error "unknown corner $corner"
