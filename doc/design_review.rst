@@ -1,7 +1,7 @@
 Assabet-NCC design review
 =========================
 
-The plan was read against the requirements by independent reviews before design work, each hunting one kind of failure across the whole design: ordinary operation at full rate, limits, errors and mode changes, and budgets recomputed from the kit's views. Each finding below has the failing case that was shown, the fix that the plan and the specification now carry ("Assabet-NCC plan" and "Assabet-NCC interface"), and the test or run that covers it. Findings R2-1 to R2-5 are from the second round.
+The plan was read against the requirements by independent reviews before design work, each hunting one kind of failure across the whole design: ordinary operation at full rate, limits, errors and mode changes, and budgets recomputed from the kit's views. Each finding below has the failing case that was shown, the fix that the plan and the specification now carry ("Assabet-NCC plan" and "Assabet-NCC interface"), and the test or run that covers it. Findings R2-1 to R2-5 are from the second round. Later sections hold the reviews of changes made after the first release.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,83 @@ The plan's section "Revision 1.2 ECO" was reviewed against the requirements and 
      - low
      - make handoff builds the revision's LEF, Liberty, SDC, netlists and SPEF, those that differ from release 1.1 are committed, and sign-off compares them. The crossings check runs on the revision.
      - sign-off rebuilt and crossings of the revision
+
+Release 2.0
+-----------
+
+The plan's section "Release 2.0" was reviewed against the requirements alone, by a reviewer who did not see the scripts, the layouts or the reports. Findings R20-1 to R20-13 and their answers are below. Where a finding is answered by a run, the run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R20-1
+     - A spare group has 41 tied inputs with six XNOR2 (the flip-flop has D, SCD, SCE and RESET_B), so five tie cells of 8 loads cannot serve them, and a reset tied low holds the spare flip-flop in reset.
+     - high
+     - Each group has five tie-low cells and one tie-high cell, which holds the flip-flop's reset high. The floorplan check holds every tied input to the right level and every tie to 8 loads.
+     - floorplan check (3,280 inputs tied in 80 groups); run record "Floorplan 5"
+   * - R20-2
+     - Splitting each constant's loads in halves gives more than n/8 tie cells (3,973 for the 18,309 reset pins).
+     - high
+     - The split is made at a whole number of parts of 8, so each constant gets exactly n/8 tie cells, rounded up. The plan now says so.
+     - placement log: 2,929 tie cells for 23,432 loads; run record "Recovery 1"
+   * - R20-3
+     - The spares serve no function and cost 35,400 um2 of core, about the die goal's whole miss.
+     - medium
+     - Spare cells for metal-only changes are part of release 2.0's scope. Without them the die would still miss the goal at 66% (the plan's section "Outline"). The die goal stands in the pending list with its figure and this cause.
+     - signoff/pending
+   * - R20-4
+     - The count of spares near nms ignores the slew bound: an xnor2_1 reaches 1.0 ns at about 410 um of wire, and a metal-only change cannot add buffers.
+     - medium
+     - The plan counts the groups within 350 um and states that a metal-only change must time its own nets, with the groups' buffers on its longest ones. No metal-only change was laid out.
+     - not run
+   * - R20-5
+     - The larger clock lead has no ceiling from the setup of paths into the macros.
+     - medium
+     - Sign-off times every path into a macro in every mode and corner. The worst path into a macro in release 2.0 is listed in run record "Sign-off 5".
+     - sign-off slack (release run E)
+   * - R20-6
+     - At realistic clock slews the macros hold write data up to 1.09 ns, and a flip-flop's clock to output can be 0.34 ns, so a macro at the 0.4 ns floor needs 0.41 ns of delay.
+     - medium
+     - The plan gives the hold at the tree's slews and names dlygate4sd3_1. Every macro of release 2.0 ends above 0.55 ns of lead (build/cts/macro_clocks.rpt), and sign-off's hold check covers each path.
+     - sign-off slack (release run E)
+   * - R20-7
+     - The core is 4,108 um2 short of the area that 66% needs, and the die area was misprinted.
+     - low
+     - The core snaps to the placement grid, and the floorplan check holds the utilization within 3 points (66.1% measured). The die area now reads 4,935,785 um2.
+     - floorplan check
+   * - R20-8
+     - The outline comes from a layout made after the named RTL freeze.
+     - low
+     - The RTL freeze fixes the RTL (d363f97). The outline is computed from that RTL's placement and was fixed before release 2.0's layout, as for release 1.1.
+     - none needed
+   * - R20-9
+     - Leaving out a register stage on the BIST expected-data bus rests on a rank among paths.
+     - low
+     - The plan now decides on slack: the stage is built only if a BIST path ends below 0.1 ns at sign-off in BIST mode. None does.
+     - sign-off slack in BIST mode (release run E)
+   * - R20-10
+     - The 80 spare flip-flops are clocked by core_clk and draw about 0.67 mW.
+     - low
+     - They stay clocked, so that sign-off finds every register clocked and a later change needs no clock wiring. Sign-off's power includes them.
+     - sign-off power (release run E)
+   * - R20-11
+     - Scan and equivalence with 80 scan flip-flops off the chains are not addressed.
+     - low
+     - The spares are named spare_*, the chain trace requires every other scan flop on a chain and no spare on one, and both equivalence checks pass with the spares in.
+     - make scan-sim, make equiv, sign-off equiv and rtl
+   * - R20-12
+     - Only part of the hold-cell saving has a figure.
+     - low
+     - The plan gives the measured figure of release 2.0's flow (1,683 hold cells, 14,827 um2).
+     - run record "Recovery 1"
+   * - R20-13
+     - The spares and the slew bound could raise the power above 449.7 mW.
+     - low
+     - Sign-off measures the power, and the IR and current-density checks run at 1.25 times the measured power.
+     - sign-off power and ir, make power-grid (release run E)
