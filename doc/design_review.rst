@@ -352,7 +352,7 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-6
      - At realistic clock slews the macros hold write data up to 1.09 ns, and a flip-flop's clock to output can be 0.34 ns, so a macro at the 0.4 ns floor needs 0.41 ns of delay.
      - medium
-     - The plan gives the hold at the tree's slews and names dlygate4sd3_1. Every macro of release 2.0 ends above 0.55 ns of lead (build/cts/macro_clocks.rpt), and sign-off's hold check covers each path.
+     - The plan gives the hold at the tree's slews and names dlygate4sd3_1. Every macro of release 2.0 ends with 0.49 to 0.90 ns of lead (build/cts/macro_clocks.rpt), and sign-off's hold check covers each path.
      - sign-off slack (release run E)
    * - R20-7
      - The core is 4,108 um2 short of the area that 66% needs, and the die area was misprinted.
@@ -382,7 +382,7 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-12
      - Only part of the hold-cell saving has a figure.
      - low
-     - The plan gives the measured figure of release 2.0's flow (1,683 hold cells, 14,827 um2).
+     - The plan gives the measured figure of release 2.0's layout (2,221 hold cells, 23,164 um2, against 2,913 and 29,477 um2 in release 1.1).
      - run record "Recovery 1"
    * - R20-13
      - The spares and the slew bound could raise the power above 449.7 mW.

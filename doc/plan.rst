@@ -728,7 +728,7 @@ Each recovery removes a cause, and each was judged at placement or after the fir
 * Tie cells. Synthesis gives each constant one tie cell, and the layout gave every tied pin a tie cell of its own: 5,080 for the constant pins of the macros (254 per macro), 2,557 for the reset pins of the 18,309 flip-flops without a reset, and 34 for constant data inputs. The library allows 8 loads on any output, so 23,432 tied pins need 2,929 tie cells. The placement stage now splits each constant's loads across their longer side, always at a whole number of parts of 8, until a part has at most 8, so that a constant with n loads gets exactly n/8 tie cells, rounded up. Each part gets one tie cell at its centre. The tie cells and their nets are dont_touch, because the repairs otherwise give every macro pin its own tie cell again. Expected saving: 4,742 cells and 34,400 um2. Tie cells draw no switching power. The shared nets add about 150,000 um of wire, 2.5% of the total.
 * Buffers of synthesis. Of the 13,071 cells in this class only 1,927 are buffers, most of them on the select lines of the read multiplexers. The other 11,144 are inverters, 6,812 of them in front of flip-flop data pins, which the rule that keeps each register's polarity requires. Taking the buffers out before global placement (``remove_buffers``) made the placement's repair insert 3,704 buffers more, and the placed area grew by 3,400 um2 and the final area by 5,500 um2. The buffers of synthesis therefore stay.
 * Repair margins. The ECO stage repairs on extracted wires, whose setup the flow reads 0.04 to 0.05 ns below sign-off and whose hold it reads within 1 ps of sign-off (release runs C and D). Its setup margin falls from 0.15 to 0.05 ns and its hold margin from 0.1 to 0.05 ns, which leaves about 0.1 ns of setup and 0.05 ns of hold at sign-off. At the old setup margin the ECO of a trial layout bought 2,512 buffers for paths that sign-off passes anyway. The stages before the ECO keep their margins, because estimated wires read the SRAMs' hold too well. Recovery of area and power after routing was tried with ``repair_timing -recover_power`` and with ``set_opt_config -spend_slack 1``. Neither changed a cell on the routed database, so nothing is recovered after routing.
-* Hold delay cells in front of the macros. The macros hold write data 0.96 to 1.03 ns after their clock at the slow corner at the library's sharpest clock edge, and up to 1.09 ns at the tree's slews, and a flip-flop's fastest clock to output is about 0.34 to 0.37 ns. Release 1.1 gave each macro 0.19 to 0.29 ns of clock lead over its capture flip-flops, so most paths into a macro needed two or three delay cells. Each macro's clock buffer now hangs on the tree net whose arrival gives 0.55 to 0.80 ns of lead, and the stage stops if a macro ends below 0.4 ns. A direct path then needs one delay cell (dlygate4sd3_1) at most. The read path gains the same lead, because the macro's clock to output takes 5.3 to 5.6 ns, and the paths into the macros lose it. Their worst slack fell from 0.51 to 0.38 ns in the trial, which removed 578 of 3,396 hold cells (5,400 um2).
+* Hold delay cells in front of the macros. The macros hold write data 0.96 to 1.03 ns after their clock at the slow corner at the library's sharpest clock edge, and up to 1.09 ns at the tree's slews, and a flip-flop's fastest clock to output is about 0.34 to 0.37 ns. Release 1.1 gave each macro 0.19 to 0.29 ns of clock lead over its capture flip-flops, so most paths into a macro needed two or three delay cells. Each macro's clock buffer now hangs on the tree net whose arrival is predicted to give 0.55 to 0.80 ns of lead, and the stage stops if a macro ends below 0.4 ns. In release 2.0 the leads came out at 0.49 to 0.90 ns. A direct path then needs one delay cell (dlygate4sd3_1) at most. The read path gains the same lead, because the macro's clock to output takes 5.3 to 5.6 ns, and the paths into the macros lose it. Their worst slack fell from 0.51 to 0.38 ns in the trial, which removed 578 of 3,396 hold cells (5,400 um2).
 * The mean-term net of the normalizer. In release 1.1 an xor2_1 drove the register of bit 14 of the mean term across the band, 94 fF at 1.22 ns of slew at the slow corner. The register had been pulled toward its loads on the other side, and nothing in the flow bounded the slew of a net under the library's limits, which lie far above. Routing and the ECO now repair every net to 1.0 ns of slew at most, on the global routes and then on extracted wires. On the final layout of a trial, 785 nets broke that bound. The repair costs about 1,800 cells and 13,000 um2 on global routes. Bounding the slew at the ECO alone cost about 4,000 um2, but its buffers left 5 tracks of global-route overflow beside column B (run record "Recovery 1").
 * The BIST expected-data bus. Three of release 1.1's ten worst setup paths ran from mbist to the compare registers of the corner macros, at +0.157 ns and more. A register stage per column would add a cycle to the BIST's compare pipeline, which the BIST runs of the testbench check. The stage is built only if a BIST path of release 2.0 ends below 0.1 ns of setup slack at sign-off in BIST mode, the margin that the ECO aims at.
 
@@ -742,16 +742,16 @@ The estimate of release 2.0's cell area follows from these and from the spares b
      - Area, um2
    * - shared tie cells
      - -34,400
-   * - fewer hold delay cells (lead and ECO margin), measured in release 2.0's flow
-     - -14,600
+   * - fewer hold delay cells (lead and ECO margin), measured on release 2.0's layout
+     - -6,300
    * - slew bound
      - +13,000
    * - spare cells
      - +23,950
    * - estimate for release 2.0
-     - about 2,010,000
+     - about 2,019,000
 
-That is 0.6% below release 1.1, not the 3% of the goal (at most 1,960,000 um2). The setup repairs of routing and the ECO, whose buffers grow with every layout's worst path, add 5,000 to 20,000 um2 on top. The goal would need a further 50,000 um2 from the design's own registers and logic, which no layout step can remove, so the goal is expected to be missed and is listed as pending with the measured figure.
+That is 0.2% below release 1.1, not the 3% of the goal (at most 1,960,000 um2). The setup repairs of routing and the ECO, whose buffers grow with every layout's worst path, add 5,000 to 20,000 um2 on top. The goal would need a further 60,000 um2 from the design's own registers and logic, which no layout step can remove, so the goal is expected to be missed and is listed as pending with the measured figure.
 
 Spare cells
 ~~~~~~~~~~~
@@ -815,7 +815,7 @@ The group's 41 inputs, the flip-flop's clock aside, are tied, 8 to a tie cell: t
 
 Release 2.0 carries 80 groups: 2,080 cells and 23,950 um2, 1.2% of the cell area. They are placed after the timing-driven global placement, among the placed cells. The core is cut into 150 um tiles, and the groups are shared out over the tiles in proportion to the cells in each, so dense logic gets more of them. Every 300 um tile with at least 100 cells gets at least one group, taken from the tile with the most, so that sparse logic such as the register ring has spares too. A group is placed around the centre of its tile's cells with four sites free between its cells, and the legalizer puts its cells in free sites nearby.
 
-Revision 1.2's change needed 68 cells beside nms (32 XNOR2, 20 NAND2, 13 NOR2, 3 inverters), and for the ID a NOR2 and an inverter beside the ring node, with 7 more two-input gates if the address decode has to be built. In release 2.0's final layout (``scripts/spare_reach.py``, release run E) seven groups lie within 350 um of the middle of nms's registers, with 42 XNOR2, 28 NAND2, 28 NOR2 and 14 inverters, which covers the peak change, and one group lies within 350 um of the middle of the ring node, with 4 NAND2, 4 NOR2 and 2 inverters, which covers the ID bit and its decode. Every register lies within 305 um of a group. The count does not time the change: a metal-only change must show its own slew and setup, and a wire of 350 um from a spare xnor2_1 comes near the slew bound of 1.0 ns, so the groups' buffers would serve its longest nets. The floorplan check counts the groups, their cells and ties, and their tied inputs and open outputs, holds every tie to 8 loads, and fails on a layout with one group missing.
+Revision 1.2's change needed 68 cells beside nms (32 XNOR2, 20 NAND2, 13 NOR2, 3 inverters), and for the ID a NOR2 and an inverter beside the ring node, with 7 more two-input gates if the address decode has to be built. In release 2.0's final layout (``scripts/spare_reach.py``, release run E) seven groups lie within 350 um of the middle of nms's registers, with 42 XNOR2, 28 NAND2, 28 NOR2 and 14 inverters, which covers the peak change, and one group lies within 350 um of the middle of the ring node, with 4 NAND2, 4 NOR2 and 2 inverters, which covers the ID bit and its decode. Every register lies within 423 um of a group. The count does not time the change: a metal-only change must show its own slew and setup, and a wire of 350 um from a spare xnor2_1 comes near the slew bound of 1.0 ns, so the groups' buffers would serve its longest nets. The floorplan check counts the groups, their cells and ties, and their tied inputs and open outputs, holds every tie to 8 loads, and fails on a layout with one group missing.
 
 Outline
 ~~~~~~~
