@@ -3,6 +3,18 @@ Assabet-NCC integration notes
 
 Assabet-NCC is delivered as one hard block in IHP SG13G2 that sits behind the chip's frame buffer. Pixels come in on the west edge from the adjacent neighbour, peak records leave on the east edge, and the register ring, test, clock and reset ports are on the south edge. The block's behaviour is specified in "Assabet-NCC interface" and its construction in "Assabet-NCC plan". These notes give what you need to place, supply, time and test it in the chip.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 replaces release 1.1 and revision 1.2 in the chip. Its function is revision 1.2's: a score equal to THRESHOLD counts as a peak, and ID reads 0x4E43_0101. For the chip's floorplan and wiring, the following changed:
+
+* The die is 4.80 um narrower and 7.56 um lower (2,570.40 x 1,920.24 um against 2,575.20 x 1,927.80 um), and the core shrinks by the same amounts.
+* The supply taps move with the die: the north taps lie 7.56 um lower and 0.48, 2.40 and 4.32 um further west, and the south taps 0.96 and 3.84 um further west (section "Supply taps").
+* The east pins keep their heights and move 4.80 um west with the die edge. The pixel pins on the west edge keep their order but stand 0.84 um apart, between 945.84 and 975.24 um, because the gap in the west macro column is 7.56 um shorter. The south pins keep their places.
+* The hand-off views are rebuilt from the new layout, so the clock insertion, the timing arcs and the integration constraints' numbers differ from release 1.1's.
+
+Unchanged are the ports, their edges, layers and order along each edge, the pin size, the supply nets and layers with five taps a rail, the port budgets, drivers and loads, the clocks and resets, the scan chains (16, of 1,220 or 1,221 flops) and the memory BIST. The 80 groups of spare cells inside the block have no port and need nothing from the chip.
+
 Outline and pins
 ----------------
 
