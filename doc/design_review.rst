@@ -367,8 +367,8 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-9
      - Leaving out a register stage on the BIST expected-data bus rests on a rank among paths.
      - low
-     - The plan now decides on slack: the stage is built only if a BIST path ends below 0.1 ns at sign-off in BIST mode. None does.
-     - sign-off slack in BIST mode (release run E)
+     - The plan now decides on slack, against the ECO's margin of 0.1 ns at sign-off. One path misses it: u_mbist.bist[26] to LB14's compare register at +0.036 ns, the worst setup path of release 2.0. The stage was not built in release 2.0, and the path stays open in the README.
+     - sign-off slack (release run E)
    * - R20-10
      - The 80 spare flip-flops are clocked by core_clk and draw about 0.67 mW.
      - low
