@@ -158,7 +158,8 @@ def via_rects(words, dbu):
     cut_x, cut_y = numbers("CUTSIZE", 2)
     space_x, space_y = numbers("CUTSPACING", 2)
     enclosure = numbers("ENCLOSURE", 4)
-    rows, columns = [int(value) for value in words[keys["ROWCOL"]:keys["ROWCOL"] + 2]]
+    # A via of one cut is written without ROWCOL.
+    rows, columns = [int(value) for value in words[keys["ROWCOL"]:keys["ROWCOL"] + 2]] if "ROWCOL" in keys else (1, 1)
     half_x = (columns * cut_x + (columns - 1) * space_x) / 2
     half_y = (rows * cut_y + (rows - 1) * space_y) / 2
     return {
