@@ -55,3 +55,4 @@ recovery_1,macro clock lead 0.55 to 0.85 ns (flow after ECO; trial),0.168,0.000,
 floorplan_5,release 2.0 outline with ECO setup margin 0.15 ns (flow after ECO; trial),0.183,0.000,0.102,10,0,2028610
 floorplan_5,release 2.0 outline with slew bound at routing and the ECO (flow after ECO; trial),0.065,0.000,0.104,0,0,2011925
 floorplan_5,release 2.0 flow with reserves 20/10/5/5% (flow after ECO),0.051,0.000,0.104,0,0,2017740
+signoff_5,release run E: SIGNOFF FAIL --release on the goals alone (commit 2445364),0.036,0.000,0.105,0,0,2022091
