@@ -727,7 +727,7 @@ Each recovery removes a cause, and each was judged at placement or after the fir
 
 * Tie cells. Synthesis gives each constant one tie cell, and the layout gave every tied pin a tie cell of its own: 5,080 for the constant pins of the macros (254 per macro), 2,557 for the reset pins of the 18,309 flip-flops without a reset, and 34 for constant data inputs. The library allows 8 loads on any output, so 23,432 tied pins need 2,929 tie cells. The placement stage now splits each constant's loads across their longer side, always at a whole number of parts of 8, until a part has at most 8, so that a constant with n loads gets exactly n/8 tie cells, rounded up. Each part gets one tie cell at its centre. The tie cells and their nets are dont_touch, because the repairs otherwise give every macro pin its own tie cell again. Expected saving: 4,742 cells and 34,400 um2. Tie cells draw no switching power. The shared nets add about 150,000 um of wire, 2.5% of the total.
 * Buffers of synthesis. Of the 13,071 cells in this class only 1,927 are buffers, most of them on the select lines of the read multiplexers. The other 11,144 are inverters, 6,812 of them in front of flip-flop data pins, which the rule that keeps each register's polarity requires. Taking the buffers out before global placement (``remove_buffers``) made the placement's repair insert 3,704 buffers more, and the placed area grew by 3,400 um2 and the final area by 5,500 um2. The buffers of synthesis therefore stay.
-* Repair margins. The ECO stage repairs on extracted wires, whose setup the flow reads 0.04 to 0.05 ns below sign-off and whose hold it reads within 1 ps of sign-off (release runs C and D). Its setup margin falls from 0.15 to 0.05 ns and its hold margin from 0.1 to 0.05 ns, which leaves about 0.1 ns of setup and 0.05 ns of hold at sign-off. At the old setup margin the ECO of a trial layout bought 2,512 buffers for paths that sign-off passes anyway. The stages before the ECO keep their margins, because estimated wires read the SRAMs' hold too well. Recovery of area and power after routing was tried with ``repair_timing -recover_power`` and with ``set_opt_config -spend_slack 1``. Neither changed a cell on the routed database, so nothing is recovered after routing.
+* Repair margins. The ECO stage repairs on extracted wires, whose setup the flow reads 0.04 to 0.05 ns below sign-off and whose hold it reads within 1 ps of sign-off (release runs C and D). Its setup margin falls from 0.15 to 0.05 ns and its hold margin from 0.1 to 0.05 ns, which should leave about 0.1 ns of setup and 0.05 ns of hold at sign-off. In release 2.0 the ECO did not reach its setup target on the BIST expected-data bus, which ended at +0.036 ns at sign-off, and hold ended at +0.105 ns. At the old setup margin the ECO of a trial layout bought 2,512 buffers for paths that sign-off passes anyway. The stages before the ECO keep their margins, because estimated wires read the SRAMs' hold too well. Recovery of area and power after routing was tried with ``repair_timing -recover_power`` and with ``set_opt_config -spend_slack 1``. Neither changed a cell on the routed database, so nothing is recovered after routing.
 * Hold delay cells in front of the macros. The macros hold write data 0.96 to 1.03 ns after their clock at the slow corner at the library's sharpest clock edge, and up to 1.09 ns at the tree's slews, and a flip-flop's fastest clock to output is about 0.34 to 0.37 ns. Release 1.1 gave each macro 0.19 to 0.29 ns of clock lead over its capture flip-flops, so most paths into a macro needed two or three delay cells. Each macro's clock buffer now hangs on the tree net whose arrival is predicted to give 0.55 to 0.80 ns of lead, and the stage stops if a macro ends below 0.4 ns. In release 2.0 the leads came out at 0.49 to 0.90 ns. A direct path then needs one delay cell (dlygate4sd3_1) at most. The read path gains the same lead, because the macro's clock to output takes 5.3 to 5.6 ns, and the paths into the macros lose it. Their worst slack fell from 0.51 to 0.38 ns in the trial, which removed 578 of 3,396 hold cells (5,400 um2).
 * The mean-term net of the normalizer. In release 1.1 an xor2_1 drove the register of bit 14 of the mean term across the band, 94 fF at 1.22 ns of slew at the slow corner. The register had been pulled toward its loads on the other side, and nothing in the flow bounded the slew of a net under the library's limits, which lie far above. Routing and the ECO now repair every net to 1.0 ns of slew at most, on the global routes and then on extracted wires. On the final layout of a trial, 785 nets broke that bound. The repair costs about 1,800 cells and 13,000 um2 on global routes. Bounding the slew at the ECO alone cost about 4,000 um2, but its buffers left 5 tracks of global-route overflow beside column B (run record "Recovery 1").
 * The BIST expected-data bus. Three of release 1.1's ten worst setup paths ran from mbist to the compare registers of the corner macros, at +0.157 ns and more. A register stage per column would add a cycle to the BIST's compare pipeline, which the BIST runs of the testbench check. The stage is needed where a BIST path ends below 0.1 ns of setup slack at sign-off, the margin that the ECO aims at. In release 2.0 one does: the worst setup path of the whole sign-off runs from u_mbist.bist[26] to LB14's compare register at +0.036 ns, in function and BIST mode at the slow corner (release run E). The stage was not built in release 2.0, whose RTL stays frozen at the fold of revision 1.2, so it is the first candidate for the next RTL change.
