@@ -1,7 +1,7 @@
 ECO 1: revision 1.2 on the layout of release 1.1
 ================================================
 
-Revision 1.2 makes the peak threshold inclusive and gives ID the value 0x4E43_0101 ("Assabet-NCC interface", sections "Peaks" and "Registers"). It is made by ``make revision-final`` as a functional ECO on release 1.1's routed database, by the method of "Assabet-NCC plan", section "Revision 1.2 ECO". The comparison of the two elaborated RTL versions finds three changed register inputs: u_back.u_nms.s1_peak[0], s1_peak[1] and u_ring_node.read_value[0].
+Revision 1.2 makes the peak threshold inclusive and gives ID the value 0x4E43_0101 ("Assabet-NCC interface", sections "Peaks" and "Registers"). It was made by ``make revision-final`` at commit 5c295f9 as a functional ECO on release 1.1's routed database, by the method of "Assabet-NCC plan", section "Revision 1.2 ECO". The comparison of the two elaborated RTL versions finds three changed register inputs: u_back.u_nms.s1_peak[0], s1_peak[1] and u_ring_node.read_value[0].
 
 .. code-block:: text
 
