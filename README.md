@@ -146,7 +146,7 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: release 2.0's layout with revision 1.2 folded in (RTL, model, testbench and the threshold_boundary run, equal to the locked copies), the general functional ECO stage whose elaboration now runs in the synthesis tool and which a demonstration patch exercised on release 2.0's layout, the breakdown of area and power by class, the recoveries of tie cells and hold cells, the slew bound, the stage margins, the 80 spare groups with their floorplan check and self-test, release 1.1's pin order with its check, the outline at 66%, the renewed power grid and power hand-off, the rebuilt hand-off views, the review of the plan's section "Release 2.0" (findings R20-1 to R20-13), and CI through detailed routing (13 minutes on a clean clone of commit be35993). Release run E (commit 2445364) passed every check of the specification's limits.
+Closed: release 2.0's layout with revision 1.2 folded in (RTL, model, testbench and the threshold_boundary run, equal to the locked copies), the general functional ECO stage whose elaboration now runs in the synthesis tool and which a demonstration patch exercised on release 2.0's layout, the breakdown of area and power by class, the recoveries of tie cells and hold cells, the slew bound, the stage margins, the 80 spare groups with their floorplan check and self-test, release 1.1's pin order with its check, the outline at 66%, the renewed power grid and power hand-off, the rebuilt hand-off views, the review of the plan's section "Release 2.0" (findings R20-1 to R20-13), and CI through detailed routing (13 minutes on a clean clone of commit 11d282f). Release run E (commit 2445364) passed every check of the specification's limits.
 
 Not signed off, and listed in signoff/pending with their figures, attempts and causes:
 - Cell area 2,022,091 um2 against the goal of at most 1,960,000 um2 (3.2% over).
