@@ -11,6 +11,7 @@ POWER_SELFTEST_DIR ?= $(BUILD)/power_grid_selftest
 POWER_SELFTEST_LAYER := TopMetal1
 POWER_SELFTEST_RAIL := Metal1
 POWER_SELFTEST_WIDTH := 0.30
+POWER_SELFTEST_SHIFT := 12
 POWER_DOC_DIR ?= doc/power
 POWER_RUN_NAME ?= $(notdir $(POWER_SIGNOFF_DIR))
 POWER_LAYOUT_COMMIT ?=
@@ -42,7 +43,8 @@ power-handoff: $(POWER_DEF)
 # The density check must fail on two spoiled copies and name the layer:
 # the largest TopMetal1 current raised twentyfold, and the largest current
 # on a Metal1 rail raised twentyfold with that rail drawn narrower than
-# 0.36 um, where the fixed current limit holds.
+# 0.36 um, where the fixed current limit holds. The tap check must fail on a
+# DEF whose first VDD landing lies 12 um east of where sign-off fed the grid.
 power-grid-selftest: $(POWER_DEF)
 	$(PYTHON) scripts/power_grid.py spoil --signoff $(POWER_SIGNOFF_DIR) --layer $(POWER_SELFTEST_LAYER) \
 	    --out $(POWER_SELFTEST_DIR)/strap
@@ -68,5 +70,18 @@ power-grid-selftest: $(POWER_DEF)
 	else \
 	    echo "power-grid-selftest: FAIL, the narrow $(POWER_SELFTEST_RAIL) segment was not flagged on the fixed limit"; \
 	    exit 1; \
+	fi
+	$(PYTHON) scripts/power_grid.py spoil --signoff $(POWER_SIGNOFF_DIR) --def $(POWER_DEF) \
+	    --move-tap $(POWER_SELFTEST_SHIFT) --out $(POWER_SELFTEST_DIR)/tap
+	@if $(PYTHON) scripts/power_grid.py taps --signoff $(POWER_SELFTEST_DIR)/tap \
+	    --def $(POWER_SELFTEST_DIR)/tap/$(notdir $(POWER_DEF)) --out $(POWER_SELFTEST_DIR)/tap \
+	    > $(POWER_SELFTEST_DIR)/tap/taps.log 2>&1; then \
+	    echo "power-grid-selftest: FAIL, the moved landing passed"; exit 1; \
+	fi
+	@if grep -q "is held by the solver\|taps miss" $(POWER_SELFTEST_DIR)/tap/taps.log; then \
+	    echo "power-grid-selftest: the landing moved by $(POWER_SELFTEST_SHIFT) um was found"; \
+	else \
+	    echo "power-grid-selftest: FAIL, the moved landing failed for another reason"; \
+	    tail -3 $(POWER_SELFTEST_DIR)/tap/taps.log; exit 1; \
 	fi
 	@echo "power-grid-selftest: PASS"

@@ -23,6 +23,11 @@ EPSILON = 0.0015
 # largest current between two nodes of one source area, in A: the solver
 # leaves a few nA between held nodes, while a segment out of a tap carries mA
 SOURCE_CURRENT = 1e-7
+# A node that the solver does not hold balances its currents for some choice
+# of directions, since the report gives magnitudes only. Rounded to four
+# digits, a free node of release run E's grid kept at most 0.04% of its
+# current unbalanced, and a held node of a landing at least 1%.
+HELD_SHARE = 0.002
 # largest current allowed on a segment whose width is unknown, in A
 UNMATCHED_CURRENT = 1e-6
 CELL_PIN_LAYER = "Metal1"
@@ -402,16 +407,35 @@ def read_report(folder):
 
 # tap currents
 
+def held(currents):
+    """Whether a node with these segment currents is held by the solver.
+
+    The tap layer carries no cell pins, so a node that the solver does not
+    hold obeys Kirchhoff's current law: its currents balance for some choice
+    of directions. A node whose currents cannot balance is held."""
+    reachable = {0.0}
+    for current in currents:
+        reachable = {total + current for total in reachable} | {total - current for total in reachable}
+        if len(reachable) > 4096:
+            reachable = set(sorted(reachable, key=abs)[:4096])
+    return min(abs(total) for total in reachable) > max(SOURCE_CURRENT, HELD_SHARE * sum(currents))
+
+
 def tap_currents(net, segments, layout):
     """Current entering at each tap of a net.
 
     The solver holds the nodes of a source at the supply. The source is taken
-    as the node of the tap's layer nearest the landing's centre, together with
-    the nodes that join it over segments carrying no current, and the tap's
-    current is what leaves that set. A larger guess, such as a square of the
-    bar's height, takes in nodes of a slit bar's fingers through which strap
-    current passes, and counts that current twice. The sum over the taps is
-    compared with the supply current, which shows a wrong guess of the set."""
+    as the nodes of the tap's layer inside the landing whose currents cannot
+    balance, together with the nodes that join them over segments carrying
+    no current, and the tap's current is what leaves that set. A held node
+    may lie on a finger of a slit bar that no zero-current segment joins to
+    the others, so each node is judged by its own balance. The sum over the
+    taps is compared with the supply current, which shows a landing that is
+    not where the solver fed the grid."""
+    incident = {}
+    for segment in segments:
+        for end in (segment[0], segment[1], segment[2]), (segment[3], segment[4], segment[5]):
+            incident.setdefault(end, []).append(abs(segment[6]))
     results = []
     for layer, x1, y1, x2, y2 in layout["taps"][net]:
         centre = ((x1 + x2) / 2, (y1 + y2) / 2)
@@ -426,7 +450,9 @@ def tap_currents(net, segments, layout):
                    and y1 - EPSILON <= node[2] <= y2 + EPSILON]
         if not landing:
             raise InputError("no %s node at the %s tap at %.1f %.1f" % (layer, net, *centre))
-        source = {min(landing, key=lambda node: math.hypot(node[1] - centre[0], node[2] - centre[1]))}
+        source = {node for node in landing if held(incident[node])}
+        if not source:
+            raise InputError("no %s node at the %s tap at %.1f %.1f is held by the solver" % (layer, net, *centre))
         grown = True
         while grown:
             grown = False
@@ -969,11 +995,19 @@ def spoil(args):
     """Copy the sign-off results with the largest current on one layer raised.
 
     With --narrow, the segment is the largest that lies on wires alone, and
-    a copy of the DEF draws those wires at the narrow width."""
+    a copy of the DEF draws those wires at the narrow width. With
+    --move-tap, the results are copied as they are, and a copy of the DEF
+    has the first landing of the first net moved along x."""
     source = os.path.join(args.signoff, "ir")
     target = os.path.join(args.out, "ir")
     os.makedirs(target, exist_ok=True)
     shutil.copy(need(os.path.join(args.signoff, "report.json")), args.out)
+    if args.move_tap:
+        for net in NETS:
+            shutil.copy(need(os.path.join(source, net + ".current.csv")), target)
+        move_tap(args)
+        say("spoil: PASS")
+        return True
     for net in NETS[1:]:
         shutil.copy(need(os.path.join(source, net + ".current.csv")), target)
 
@@ -1002,6 +1036,26 @@ def spoil(args):
     say("spoil: %s segment %s raised %g times, in %s" % (net, ",".join(words[:6]), args.factor, target))
     say("spoil: PASS")
     return True
+
+
+def move_tap(args):
+    """Copy the DEF with the first landing of the first net moved along x."""
+    if not args.def_file:
+        raise InputError("a moved landing needs the DEF (--def)")
+    with open(need(args.def_file)) as original:
+        text = original.read()
+    dbu = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    start = text.index("\nPINS")
+    start = text.index("\n    - %s " % NETS[0], start)
+    match = re.compile(r"\+ FIXED \( (-?\d+) (-?\d+) \)").search(text, start)
+    if not match:
+        raise InputError("no landing of %s in %s" % (NETS[0], args.def_file))
+    x = int(match.group(1)) + round(args.move_tap * dbu)
+    text = text[:match.start(1)] + str(x) + text[match.end(1):]
+    path = os.path.join(args.out, os.path.basename(args.def_file))
+    with open(path, "w") as spoiled:
+        spoiled.write(text)
+    say("spoil: first %s landing moved by %g um to x = %.2f, DEF in %s" % (NETS[0], args.move_tap, x / dbu, path))
 
 
 def narrow_candidates(args, net, segments, numbers):
@@ -1068,6 +1122,7 @@ def main():
     parser.add_argument("--factor", type=float, default=20.0, help="current multiplier of the spoiled segment")
     parser.add_argument("--layer", default="TopMetal1", help="layer of the spoiled segment")
     parser.add_argument("--narrow", type=float, help="width in um of the spoiled segment's wires")
+    parser.add_argument("--move-tap", type=float, help="shift in um of the first landing in a spoiled DEF")
     args = parser.parse_args()
     args.run_name = args.run_name or os.path.basename(os.path.normpath(args.signoff))
     os.makedirs(args.out, exist_ok=True)
