@@ -173,7 +173,11 @@ set max_utilization 85
 set max_fanout 8
 set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree builder sizes each tree cell by its load. With buf_2 allowed, the
+# lightly loaded tree nets take smaller cells, and the tree of release 2.0's
+# layout came out with 128 fewer cells and 147 fewer buf_8: 3,170 um2 and
+# 1.4 mW less in the tree, and 299 fewer hold cells (run record "Recovery 2").
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_buffer sg13g2_buf_8
 # Each macro's clock leads its capture flops by 0.55 to 0.80 ns. The
 # macros hold write data 0.96 to 1.03 ns after their clock at the slow

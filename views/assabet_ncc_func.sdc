@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.1220
-        set ring_clk_arrival 1.6330
+        set core_clk_arrival 2.1069
+        set ring_clk_arrival 1.4945
     }
     typ - typical {
-        set core_clk_arrival 1.3928
-        set ring_clk_arrival 1.0413
+        set core_clk_arrival 1.3560
+        set ring_clk_arrival 0.9556
     }
     fast {
-        set core_clk_arrival 0.9741
-        set ring_clk_arrival 0.7096
+        set core_clk_arrival 0.9256
+        set ring_clk_arrival 0.6524
     }
     default {
         error "unknown corner $corner"

@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.1216
+        set core_clk_arrival 2.1057
     }
     typ - typical {
-        set core_clk_arrival 1.3919
+        set core_clk_arrival 1.3553
     }
     fast {
-        set core_clk_arrival 0.9732
+        set core_clk_arrival 0.9253
     }
     default {
         error "unknown corner $corner"
