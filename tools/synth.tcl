@@ -13,10 +13,11 @@ read_lef $cell_lef
 read_lef $sram_lef
 set_dont_use $dont_use_cells
 
-# Keep every register of the RTL under its own name and polarity, because the
-# register-level checks against the RTL cannot follow merged or inverted ones.
-set_register_policy keep
-set_keep_registers
+# Keep every register in its own polarity, because the register-level checks
+# against the RTL cannot follow inverted ones. Registers that are constant,
+# equal or complementary from reset on are merged: sign-off's equivalence and
+# RTL checks follow merged registers, and keeping them cost 642 flip-flops
+# and 48,800 um2 of final cell area (run record "Recovery 3").
 set_design_rules -same_polarity
 
 set_thread_count $::env(THREADS)
