@@ -20,12 +20,13 @@ set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
-# Outline of release 2.0 (plan, section "Release 2.0"). The placed standard
-# cells of the frozen RTL, spares included, cover 1,928,954 um2 at release
-# 1.1's outline; at 66% of the core area outside the macros they need
-# 2,922,658 um2, and the 20 macros take 1,925,333 um2, so the core is
-# 4,847,991 um2 at 4:3.
-set core_area_um2 4847991
+# Outline of release 2.0 (plan, section "Release 2.0"). With the registers
+# that synthesis merges, the placed standard cells of the frozen RTL, spares
+# included, cover 1,890,022 um2 at the first outline of release 2.0 (core
+# 4,847,991 um2); at 66% of the core area outside the macros they need
+# 2,863,670 um2, and the 20 macros take 1,925,333 um2, so the core is
+# 4,789,003 um2 at 4:3 (run record "Recovery 3").
+set core_area_um2 4789003
 set core_aspect 0.75
 set site CoreSite
 set site_width 0.48

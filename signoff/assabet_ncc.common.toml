@@ -25,8 +25,8 @@ reason = "scan flops are swapped after the floorplan and stitched into sixteen c
 # The chip's TopMetal2 straps land on five taps a rail, three north and two south.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 428.64, 1897.24], ["TopMetal1", 1285.44, 1897.24], ["TopMetal1", 2141.76, 1897.24], ["TopMetal1", 642.72, 95.00], ["TopMetal1", 1927.68, 95.00]]
-sources.VSS = [["TopMetal1", 428.64, 1849.24], ["TopMetal1", 1285.44, 1849.24], ["TopMetal1", 2141.76, 1849.24], ["TopMetal1", 642.72, 31.00], ["TopMetal1", 1927.68, 31.00]]
+sources.VDD = [["TopMetal1", 425.76, 1889.68], ["TopMetal1", 1277.28, 1889.68], ["TopMetal1", 2128.80, 1889.68], ["TopMetal1", 638.88, 95.00], ["TopMetal1", 1916.16, 95.00]]
+sources.VSS = [["TopMetal1", 425.76, 1841.68], ["TopMetal1", 1277.28, 1841.68], ["TopMetal1", 2128.80, 1841.68], ["TopMetal1", 638.88, 31.00], ["TopMetal1", 1916.16, 31.00]]
 
 # The pixel word carries twelve bits a lane in [11:0] and [27:16].
 [[allow]]

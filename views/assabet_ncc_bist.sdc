@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.1069
-        set ring_clk_arrival 1.4945
+        set core_clk_arrival 2.0945
+        set ring_clk_arrival 1.2381
     }
     typ - typical {
-        set core_clk_arrival 1.3560
-        set ring_clk_arrival 0.9556
+        set core_clk_arrival 1.3564
+        set ring_clk_arrival 0.7869
     }
     fast {
-        set core_clk_arrival 0.9256
-        set ring_clk_arrival 0.6524
+        set core_clk_arrival 0.9338
+        set ring_clk_arrival 0.5332
     }
     default {
         error "unknown corner $corner"

@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.1057
+        set core_clk_arrival 2.0952
     }
     typ - typical {
-        set core_clk_arrival 1.3553
+        set core_clk_arrival 1.3570
     }
     fast {
-        set core_clk_arrival 0.9253
+        set core_clk_arrival 0.9344
     }
     default {
         error "unknown corner $corner"
