@@ -3,19 +3,19 @@ assabet_ncc,bench_cycles,49152
 assabet_ncc,bench_pixels_per_kcycle,2000
 assabet_ncc,bench_stream_end_ns,311894
 assabet_ncc,bench_stream_start_ns,4700
-assabet_ncc,cell_area_um2,2.01245e+06
-assabet_ncc,core_area_um2,4.84388e+06
-assabet_ncc,die_area_um2,4.93578e+06
-assabet_ncc,excepted_endpoints,4816
+assabet_ncc,cell_area_um2,1.95816e+06
+assabet_ncc,core_area_um2,4.7946e+06
+assabet_ncc,die_area_um2,4.88606e+06
+assabet_ncc,excepted_endpoints,4420
 assabet_ncc,exceptions,9
-assabet_ncc,hold_slack_ns,0.109497
+assabet_ncc,hold_slack_ns,0.108387
 assabet_ncc,max_delays_ns,6.25
 assabet_ncc,period_ns,6.25
-assabet_ncc,power_mw,449.038
-assabet_ncc,setup_slack_ns,0.107551
-assabet_ncc,synth_cells,83475
-assabet_ncc,timed_endpoints,124205
-assabet_ncc,wire_length_um,6.1045e+06
+assabet_ncc,power_mw,443.54
+assabet_ncc,setup_slack_ns,0.146098
+assabet_ncc,synth_cells,82403
+assabet_ncc,timed_endpoints,119987
+assabet_ncc,wire_length_um,5.25948e+06
 assabet_ncc_r12,bench_cycles,49152
 assabet_ncc_r12,bench_pixels_per_kcycle,2000
 assabet_ncc_r12,bench_stream_end_ns,311894
