@@ -67,6 +67,48 @@ def mutate(text, gate):
     return text[:gate.start(1)] + twin + text[gate.end(1):gate.start(3)] + pins + text[gate.end(3):]
 
 
+def find_flop(text, flop_name):
+    """Return the first flop named like flop_name and the net on its Q pin."""
+    for match in INSTANCE.finditer(text):
+        if FLOP.match(match.group(1)) and flop_name in match.group(2):
+            pins = dict(PIN.findall(match.group(3)))
+            if pins.get("Q"):
+                return match, pins["Q"]
+    raise SystemExit("edit_netlist: no flop named like %s with a Q net" % flop_name)
+
+
+def merge(text, dropped_name, kept_name):
+    """Move every load of one flop's output to another flop's output."""
+    dropped, dropped_net = find_flop(text, dropped_name)
+    kept, kept_net = find_flop(text, kept_name)
+    if dropped.start() == kept.start():
+        raise SystemExit("edit_netlist: %s and %s name the same flop" % (dropped_name, kept_name))
+    pieces = []
+    last = 0
+    moved = 0
+    for match in INSTANCE.finditer(text):
+        if match.start() == dropped.start():
+            continue
+        pins = match.group(3)
+
+        def swap(pin):
+            nonlocal moved
+            if pin.group(2) != dropped_net:
+                return pin.group(0)
+            moved += 1
+            return ".%s(%s)" % (pin.group(1), kept_net)
+        changed = PIN.sub(swap, pins)
+        if changed != pins:
+            pieces.append(text[last:match.start(3)])
+            pieces.append(changed)
+            last = match.end(3)
+    pieces.append(text[last:])
+    if moved == 0:
+        raise SystemExit("edit_netlist: no cell loads %s" % dropped_net)
+    print("edit_netlist: %d loads of %s moved to %s of %s" % (moved, dropped.group(2), kept_net, kept.group(2)))
+    return "".join(pieces)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a gate netlist with edits.")
     parser.add_argument("source")
@@ -74,6 +116,8 @@ def main():
     parser.add_argument("--remove-output", action="append", default=[], metavar="PORT")
     parser.add_argument("--mutate", metavar="FLOP",
                         help="give the gate before the D pin of the first flop named like FLOP another function")
+    parser.add_argument("--merge", nargs=2, metavar=("DROPPED", "KEPT"),
+                        help="move the loads of the first flop named like DROPPED to the first named like KEPT")
     args = parser.parse_args()
 
     with open(args.source) as netlist:
@@ -86,6 +130,10 @@ def main():
         text = mutate(text, gate)
         print("edit_netlist: %s changed from %s to %s, before the D pin of %s"
               % (gate.group(2), gate.group(1), TWINS[gate.group(1)][0], flop))
+
+    # merge two flops
+    if args.merge is not None:
+        text = merge(text, *args.merge)
 
     # drop outputs
     for port in args.remove_output:
