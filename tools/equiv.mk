@@ -55,6 +55,16 @@ $(EQUIV_INPUTS)/mutant.v: $(FINAL_DIR)/$(DESIGN).gds $(EQUIV_NETLIST) scripts/ed
 	python3 scripts/edit_netlist.py $(EQUIV_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS)) \
 	    --mutate $(EQUIV_MUTANT_FLOP)
 
+# A wrong merge moves the loads of one ring output register to its
+# neighbour, as if synthesis had joined two registers that differ.
+EQUIV_MERGE_DROPPED := u_ring_node.ring_out_data[3]
+EQUIV_MERGE_KEPT := u_ring_node.ring_out_data[2]
+
+$(EQUIV_INPUTS)/merged.v: $(FINAL_DIR)/$(DESIGN).gds $(EQUIV_NETLIST) scripts/edit_netlist.py
+	@mkdir -p $(EQUIV_INPUTS)
+	python3 scripts/edit_netlist.py $(EQUIV_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS)) \
+	    --merge '$(EQUIV_MERGE_DROPPED)' '$(EQUIV_MERGE_KEPT)'
+
 # Write the job $(1) for the netlist $(2) of the inputs folder, and run it in
 # the real path of the equivalence folder with the exit code kept in
 # $(1).status.
@@ -77,15 +87,25 @@ equiv: $(EQUIV_INPUTS)/$(DESIGN).v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/
 	fi
 
 # The same check must find a difference in a copy of the netlist with one
-# gate changed. Only exit code 1 counts, because 2 (no answer) and above
-# show nothing about the check.
-equiv-selftest: $(EQUIV_INPUTS)/mutant.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec tools/equiv.yaml
+# gate changed, and in one with two registers wrongly merged. Only exit code
+# 1 counts, because 2 (no answer) and above show nothing about the check.
+equiv-selftest: $(EQUIV_INPUTS)/mutant.v $(EQUIV_INPUTS)/merged.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec \
+                tools/equiv.yaml
 	$(call run_equiv,equiv-selftest,mutant.v)
 	@status=$$(cat $(EQUIV_DIR)/equiv-selftest.status); \
 	if [ "$$status" = 1 ]; then \
-	    echo "equiv-selftest: PASS, the changed gate was found"; \
+	    echo "equiv-selftest: the changed gate was found"; \
 	elif [ "$$status" = 0 ]; then \
 	    echo "equiv-selftest: FAIL, the changed gate passed"; exit 1; \
 	else \
 	    echo "equiv-selftest: FAIL, exit code $$status and no difference, see $(EQUIV_DIR)/equiv-selftest.out"; exit 1; \
+	fi
+	$(call run_equiv,equiv-selftest-merge,merged.v)
+	@status=$$(cat $(EQUIV_DIR)/equiv-selftest-merge.status); \
+	if [ "$$status" = 1 ]; then \
+	    echo "equiv-selftest: PASS, the changed gate and the wrong merge were found"; \
+	elif [ "$$status" = 0 ]; then \
+	    echo "equiv-selftest: FAIL, the wrong merge passed"; exit 1; \
+	else \
+	    echo "equiv-selftest: FAIL, exit code $$status and no difference, see $(EQUIV_DIR)/equiv-selftest-merge.out"; exit 1; \
 	fi
