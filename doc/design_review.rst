@@ -313,7 +313,7 @@ The plan's section "Revision 1.2 ECO" was reviewed against the requirements and 
 Release 2.0
 -----------
 
-The plan's section "Release 2.0" was reviewed against the requirements alone, by a reviewer who did not see the scripts, the layouts or the reports. Findings R20-1 to R20-13 and their answers are below. Where a finding is answered by a run, the run is named.
+The plan's section "Release 2.0" was reviewed against the requirements alone, by a reviewer who did not see the scripts, the layouts or the reports. Findings R20-1 to R20-13 and their answers are below. The section was reviewed a second time in the same way after synthesis began to merge registers and the outline was sized again; findings R20-14 to R20-27 come from that review. Where a finding is answered by a run, the run is named. Release run E judged the layout before the registers were merged, and release run G the final layout of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +337,8 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-3
      - The spares serve no function and cost 35,400 um2 of core, about the die goal's whole miss.
      - medium
-     - Spare cells for metal-only changes are part of release 2.0's scope. Without them the die would still miss the goal at 66% (the plan's section "Outline"). The die goal stands in the pending list with its figure and this cause.
-     - signoff/pending
+     - Spare cells for metal-only changes are part of release 2.0's scope. With the registers that synthesis now merges, the die meets its goal with the spares in (4,886,059 um2).
+     - sign-off goals (release run G)
    * - R20-4
      - The count of spares near nms ignores the slew bound: an xnor2_1 reaches 1.0 ns at about 410 um of wire, and a metal-only change cannot add buffers.
      - medium
@@ -357,18 +357,18 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-7
      - The core is 4,108 um2 short of the area that 66% needs, and the die area was misprinted.
      - low
-     - The core snaps to the placement grid, and the floorplan check holds the utilization within 3 points (66.1% measured). The die area now reads 4,935,785 um2.
+     - The core snaps to the placement grid, and the floorplan check holds the utilization within 3 points (66.1% measured at the first outline, 65.6% at the final one). The die area of the final outline reads 4,886,059 um2.
      - floorplan check
    * - R20-8
      - The outline comes from a layout made after the named RTL freeze.
      - low
-     - The RTL freeze fixes the RTL (d363f97). The outline is computed from that RTL's placement and was fixed before release 2.0's layout, as for release 1.1.
-     - none needed
+     - The RTL freeze fixes the RTL (d363f97). The outline is computed from that RTL's placement. It was sized once more, by the same rule, when synthesis began to merge registers (R20-14).
+     - run record "Recovery 3"
    * - R20-9
      - Leaving out a register stage on the BIST expected-data bus rests on a rank among paths.
      - low
-     - The plan now decides on slack, against the ECO's margin of 0.1 ns at sign-off. One path misses it: u_mbist.bist[26] to LB14's compare register at +0.036 ns, the worst setup path of release 2.0. The stage was not built in release 2.0, and the path stays open in the README.
-     - sign-off slack (release run E)
+     - The plan now decides on slack, against the ECO's margin of 0.1 ns at sign-off. In release run E one path missed it: u_mbist.bist[26] to LB14's compare register at +0.036 ns. Release 2.0's final layout ends at +0.146 ns of setup, so no path needs the stage (R20-22).
+     - sign-off slack (release runs E and G)
    * - R20-10
      - The 80 spare flip-flops are clocked by core_clk and draw about 0.67 mW.
      - low
@@ -382,10 +382,80 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-12
      - Only part of the hold-cell saving has a figure.
      - low
-     - The plan gives the measured figure of release 2.0's layout (2,221 hold cells, 23,164 um2, against 2,913 and 29,477 um2 in release 1.1).
-     - run record "Recovery 1"
+     - The plan gives the measured figures: 2,221 hold cells (23,164 um2) on release run E's layout and 1,072 (10,130 um2) on the final one, against 2,913 and 29,477 um2 in release 1.1.
+     - run records "Recovery 1" and "Recovery 3"
    * - R20-13
      - The spares and the slew bound could raise the power above 449.7 mW.
      - low
-     - Sign-off measures the power, and the IR and current-density checks run at 1.25 times the measured power.
-     - sign-off power and ir, make power-grid (release run E)
+     - Sign-off measures the power, and the IR and current-density checks run at 1.25 times the measured power. Release run E read 451.0 mW; the final layout reads 443.5 mW.
+     - sign-off power and ir, make power-grid (release runs E and G)
+   * - R20-14
+     - The outline changed after the RTL freeze, so the taps move off the chip's straps, and the locked limits may still hold the old outline.
+     - high
+     - The locked limits bound the die area only (at most 5,000,000 um2), and the lock check passes. Release 2.0 is a new tapeout of every mask, and the integration notes give the new outline, taps and pins. The freeze fixes the RTL; the outline was sized once more by the plan's rule before release 2.0's sign-off, and the plan says why.
+     - sign-off lock (release run G); integration notes, section "Changes in release 2.0"
+   * - R20-15
+     - The sizing rule rounds each outline differently and is not applied to its own result, and the estimate's partial sum is misstated.
+     - low
+     - The core snaps to the site and two-row grid, which rounds 4,789,003 um2 up to 4,794,604 um2. The placement at the new outline filled 65.6%, within the floorplan check's 3 points, so the outline was not sized a third time. The plan now gives the first four changes as about 2,019,000 um2; the hold-cell trial of 3,396 cells was on an earlier flow, as run record "Recovery 1" says.
+     - floorplan check (release run G); run record "Recovery 3"
+   * - R20-16
+     - The cell-area goal is met by 1,843 um2, inside the spread between layouts, and the estimate does not explain the measured figure.
+     - medium
+     - The flow repeats exactly at a fixed thread count: the record run of the working tree and release run G, a clean rebuild, wrote the same final DEF. The difference from the estimate is in the hold cells (1,072 against 1,922) and the smaller core, as the class table of the README shows.
+     - sign-off goals and record (release run G); README, release 2.0 table
+   * - R20-17
+     - The equivalence checks may pass a wrong merge of two registers.
+     - high
+     - Sign-off's equiv and rtl checks compare every register's next state and every output; the project's proof leaves registers unpaired and still compares every output. Its self-test now also moves the loads of ring_out_data[3] to ring_out_data[2], as a wrong merge would, and the proof finds the difference at the port.
+     - sign-off equiv and rtl (release run G); make equiv, equiv-selftest
+   * - R20-18
+     - Registers without reset, or cleared by one domain's reset, may be merged although they differ after a reset of one domain alone.
+     - high
+     - Sign-off's equiv check compares each register's clock, edge, reset and set. The gate-level bench runs every run of the testbench, the resets and transfer_resets runs among them, on the final netlist from random start states, and the reset check watches every control output after each reset.
+     - sign-off gatesim (24 of 24) and rtl (release run G); make xcheck
+   * - R20-19
+     - Synchronizer stages or registers behind the back end's clock gate may be merged with others.
+     - medium
+     - The 18 first stages of the synchronizers remain (class of other flip-flops in the breakdown), the crossings check finds every listed synchronizer, and the equiv check compares each register's clock.
+     - sign-off crossings and equiv (release run G); scripts/cell_breakdown.py
+   * - R20-20
+     - A later functional ECO that copies cones by register name finds no register for a slice whose merged register must be split again.
+     - high
+     - The ECO stage ran its demonstration patch on the final layout and passed its simulation check and self-test. A change that splits a merged register needs a new flip-flop per bit, which the 80 spare flip-flops cover only for small changes, and no such ECO was tried. The merge is not written out as a map.
+     - make functional-eco with the demonstration patch (final layout). Open: an ECO that splits a merged register
+   * - R20-21
+     - The register that now drives the 15 line buffer macros' addresses crosses the columns and may miss timing into macros whose clock leads.
+     - medium
+     - The slices' delayed read addresses were copies of the front end's own pair registers, which now drive the macros. A timing probe of the final layout with the views' extraction read the worst address path at +0.514 ns of setup (LB8, slow) and +0.362 ns of hold (LB15, fast) in function mode. Sign-off times every path in every mode and corner.
+     - sign-off slack (release run G)
+   * - R20-22
+     - The BIST stage is decided from one run, and the merged pattern registers load the BIST bus more.
+     - medium
+     - Release 2.0's layout is the one sign-off judged, and its worst setup path is +0.146 ns over every mode and corner. The BIST runs of the testbench pass on the final netlist, and the memory fault run passes on it too. If a later layout ends below 0.1 ns on a BIST path, the plan's stage is the fix.
+     - sign-off slack and gatesim (release run G); make bist-faults-sim
+   * - R20-23
+     - Scan chain lengths after the merge are not given, and the ID does not tell release 2.0 from revision 1.2.
+     - medium
+     - The 16 chains hold 1,178 to 1,181 flip-flops, shifted without error on the final netlist; the chain check fails on a cut chain and on a scan flip-flop off every chain. The ID is revision 1.2's, as the release's scope requires; the integration notes give the new chain lengths, so that test patterns are made for release 2.0's netlist.
+     - make scan-sim, scan-sim-selftest (release run G); integration notes
+   * - R20-24
+     - The power grid at the new size is asserted from release 1.1's figures, and a macro may lose a strap over its supply pins.
+     - high
+     - The grid is checked on the final layout: sign-off's IR drop, and the project's current density and tap currents at 1.25 times the measured power, with every macro's pins on Metal4 (VDD!, VDDARRAY!, VSS!) counted. The plan now cites those figures.
+     - sign-off ir; make power-grid (release run G); doc/power.rst
+   * - R20-25
+     - The spare reach is counted from the middle of nms, needs every NAND2 and both MUX2-made XNOR2, and leaves five buffers for long nets.
+     - medium
+     - The plan counts the cells within 350 um, including the MUX2 and inverter for each of two XNOR2, and states that a metal-only change must time its own nets. No metal-only change was laid out or timed, and the spare flip-flops are on core_clk only.
+     - scripts/spare_reach.py (final layout). Open: a routed trial of a metal-only change
+   * - R20-26
+     - Hold into the macros is argued at the slow corner only.
+     - medium
+     - Sign-off checks hold at every corner with its derates; release 2.0's worst hold is +0.108 ns. The leads are a means to fewer hold cells, not the check.
+     - sign-off slack (release run G)
+   * - R20-27
+     - Several figures of the section name no run.
+     - low
+     - Each figure now names its run record or release run.
+     - plan, section "Release 2.0"

@@ -8,17 +8,18 @@ Changes in release 2.0
 
 Release 2.0 replaces release 1.1 and revision 1.2 in the chip. Its function is revision 1.2's: a score equal to THRESHOLD counts as a peak, and ID reads 0x4E43_0101. For the chip's floorplan and wiring, the following changed:
 
-* The die is 4.80 um narrower and 7.56 um lower (2,570.40 x 1,920.24 um against 2,575.20 x 1,927.80 um), and the core shrinks by the same amounts.
-* The supply taps move with the die: the north taps lie 7.56 um lower and 0.48, 2.40 and 4.32 um further west, and the south taps 0.96 and 3.84 um further west (section "Supply taps").
-* The east pins keep their heights and move 4.80 um west with the die edge. The pixel pins on the west edge keep their order but stand 0.84 um apart, between 945.84 and 975.24 um, because the gap in the west macro column is 7.56 um shorter. The south pins keep their places.
+* The die is 20.64 um narrower and 15.12 um lower (2,554.56 x 1,912.68 um against 2,575.20 x 1,927.80 um), and the core shrinks by the same amounts.
+* The supply taps move with the die: the north taps lie 15.12 um lower and 3.36, 10.56 and 17.28 um further west, and the south taps 4.80 and 15.36 um further west (section "Supply taps").
+* The east pins keep their order and move 20.64 um west with the die edge, but now stand 0.84 um apart between 1,114.26 and 1,169.70 um (release 1.1: 3.36 um apart between 1,034.04 and 1,437.24 um), because the gap in the east macro column no longer holds release 1.1's span. The pixel pins on the west edge keep their order and stand 0.84 um apart, between 942.06 and 971.46 um (release 1.1: 945.00 to 983.64 um), because the gap in the west macro column is shorter. The south pins keep their places.
+* The scan chains are 16 as before, but of 1,178 to 1,181 flops (release 1.1: 1,220 or 1,221), because synthesis now merges registers that are copies of others (the block's function is unchanged).
 * The hand-off views are rebuilt from the new layout, so the clock insertion, the timing arcs and the integration constraints' numbers differ from release 1.1's.
 
-Unchanged are the ports, their edges, layers and order along each edge, the pin size, the supply nets and layers with five taps a rail, the port budgets, drivers and loads, the clocks and resets, the scan chains (16, of 1,220 or 1,221 flops) and the memory BIST. The 80 groups of spare cells inside the block have no port and need nothing from the chip.
+Unchanged are the ports, their edges, layers and order along each edge, the pin size, the supply nets and layers with five taps a rail, the port budgets, drivers and loads, the clocks and resets, the number of scan chains and the memory BIST. The 80 groups of spare cells inside the block have no port and need nothing from the chip.
 
 Outline and pins
 ----------------
 
-The die of release 2.0 is 2,570.40 x 1,920.24 um (4,935,785 um2, an aspect ratio of 1.339). The core runs from 13.92 um to 2,556.48 um in x and from 7.56 um to 1,912.68 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
+The die of release 2.0 is 2,554.56 x 1,912.68 um (4,886,059 um2, an aspect ratio of 1.336). The core runs from 13.92 um to 2,540.64 um in x and from 7.56 um to 1,905.12 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +63,19 @@ VDD and VSS each enter the block through five taps on TopMetal1, three on the no
      - Landing (y), in um
    * - VDD
      - north
-     - 428.64, 1,285.44 and 2,141.76
-     - 1,875.24 to 1,919.24
+     - 425.76, 1,277.28 and 2,128.80
+     - 1,867.68 to 1,911.68
    * - VSS
      - north
-     - 428.64, 1,285.44 and 2,141.76
-     - 1,827.24 to 1,871.24
+     - 425.76, 1,277.28 and 2,128.80
+     - 1,819.68 to 1,863.68
    * - VDD
      - south
-     - 642.72 and 1,927.68
+     - 638.88 and 1,916.16
      - 65.00 to 125.00
    * - VSS
      - south
-     - 642.72 and 1,927.68
+     - 638.88 and 1,916.16
      - 1.00 to 61.00
 
 Each landing is 16 um wide and spans its bar's height. The bars are slit lengthwise into two fingers, and the landing is solid metal across the slit. The LEF abstract leaves each landing open on TopMetal1 and obstructs the rest of TopMetal1. The current of each tap and the least number of TopVia2 cuts on each landing, at 70% of the 10 mA a cut that the process allows, are given in "Assabet-NCC power hand-off", section "Tap currents". You should fill each landing with cuts rather than place only that minimum, because the cuts' resistance adds to the drop below.
@@ -142,7 +143,7 @@ After core_rst_n rises, the core loads the committed configuration from the ring
 Scan and BIST
 -------------
 
-Scan uses 16 chains of 1,220 or 1,221 flops, from scan_in[n] to scan_out[n]. Set test_mode to 1 and run core_clk at 25 MHz. In test mode the ring domain runs on core_clk, every clock gate is open and both resets act directly from their pins. scan_en selects shift (1) or capture (0). The chain list, with the order of the flops from scan_in to scan_out and the inversions, is a hand-off file. test_mode must be held at 0 in function and BIST.
+Scan uses 16 chains of 1,178 to 1,181 flops, from scan_in[n] to scan_out[n]. Set test_mode to 1 and run core_clk at 25 MHz. In test mode the ring domain runs on core_clk, every clock gate is open and both resets act directly from their pins. scan_en selects shift (1) or capture (0). The chain list, with the order of the flops from scan_in to scan_out and the inversions, is a hand-off file. test_mode must be held at 0 in function and BIST.
 
 Memory BIST tests both ports of all 20 SRAMs with March C- and solid and checkerboard data. You start it through the ring registers with BIST_START while no frame is in progress, and it takes at most 4,000 core_clk cycles. STATUS then shows BIST_DONE and BIST_FAIL, and BIST_FAIL_MAP has one bit for each macro whose read data ever differed. The register map and the rules for a start that meets a frame are in "Assabet-NCC interface", section "Memory BIST".
 

@@ -225,7 +225,7 @@ Clock gates (wrapper clock_gate on sg13g2_slgcp_1) stop the normalizer, divider 
 Floorplan
 ---------
 
-The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout (81.0% in release run C, whose cells fill 68.6% after the clock tree and the ECO). The outline is fixed at RTL freeze. Release 2.0's core is 2,542.56 x 1,905.12 um (4,843,882 um2, section "Release 2.0"), and release 1.1's was 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). Release 2.0's die is 2,570.40 x 1,920.24 um, 4,935,785 um2, with an aspect ratio of 1.339 (release 1.1: 2,575.20 x 1,927.80 um, 4,964,471 um2).
+The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout (81.0% in release run C, whose cells fill 68.6% after the clock tree and the ECO). The outline is fixed at RTL freeze, and sized again only where synthesis of the same RTL changes the placed area before a release (release 2.0, section "Release 2.0"). Release 2.0's core is 2,526.72 x 1,897.56 um (4,794,604 um2), and release 1.1's was 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). Release 2.0's die is 2,554.56 x 1,912.68 um, 4,886,059 um2, with an aspect ratio of 1.336 (release 1.1: 2,575.20 x 1,927.80 um, 4,964,471 um2).
 
 The core size follows from the macro area and the placed cell area at the freeze:
 
@@ -646,7 +646,7 @@ Such an ECO is limited in three ways:
 Release 2.0
 -----------
 
-Release 2.0 is a new base layout with revision 1.2's function and ID (0x4E43_0101). Its RTL is revision 1.2's, folded into the sources, and its testbench is revision 1.2's. Only the layout differs from revision 1.2: the standard cells that release 1.1 spent without need are recovered, spare cells are placed for later metal-only changes, and the outline is sized again at 66% utilization. The RTL freeze of release 2.0 is the commit that folded revision 1.2 into rtl/ (d363f97), because none of the recoveries below needs an RTL change.
+Release 2.0 is a new base layout with revision 1.2's function and ID (0x4E43_0101). Its RTL is revision 1.2's, folded into the sources, and its testbench is revision 1.2's. Only the netlist and the layout differ from revision 1.2: the standard cells and registers that release 1.1 spent without need are recovered, spare cells are placed for later metal-only changes, and the outline is sized again at 66% utilization. The RTL freeze of release 2.0 is the commit that folded revision 1.2 into rtl/ (d363f97), because none of the recoveries below needs an RTL change. The outline was first fixed at that freeze (core 2,542.56 x 1,905.12 um, run record "Floorplan 5"); when synthesis began to merge registers, which lowered the placed area by 2%, it was sized once more, by the same rule, before release 2.0's sign-off (run record "Recovery 3").
 
 Where the area went
 ~~~~~~~~~~~~~~~~~~~
@@ -718,7 +718,7 @@ Where the area went
      -
      - 186.2
 
-The scan flip-flops and the logic are the design itself. Three classes hold area that the design does not need: the tie cells, the hold delay cells and part of the repair buffers. Most of the power is the clock: the flip-flops' 163 mW of internal power is drawn at their clock pins, and the tree takes another 49 mW. No recovery below changes the clocked registers, so the power can fall by a few milliwatts at most, and the goal is to spend no more than release 1.1.
+The scan flip-flops and the logic are the design itself. Three classes hold area that the design does not need: the tie cells, the hold delay cells and part of the repair buffers. The flip-flops hold some too: synthesis kept every register of the RTL, also those that are constant or copies of another from reset on. Most of the power is the clock: the flip-flops' 163 mW of internal power is drawn at their clock pins, and the tree takes another 49 mW. Only the merged registers below change the clocked registers, so the power can fall by a few milliwatts at most, and the goal is to spend no more than release 1.1.
 
 Recoveries
 ~~~~~~~~~~
@@ -726,11 +726,13 @@ Recoveries
 Each recovery removes a cause, and each was judged at placement or after the first global route (run record "Recovery 1").
 
 * Tie cells. Synthesis gives each constant one tie cell, and the layout gave every tied pin a tie cell of its own: 5,080 for the constant pins of the macros (254 per macro), 2,557 for the reset pins of the 18,309 flip-flops without a reset, and 34 for constant data inputs. The library allows 8 loads on any output, so 23,432 tied pins need 2,929 tie cells. The placement stage now splits each constant's loads across their longer side, always at a whole number of parts of 8, until a part has at most 8, so that a constant with n loads gets exactly n/8 tie cells, rounded up. Each part gets one tie cell at its centre. The tie cells and their nets are dont_touch, because the repairs otherwise give every macro pin its own tie cell again. Expected saving: 4,742 cells and 34,400 um2. Tie cells draw no switching power. The shared nets add about 150,000 um of wire, 2.5% of the total.
-* Buffers of synthesis. Of the 13,071 cells in this class only 1,927 are buffers, most of them on the select lines of the read multiplexers. The other 11,144 are inverters, 6,812 of them in front of flip-flop data pins, which the rule that keeps each register's polarity requires. Taking the buffers out before global placement (``remove_buffers``) made the placement's repair insert 3,704 buffers more, and the placed area grew by 3,400 um2 and the final area by 5,500 um2. The buffers of synthesis therefore stay.
-* Repair margins. The ECO stage repairs on extracted wires, whose setup the flow reads 0.04 to 0.05 ns below sign-off and whose hold it reads within 1 ps of sign-off (release runs C and D). Its setup margin falls from 0.15 to 0.05 ns and its hold margin from 0.1 to 0.05 ns, which should leave about 0.1 ns of setup and 0.05 ns of hold at sign-off. In release 2.0 the ECO did not reach its setup target on the BIST expected-data bus, which ended at +0.036 ns at sign-off, and hold ended at +0.105 ns. At the old setup margin the ECO of a trial layout bought 2,512 buffers for paths that sign-off passes anyway. The stages before the ECO keep their margins, because estimated wires read the SRAMs' hold too well. Recovery of area and power after routing was tried with ``repair_timing -recover_power`` and with ``set_opt_config -spend_slack 1``. Neither changed a cell on the routed database, so nothing is recovered after routing.
-* Hold delay cells in front of the macros. The macros hold write data 0.96 to 1.03 ns after their clock at the slow corner at the library's sharpest clock edge, and up to 1.09 ns at the tree's slews, and a flip-flop's fastest clock to output is about 0.34 to 0.37 ns. Release 1.1 gave each macro 0.19 to 0.29 ns of clock lead over its capture flip-flops, so most paths into a macro needed two or three delay cells. Each macro's clock buffer now hangs on the tree net whose arrival is predicted to give 0.55 to 0.80 ns of lead, and the stage stops if a macro ends below 0.4 ns. In release 2.0 the leads came out at 0.49 to 0.90 ns. A direct path then needs one delay cell (dlygate4sd3_1) at most. The read path gains the same lead, because the macro's clock to output takes 5.3 to 5.6 ns, and the paths into the macros lose it. Their worst slack fell from 0.51 to 0.38 ns in the trial, which removed 578 of 3,396 hold cells (5,400 um2).
-* The mean-term net of the normalizer. In release 1.1 an xor2_1 drove the register of bit 14 of the mean term across the band, 94 fF at 1.22 ns of slew at the slow corner. The register had been pulled toward its loads on the other side, and nothing in the flow bounded the slew of a net under the library's limits, which lie far above. Routing and the ECO now repair every net to 1.0 ns of slew at most, on the global routes and then on extracted wires. On the final layout of a trial, 785 nets broke that bound. The repair costs about 1,800 cells and 13,000 um2 on global routes. Bounding the slew at the ECO alone cost about 4,000 um2, but its buffers left 5 tracks of global-route overflow beside column B (run record "Recovery 1").
-* The BIST expected-data bus. Three of release 1.1's ten worst setup paths ran from mbist to the compare registers of the corner macros, at +0.157 ns and more. A register stage per column would add a cycle to the BIST's compare pipeline, which the BIST runs of the testbench check. The stage is needed where a BIST path ends below 0.1 ns of setup slack at sign-off, the margin that the ECO aims at. In release 2.0 one does: the worst setup path of the whole sign-off runs from u_mbist.bist[26] to LB14's compare register at +0.036 ns, in function and BIST mode at the slow corner (release run E). The stage was not built in release 2.0, whose RTL stays frozen at the fold of revision 1.2, so it is the first candidate for the next RTL change.
+* Buffers of synthesis. Of the 13,071 cells in this class only 1,927 are buffers, most of them on the select lines of the read multiplexers. The other 11,144 are inverters, 6,812 of them in front of flip-flop data pins, which the rule that keeps each register's polarity requires. Taking the buffers out before global placement (``remove_buffers``) made the placement's repair insert 3,704 buffers more, and the placed area grew by 3,400 um2 and the final area by 5,500 um2 (run record "Recovery 1"). The buffers of synthesis therefore stay.
+* Repair margins. The ECO stage repairs on extracted wires, whose setup the flow reads 0.04 to 0.05 ns below sign-off and whose hold it reads within 1 ps of sign-off (release runs C and D). Its setup margin falls from 0.15 to 0.05 ns and its hold margin from 0.1 to 0.05 ns, which should leave about 0.1 ns of setup and 0.05 ns of hold at sign-off. In release run E the ECO did not reach its setup target on the BIST expected-data bus, which ended at +0.036 ns at sign-off, and hold ended at +0.105 ns; release 2.0's final layout ends at +0.146 ns of setup and +0.108 ns of hold (release run G). At the old setup margin the ECO of a trial layout bought 2,512 buffers for paths that sign-off passes anyway (run record "Recovery 1"). The stages before the ECO keep their margins, because estimated wires read the SRAMs' hold too well. Recovery of area and power after routing was tried with ``repair_timing -recover_power`` and with ``set_opt_config -spend_slack 1``. Neither changed a cell on the routed database, so nothing is recovered after routing.
+* Hold delay cells in front of the macros. The macros hold write data 0.96 to 1.03 ns after their clock at the slow corner at the library's sharpest clock edge, and up to 1.09 ns at the tree's slews, and a flip-flop's fastest clock to output is about 0.34 to 0.37 ns. Release 1.1 gave each macro 0.19 to 0.29 ns of clock lead over its capture flip-flops, so most paths into a macro needed two or three delay cells. Each macro's clock buffer now hangs on the tree net whose arrival is predicted to give 0.55 to 0.80 ns of lead, and the stage stops if a macro ends below 0.4 ns. The leads came out at 0.49 to 0.90 ns on release run E's layout and at 0.50 to 0.94 ns on the final one (the clock tree stage's report). A direct path then needs one delay cell (dlygate4sd3_1) at most. The read path gains the same lead, because the macro's clock to output takes 5.3 to 5.6 ns, and the paths into the macros lose it. Their worst slack fell from 0.51 to 0.38 ns in a trial on an earlier flow, which removed 578 of its 3,396 hold cells (5,400 um2, run record "Recovery 1").
+* The mean-term net of the normalizer. In release 1.1 an xor2_1 drove the register of bit 14 of the mean term across the band, 94 fF at 1.22 ns of slew at the slow corner. The register had been pulled toward its loads on the other side, and nothing in the flow bounded the slew of a net under the library's limits, which lie far above. Routing and the ECO now repair every net to 1.0 ns of slew at most, on the global routes and then on extracted wires. On the final layout of a trial, 785 nets broke that bound (run record "Recovery 1"). The repair costs about 1,800 cells and 13,000 um2 on global routes. Bounding the slew at the ECO alone cost about 4,000 um2, but its buffers left 5 tracks of global-route overflow beside column B (run record "Recovery 1").
+* Registers kept by synthesis. Synthesis kept every register of the RTL under its own name, because the checks that compare the netlist with the RTL were taken not to follow merged registers. Without that rule (each register keeps its polarity) it builds 642 fewer flip-flops: each of the 15 line buffer slices delayed the same shared read address and enables, the BIST's 32-bit patterns hold copies and complements of two values, and the lanes carried equal pipeline copies of banks, steps and flags; 56 bits are constants from reset on. Sign-off's equivalence, RTL, crossing and structure checks, the gate-level bench and the project's own equivalence proof pass on the merged netlist. Saving: 38,800 um2 at synthesis and 48,800 um2 of final cell area at the same outline; with the smaller outline that follows, the workload's power fell from 449.0 to 443.5 mW (run record "Recovery 3").
+* Clock tree cells. The tree builder sizes each tree cell by its load but had sg13g2_buf_4 as its smallest cell, while 399 of its nets drove fewer than 8 loads. With sg13g2_buf_2 allowed the tree of release run E's flow held 128 fewer cells and 147 fewer buf_8: 3,170 um2 and 1.4 mW (run record "Recovery 2").
+* The BIST expected-data bus. Three of release 1.1's ten worst setup paths ran from mbist to the compare registers of the corner macros, at +0.157 ns and more. A register stage per column would add a cycle to the BIST's compare pipeline, which the BIST runs of the testbench check. The stage is needed where a BIST path ends below 0.1 ns of setup slack at sign-off, the margin that the ECO aims at. In release run E one did: the worst setup path of the whole sign-off ran from u_mbist.bist[26] to LB14's compare register at +0.036 ns, in function and BIST mode at the slow corner. With the registers merged (above), the worst setup path of release 2.0's final layout reads +0.146 ns at sign-off (release run G), so no BIST path needs the stage now. It was not built in release 2.0, whose RTL stays frozen at the fold of revision 1.2.
 
 The estimate of release 2.0's cell area follows from these and from the spares below:
 
@@ -748,10 +750,14 @@ The estimate of release 2.0's cell area follows from these and from the spares b
      - +13,000
    * - spare cells
      - +23,950
+   * - clock tree cells, measured on release 2.0's layout
+     - -3,200
+   * - registers merged in synthesis, measured at the same outline
+     - -48,800
    * - estimate for release 2.0
-     - about 2,019,000
+     - about 1,967,000
 
-That is 0.2% below release 1.1, not the 3% of the goal (at most 1,960,000 um2). The setup repairs of routing and the ECO, whose buffers grow with every layout's worst path, add 5,000 to 20,000 um2 on top. The goal would need a further 60,000 um2 from the design's own registers and logic, which no layout step can remove, so the goal is expected to be missed and is listed as pending with the measured figure.
+The first four changes give about 2,019,000 um2, 0.2% below release 1.1, and the setup repairs of routing and the ECO, whose buffers grow with every layout's worst path, add 5,000 to 20,000 um2 on top. That estimate missed the goal of at most 1,960,000 um2 (3% below release 1.1), and no layout step could remove the rest, which lies in the design's own registers and logic. The registers that synthesis merges close most of the gap, and the final layout at the new outline measured 1,958,157 um2 (run record "Recovery 3"), within the goal by 0.1%.
 
 Spare cells
 ~~~~~~~~~~~
@@ -815,21 +821,21 @@ The group's 41 inputs, the flip-flop's clock aside, are tied, 8 to a tie cell: t
 
 Release 2.0 carries 80 groups: 2,080 cells and 23,950 um2, 1.2% of the cell area. They are placed after the timing-driven global placement, among the placed cells. The core is cut into 150 um tiles, and the groups are shared out over the tiles in proportion to the cells in each, so dense logic gets more of them. Every 300 um tile with at least 100 cells gets at least one group, taken from the tile with the most, so that sparse logic such as the register ring has spares too. A group is placed around the centre of its tile's cells with four sites free between its cells, and the legalizer puts its cells in free sites nearby.
 
-Revision 1.2's change needed 68 cells beside nms (32 XNOR2, 20 NAND2, 13 NOR2, 3 inverters), and for the ID a NOR2 and an inverter beside the ring node, with 7 more two-input gates if the address decode has to be built. In release 2.0's final layout (``scripts/spare_reach.py``, release run E) seven groups lie within 350 um of the middle of nms's registers, with 42 XNOR2, 28 NAND2, 28 NOR2 and 14 inverters, which covers the peak change, and one group lies within 350 um of the middle of the ring node, with 4 NAND2, 4 NOR2 and 2 inverters, which covers the ID bit and its decode. Every register lies within 423 um of a group. The count does not time the change: a metal-only change must show its own slew and setup, and a wire of 350 um from a spare xnor2_1 comes near the slew bound of 1.0 ns, so the groups' buffers would serve its longest nets. The floorplan check counts the groups, their cells and ties, and their tied inputs and open outputs, holds every tie to 8 loads, and fails on a layout with one group missing.
+Revision 1.2's change needed 68 cells beside nms (32 XNOR2, 20 NAND2, 13 NOR2, 3 inverters), and for the ID a NOR2 and an inverter beside the ring node, with 7 more two-input gates if the address decode has to be built. In release 2.0's final layout (``scripts/spare_reach.py`` on the layout of release run G) five groups lie within 350 um of the middle of nms's registers, with 30 XNOR2, 20 NAND2, 20 NOR2, 10 inverters and 5 MUX2. The two missing XNOR2 are each a MUX2 that selects one input or its complement by the other, with one of the spare inverters, so the groups cover the peak change: 30 XNOR2, 2 MUX2, 20 NAND2, 13 NOR2 and 5 inverters. A sixth group lies within 400 um, with 6 more XNOR2. Three groups lie within 350 um of the middle of the ring node, with 12 NAND2, 12 NOR2 and 6 inverters, which covers the ID bit and its decode. Every register lies within 315 um of a group. (On release run E's layout, before the registers were merged and the outline shrank, seven groups lay within 350 um of nms, with 42 XNOR2.) The count does not time the change: a metal-only change must show its own slew and setup, and a wire of 350 um from a spare xnor2_1 comes near the slew bound of 1.0 ns, so the groups' buffers would serve its longest nets. The floorplan check counts the groups, their cells and ties, and their tied inputs and open outputs, holds every tie to 8 loads, and fails on a layout with one group missing.
 
 Outline
 ~~~~~~~
 
-The outline is sized as section "Floorplan" defines it, from the placed standard cells of the frozen RTL with the spares, at release 1.1's outline: 1,928,954 um2. At 66% of the core area outside the macros they need 2,922,658 um2, and the macros take 1,925,333 um2, so the core is 4,847,991 um2. At 4:3 on the placement grid it is 2,542.56 x 1,905.12 um (4,843,882 um2), and the die, with release 1.1's pin margins, is 2,570.40 x 1,920.24 um (4,935,785 um2, aspect ratio 1.339). The three macro columns, the spine, the band, the corner blockages and the pins keep their places relative to the core's edges. The spine and the band are each 2.4 um narrower than in release 1.1.
+The outline is sized as section "Floorplan" defines it, from the placed standard cells of the frozen RTL with the spares. At the freeze they took 1,928,954 um2 at release 1.1's outline, which gave a core of 4,847,991 um2 (2,542.56 x 1,905.12 um, die 2,570.40 x 1,920.24 um, 4,935,785 um2; run record "Floorplan 5"). The die goal of at most 4,900,000 um2 needs a core of at most 4,808,000 um2, that is at most 1,902,500 um2 of placed cells with the spares, and that outline missed it.
 
-The die goal of at most 4,900,000 um2 needs a core of at most 4,808,000 um2, that is at most 1,902,500 um2 of placed cells with the spares. Without spares the placed cells take 1,905,200 um2, so the goal cannot be met at 66% even without them. It is listed as pending with the measured figure.
+With the registers that synthesis merges, the placed cells took 1,890,022 um2 at that first outline. At 66% of the core area outside the macros they need 2,863,670 um2, and the macros take 1,925,333 um2, so the core is 4,789,003 um2. At 4:3 on the placement grid it is 2,526.72 x 1,897.56 um (4,794,604 um2), and the die, with release 1.1's pin margins, is 2,554.56 x 1,912.68 um (4,886,059 um2, aspect ratio 1.336), within the goal. The placement at this outline came out 7,100 um2 smaller than at the first one, so the placed cells fill 65.6%, and the final cells 68.2%. The three macro columns, the spine, the band, the corner blockages and the pins keep their places relative to the core's edges.
 
 Power grid
 ~~~~~~~~~~
 
-The grid is drawn from pitches and shares of the core, so it follows the new size without a change of settings: the straps keep their pitch, the bars keep their widths over the north and south macro rows, and the five taps a rail stay at a sixth, half and five sixths of the width at the north edge and at a quarter and three quarters at the south edge. The taps move with the die's width. The supply current falls with the power, and the grid's resistance between a tap and the farthest cell changes with the width by 0.2%, so the static IR drop and the current densities of release 1.1 (0.61% and at most 91.1% of the allowance on the Metal4 macro stripes) are expected to stay within their limits. Sign-off's IR check and the project's power-grid checks judge them.
+The grid is drawn from pitches and shares of the core, so it follows the new size without a change of settings: the straps keep their pitch, the bars keep their widths over the north and south macro rows, and the five taps a rail stay at a sixth, half and five sixths of the width at the north edge and at a quarter and three quarters at the south edge. The taps move with the die's width. On the final layout (release run G) sign-off's static drop is 0.63% on VDD and VSS at the workload's 443.5 mW, each net's five taps carry the whole 369.6 mA, and at 1.25 times that power the worst current density is 77.7% of the allowed 70% of the limit on Metal4 under the north VSS bar (x = 2,140 um), and 71.3% on TopMetal1 (``make power-grid``; "Assabet-NCC power hand-off").
 
 Goals
 ~~~~~
 
-Sign-off judges release 2.0 by the specification's limits and by three goals of its own: cell area at most 1,960,000 um2 (3% below release 1.1), die area at most 4,900,000 um2 and workload power at most 449.7 mW (release 1.1's). From the estimates above the first two will be missed, and they are listed in the pending list with their measured figures.
+Sign-off judges release 2.0 by the specification's limits and by three goals of its own: cell area at most 1,960,000 um2 (3% below release 1.1), die area at most 4,900,000 um2 and workload power at most 449.7 mW (release 1.1's). The estimates before the registers were merged missed the first two, and the layout with merged registers at the new outline meets all three (run record "Recovery 3"). No tighter goal is set: the breakdown shows no further class that a layout step can recover by more than the run-to-run spread of the hold and repair cells, several thousand um2 (run record "Recovery 2").

@@ -58,3 +58,5 @@ floorplan_5,release 2.0 flow with reserves 20/10/5/5% (flow after ECO),0.051,0.0
 signoff_5,release run E: SIGNOFF FAIL --release on the goals alone (commit 2445364),0.036,0.000,0.105,0,0,2022091
 recovery_2,sg13g2_buf_2 in the clock tree (flow after ECO),0.054,0.000,0.108,0,0,2012454
 recovery_3,registers merged in synthesis and outline sized again (flow after ECO),0.114,0.000,0.089,0,0,1958157
+signoff_6,release run F: SIGNOFF FAIL --release on cell area and die (commit 3c3083b),0.108,0.000,0.110,0,0,2012454
+signoff_6,release run G: SIGNOFF PASS --release (commit 3b7e103),0.146,0.000,0.108,0,0,1958157

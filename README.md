@@ -2,66 +2,67 @@
 
 Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-STEM detector processor, built as one flat block in IHP SG13G2 at 160 MHz at the slow corner. Frames of 12-bit pixels arrive two a cycle on an AXI4-Stream port. Fifteen line buffers hold the window rows, each row keeps a running prefix sum, and a masked, widening adder tree forms the disk sum at every position from the chord differences of those prefixes. Column sums give the mean and energy of the 15 x 15 box, a pipelined divider forms the signed, normalized score without a square root, and 3 x 3 suppression with a threshold and a parabolic subpixel fit turns the local maxima into 64-bit peak records on a second AXI4-Stream port. Configuration comes over a daisy-chained register ring. The block holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains, a memory BIST of all 20 macros and 80 groups of spare cells.
 
-Release 2.0 is the current layout. It has revision 1.2's function (an inclusive peak threshold, ID 0x4E43_0101) in a new base layout with less area in tie and hold cells, spare cells for metal-only changes, and a smaller outline. Releases 1.1 and 1.2 are kept at commit 5c295f9.
+Release 2.0 is the current layout. It has revision 1.2's function (an inclusive peak threshold, ID 0x4E43_0101) in a new base layout with fewer registers, less area in tie, hold and clock tree cells, spare cells for metal-only changes, and a smaller outline. Releases 1.1 and 1.2 are kept at commit 5c295f9.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of release 2.0 (commit 2445364): the three macro columns with their pin-facing pairs, the TopMetal1 straps, the slit supply bars over the macro rows at the north and south ends with the five taps a rail, the signal wiring in the channels, and the pins on the west (pixels), east (peaks) and south (ring, test, clocks, scan) edges. It is made by `make readme-picture`.
+The picture shows the routed layout of release 2.0 (commit 3b7e103): the three macro columns with their pin-facing pairs, the TopMetal1 straps, the slit supply bars over the macro rows at the north and south ends with the five taps a rail, the signal wiring in the channels, and the pins on the west (pixels), east (peaks) and south (ring, test, clocks, scan) edges. It is made by `make readme-picture`.
 
 ## Release 2.0
 
-Release 2.0 is a new base layout with revision 1.2 folded into the sources: the RTL, the model and the testbench are revision 1.2's, and the testbench and cases equal the locked copies. Its layout takes back the area that release 1.1 spent on tie cells and hold delay cells, places 80 groups of spare cells for later metal-only changes, keeps release 1.1's pins on their edges and in their order, and sizes the outline again at 66% utilization ("Assabet-NCC plan", section "Release 2.0"; run records "Recovery 1" and "Floorplan 5"). The RTL is frozen at commit d363f97, the fold of revision 1.2, and the outline was fixed before release 2.0's layout.
+Release 2.0 is a new base layout with revision 1.2 folded into the sources: the RTL, the model and the testbench are revision 1.2's, and the testbench and cases equal the locked copies. Synthesis now merges the registers that are constant or copies of others from reset on (642 fewer flip-flops), and the layout takes back the area that release 1.1 spent on tie cells, hold delay cells and clock tree cells, places 80 groups of spare cells for later metal-only changes, keeps release 1.1's pins on their edges and in their order, and sizes the outline at 66% utilization ("Assabet-NCC plan", section "Release 2.0"; run records "Recovery 1" to "Recovery 3", "Floorplan 5"). The RTL is frozen at commit d363f97, the fold of revision 1.2. The outline was fixed at that freeze and sized once more by the same rule when synthesis began to merge registers.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 2445364, made beside the locked files so that the lock check ran, ended with **SIGNOFF FAIL** (release run E, 29 minutes): 30 checks passed, and the only failures are release 2.0's own goals of cell area, die area and power, which are listed in signoff/pending. Every limit of the specification is met, and the project's own checks passed in the same run. **Release 2.0 is therefore not signed off**: it misses its cell-area goal by 3.2%, its die goal by 0.7% and its power goal by 0.3% (section "Status").
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 3b7e103, made beside the locked files so that the lock check ran, ended with **SIGNOFF PASS** (release run G, 33 minutes): 31 checks passed, the three goals of release 2.0 among them, and frozen, levels and faults were not applicable. The project's own checks passed in the same run, each with its self-test, and the floorplan and routing checks passed on the same layout (run record "Sign-off 6"). Every figure below is from release run G unless its row names another run.
 
-| Target | Specification or goal | Measured (release run E) | Check |
+| Target | Specification or goal | Measured (release run G) | Check |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns, 0.19 ns setup uncertainty, 5% OCV, every mode | setup +0.036 ns (BIST expected-data bus to LB14's compare register), hold +0.105 ns, worst over func, shift and bist at every corner; clock insertion 2.115 ns at slow, skew 0.311 ns | sign-off slack and clocks |
+| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns, 0.19 ns setup uncertainty, 5% OCV, every mode | setup +0.146 ns (cfg[235] to lane 0's normalizer), hold +0.108 ns (LB1's read register to LB2's write data, fast corner), worst over func, shift and bist at every corner; clock insertion 2.086 ns at slow, skew 0.203 ns | sign-off slack and clocks |
 | Ring clock | 50 ns, asynchronous | met; crossings bounded to 6.25 ns and each listed | sign-off slack and crossings |
-| Port budgets | west 2.5 ns, east 3.1 ns, south 20 ns | met from the mean clock arrival; port skew 0.115 ns | sign-off sdc and slack |
+| Port budgets | west 2.5 ns, east 3.1 ns, south 20 ns | met from the mean clock arrival; port skew 0.077 ns | sign-off sdc and slack |
 | Throughput | at least 1,990 pixels per 1,000 cycles | 2,000 over three back-to-back 512 x 64 frames, 49,152 cycles | sign-off bench, test=workload |
 | Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL and on the synthesized and final netlists; the memory fault run on the final netlist (`make bist-faults-sim`) | sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches by the design's bench alone | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%); the survivor, rtl/mbist.sv:158, is equivalent at the ports | sign-off mutants |
-| Equivalence | final netlist equal to the RTL | proved with the spare cells in, by sign-off (equiv, rtl) and by the project's own proof | sign-off equiv and rtl; `make equiv` |
-| Cells | about 100,000, at most 200,000 | 83,475 in the synthesized netlist (79,594 logic cells), 102,266 placed without fill | sign-off size and placement |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%); the survivors, rtl/assabet_ncc.sv:124 and rtl/mbist.sv:158, are listed below | sign-off mutants |
+| Equivalence | final netlist equal to the RTL | proved with the merged registers and the spare cells, by sign-off (equiv; rtl with 146 of 64,765 points on random cycles) and by the project's own proof | sign-off equiv and rtl; `make equiv` |
+| Cells | about 100,000, at most 200,000 | 82,403 in the synthesized netlist (78,821 logic cells, 18,911 registers), 99,702 placed without fill | sign-off size and placement |
 | Macros | 20 x RM_IHPSG13_2P_256x32_c2_bm_bist | 20 placed, 1,925,333 um2 | sign-off placement and macros |
-| Static IR drop | 2% at 1.25 times the workload power, judged by sign-off as 1.6% at the workload power | VDD 0.59%, VSS 0.62% at 451.0 mW; 0.74% and 0.77% at 1.25 times | sign-off ir; `make power-grid` |
-| Current density | under 70% of the DC limits of "SG13G2 Process Specification", Rev. 1.2, section 2.15, at 1.25 times the workload power | every layer under its allowance, worst the tap landings at 72.3% and Metal1 at 52.5% of the allowed 70% | `make power-grid` |
+| Static IR drop | 2% at 1.25 times the workload power, judged by sign-off as 1.6% at the workload power | VDD 0.63%, VSS 0.63% at 443.5 mW; 0.79% and 0.78% at 1.25 times | sign-off ir; `make power-grid` |
+| Current density | under 70% of the DC limits of "SG13G2 Process Specification", Rev. 1.2, section 2.15, at 1.25 times the workload power | every layer under its allowance, worst Metal4 at 77.7%, TopMetal1 at 71.3% and the tap landings at 70.6% of the allowed 70% | `make power-grid` |
+| Tap currents | reported at the workload | north taps 58.5 to 69.3 mA, south taps 82.7 to 94.9 mA; each net's taps carry its whole 369.6 mA (doc/power.rst) | `make power-grid` |
 | Routing | no violation, no overflow | 0 router violations, 0 antenna violations, 0 tracks of global-route overflow in every global route of the flow | sign-off routing and antenna; `make check-route` |
 | DRC, LVS | clean | 0 DRC markers, LVS 10 of 10 | sign-off drc and lvs |
 | Hand-off views | equal to a rebuild | LEF, three Liberty models and three integration SDCs equal to sign-off's rebuild (7 of 7) | sign-off rebuilt; `make handoff-check handoff-timing-check` |
-| Scan | 16 chains, balanced | 16 chains of 1,220 to 1,221 flops, shifted without error on the final netlist; the 80 spare flops on no chain | `make scan-sim` |
+| Scan | 16 chains, balanced | 16 chains of 1,178 to 1,181 flops, shifted without error on the final netlist; the 80 spare flops on no chain | `make scan-sim` |
 | Reset | no control output unknown after reset | none unknown on the RTL and the synthesized netlist | `make xcheck` |
-| Spare cells | about 1% of the cell area | 80 groups of 26 cells, 23,950 um2 (1.2%), every register within 423 um of a group | `make check-floorplan`; `scripts/spare_reach.py` |
+| Spare cells | about 1% of the cell area | 80 groups of 26 cells, 23,950 um2 (1.2%), every register within 315 um of a group | `make check-floorplan`; `scripts/spare_reach.py` |
 | Pins | release 1.1's edges and order | every pin on its edge in release 1.1's order | `make check-floorplan` |
-| Cell area (goal) | at most 1,960,000 um2 | 2,022,091 um2, **missed** | sign-off goals |
-| Die area (goal) | at most 4,900,000 um2 | 4,935,785 um2, **missed** | sign-off goals |
-| Power (goal) | at most 449.7 mW | 451.0 mW, **missed** | sign-off goals |
+| Cell area (goal) | at most 1,960,000 um2 | 1,958,157 um2 | sign-off goals |
+| Die area (goal) | at most 4,900,000 um2 | 4,886,059 um2 (2,554.56 x 1,912.68 um) | sign-off goals |
+| Power (goal) | at most 449.7 mW | 443.5 mW | sign-off goals |
 
 Release 2.0 against release 1.1, both from whole sign-off runs (release 1.1: release run D; cell classes by `scripts/cell_breakdown.py` on each final layout):
 
 | Figure | Release 1.1 | Release 2.0 |
 |---|---|---|
-| Cell area, placed cells without fill | 2,022,909 um2, 103,737 | 2,022,091 um2, 102,266 |
-| scan flops | 1,241,111 um2 (19,535) | 1,241,175 um2 (19,535) |
+| Cell area, placed cells without fill | 2,022,909 um2, 103,737 | 1,958,157 um2, 99,702 |
+| scan flops | 1,241,111 um2 (19,535) | 1,200,287 um2 (18,893) |
 | other flops | 882 um2 (18) | 882 um2 (18) |
-| logic | 492,240 um2 (47,601) | 498,321 um2 (48,085) |
-| buffers and inverters of synthesis | 76,245 um2 (13,071) | 76,243 um2 (13,025) |
-| buffers of the repairs | 74,459 um2 (9,871) | 83,081 um2 (11,141) |
-| clock tree | 52,806 um2 (3,054) | 54,006 um2 (3,230) |
-| hold delay cells | 29,477 um2 (2,913) | 23,164 um2 (2,221) |
-| tie cells | 55,673 um2 (7,671) | 21,258 um2 (2,929) |
-| antenna diodes | 16 um2 (3) | 11 um2 (2) |
+| logic | 492,240 um2 (47,601) | 489,957 um2 (47,377) |
+| buffers and inverters of synthesis | 76,245 um2 (13,071) | 76,907 um2 (13,185) |
+| buffers of the repairs | 74,459 um2 (9,871) | 80,852 um2 (10,809) |
+| clock tree | 52,806 um2 (3,054) | 54,390 um2 (3,401) |
+| hold delay cells | 29,477 um2 (2,913) | 10,130 um2 (1,072) |
+| tie cells | 55,673 um2 (7,671) | 20,786 um2 (2,864) |
+| antenna diodes | 16 um2 (3) | 16 um2 (3) |
 | spare cells | none | 23,950 um2 (2,080) |
-| Core, die | 4,872,285 um2, 4,964,471 um2 | 4,843,882 um2, 4,935,785 um2 |
-| Utilization as the plan defines it, after placement and final | 65.8%, 68.6% | 66.1%, 69.3% |
-| Power at the workload (clock tree, repair buffers) | 449.7 mW (49.1, 4.9) | 451.0 mW (49.5, 6.2) |
-| Setup, hold | +0.151, +0.135 ns | +0.036, +0.105 ns |
-| Static IR drop at the workload (VDD, VSS) | 0.58%, 0.61% | 0.59%, 0.62% |
-| Tap currents at the workload, north and south | 58.7 to 71.7 mA, 84.1 to 96.8 mA | 47.4 to 71.3 mA, 84.0 to 97.2 mA |
-| Wire length, vias | 5,907,512 um, 797,387 | 6,014,277 um, 818,736 |
-| Synthesized cells | 83,594 | 83,475 |
+| Core, die | 4,872,285 um2, 4,964,471 um2 | 4,794,604 um2, 4,886,059 um2 |
+| Utilization as the plan defines it, after placement and final | 65.8%, 68.6% | 65.6%, 68.2% |
+| Power at the workload (clock tree, repair buffers) | 449.7 mW (49.1, 4.9) | 443.5 mW (48.4, 6.2) |
+| Setup, hold | +0.151, +0.135 ns | +0.146, +0.108 ns |
+| Static IR drop at the workload (VDD, VSS) | 0.58%, 0.61% | 0.63%, 0.63% |
+| Tap currents at the workload, north and south | 58.7 to 71.7 mA, 84.1 to 96.8 mA | 58.5 to 69.3 mA, 82.7 to 94.9 mA |
+| Wire length, vias | 5,907,512 um, 797,387 | 5,259,479 um, 773,161 |
+| Synthesized cells, registers | 83,594, 19,553 | 82,403, 18,911 |
 
 ## Releases 1.1 and 1.2
 
@@ -146,21 +147,15 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: release 2.0's layout with revision 1.2 folded in (RTL, model, testbench and the threshold_boundary run, equal to the locked copies), the general functional ECO stage whose elaboration now runs in the synthesis tool and which a demonstration patch exercised on release 2.0's layout, the breakdown of area and power by class, the recoveries of tie cells and hold cells, the slew bound, the stage margins, the 80 spare groups with their floorplan check and self-test, release 1.1's pin order with its check, the outline at 66%, the renewed power grid and power hand-off, the rebuilt hand-off views, the review of the plan's section "Release 2.0" (findings R20-1 to R20-13), and CI through detailed routing (13 minutes on a clean clone of commit 11d282f). Release run E (commit 2445364) passed every check of the specification's limits.
-
-Not signed off, and listed in signoff/pending with their figures, attempts and causes:
-- Cell area 2,022,091 um2 against the goal of at most 1,960,000 um2 (3.2% over).
-- Die area 4,935,785 um2 against the goal of at most 4,900,000 um2 (0.7% over); at 66% even the cells without spares need a larger die.
-- Power 451.0 mW against the goal of at most 449.7 mW (0.3% over), from the slew bound's buffers and the clocked spare flops.
-- The project's power-grid check finds the VDD tap currents 4.9% short of the supply (the script's guess at the middle north landing) and the final utilization 69.3% against 66% with 3 points of tolerance (run record "Sign-off 5").
+Closed: release 2.0, signed off by release run G (commit 3b7e103) with all three of its goals met; revision 1.2 folded in (RTL, model, testbench and the threshold_boundary run, equal to the locked copies); the general functional ECO stage, whose elaboration runs in the synthesis tool and which a demonstration patch exercised on release 2.0's final layout; the breakdown of area and power by class; the recoveries of tie cells, hold cells, clock tree cells and merged registers; the slew bound and the stage margins; the 80 spare groups with their floorplan check and self-test; release 1.1's pin order with its check; the outline at 66%; the power grid at the new size with its checks, the tap rule that finds every held node of a landing, and the renewed power hand-off; the rebuilt hand-off views; two reviews of the plan's section "Release 2.0" (findings R20-1 to R20-27); an equivalence self-test that also catches a wrong merge of two registers; and CI through detailed routing. signoff/pending is empty.
 
 Open, none of them a sign-off check:
-- The worst setup path, +0.036 ns, is the BIST expected-data bus into LB14's compare register; the plan's register stage per column was not built (plan, section "Release 2.0").
-- Revision 1.2's change was counted against the spares within 350 um of nms and the ring node, but no metal-only change was laid out or timed.
-- The power-grid checks ran after the sign-off of release run E, with the via reader fixed for one-cut vias, because `make signoff` stops when the sign-off fails.
-- One mutant survives at the release bars (rtl/mbist.sv:158), equivalent at the ports.
+- Revision 1.2's change was counted against the spares within 350 um of nms (30 XNOR2, the other two made of a MUX2 and an inverter each) and the ring node, but no metal-only change was laid out or timed.
+- No functional ECO that must split a register that synthesis merged was tried, and the merges are not written out as a map for later ECOs (review finding R20-20).
+- Two mutants survive at the release bars: rtl/mbist.sv:158 (equivalent at the ports) and rtl/assabet_ncc.sv:124 (the BIST term of the back end's clock enable, which the memory fault run catches outside a release).
 - The equivalence proof treats the peak FIFO's reads past its 13-entry store as free values.
-- Setup repair at routing and in the ECO buys 5,000 to 20,000 um2 of buffers that vary from layout to layout, and the global route's overflow moved from place to place between trials (run records "Recovery 1" and "Floorplan 5").
+- The cell-area goal is met by 1,843 um2. The flow repeats exactly at 8 threads, but a change anywhere in the flow moves the hold and repair cells by several thousand um2 (run record "Recovery 2").
+- The BIST expected-data register stage of the plan was not built; release 2.0 needs it on no path.
 
 ## Using the repository
 
@@ -186,4 +181,4 @@ You need the installed `signoff` command (the project's sign-off), the IHP SG13G
 - doc/verification.rst: the test plan
 - doc/integration.rst: notes for chip integration, with the hand-off views and what release 2.0 changed
 - doc/power.rst: the power hand-off, with tap currents, IR drop and current-density maps
-- runs/: the run table (runs/runs.csv) and a record of each run that decided something; "Recovery 1", "Floorplan 5" and "Sign-off 5" for release 2.0
+- runs/: the run table (runs/runs.csv) and a record of each run that decided something; "Recovery 1" to "Recovery 3", "Floorplan 5", "Power grid 3", "Sign-off 5" and "Sign-off 6" for release 2.0
