@@ -337,7 +337,7 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-3
      - The spares serve no function and cost 35,400 um2 of core, about the die goal's whole miss.
      - medium
-     - Spare cells for metal-only changes are part of release 2.0's scope. With the registers that synthesis now merges, the die meets its goal with the spares in (4,886,059 um2).
+     - Spare cells for metal-only changes are part of release 2.0's scope. With the registers that synthesis now merges, the die meets its goal with the spares in (4,886,056 um2).
      - sign-off goals (release run G)
    * - R20-4
      - The count of spares near nms ignores the slew bound: an xnor2_1 reaches 1.0 ns at about 410 um of wire, and a metal-only change cannot add buffers.
@@ -357,7 +357,7 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-7
      - The core is 4,108 um2 short of the area that 66% needs, and the die area was misprinted.
      - low
-     - The core snaps to the placement grid, and the floorplan check holds the utilization within 3 points (66.1% measured at the first outline, 65.6% at the final one). The die area of the final outline reads 4,886,059 um2.
+     - The core snaps to the placement grid, and the floorplan check holds the utilization within 3 points (66.1% measured at the first outline, 65.6% at the final one). The die area of the final outline reads 4,886,056 um2.
      - floorplan check
    * - R20-8
      - The outline comes from a layout made after the named RTL freeze.
@@ -397,7 +397,7 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-15
      - The sizing rule rounds each outline differently and is not applied to its own result, and the estimate's partial sum is misstated.
      - low
-     - The core snaps to the site and two-row grid, which rounds 4,789,003 um2 up to 4,794,604 um2. The placement at the new outline filled 65.6%, within the floorplan check's 3 points, so the outline was not sized a third time. The plan now gives the first four changes as about 2,019,000 um2; the hold-cell trial of 3,396 cells was on an earlier flow, as run record "Recovery 1" says.
+     - The core snaps to the site and two-row grid, which rounds 4,789,003 um2 up to 4,794,603 um2. The placement at the new outline filled 65.6%, within the floorplan check's 3 points, so the outline was not sized a third time. The plan now gives the first four changes as about 2,019,000 um2; the hold-cell trial of 3,396 cells was on an earlier flow, as run record "Recovery 1" says.
      - floorplan check (release run G); run record "Recovery 3"
    * - R20-16
      - The cell-area goal is met by 1,843 um2, inside the spread between layouts, and the estimate does not explain the measured figure.

@@ -19,7 +19,7 @@ Unchanged are the ports, their edges, layers and order along each edge, the pin 
 Outline and pins
 ----------------
 
-The die of release 2.0 is 2,554.56 x 1,912.68 um (4,886,059 um2, an aspect ratio of 1.336). The core runs from 13.92 um to 2,540.64 um in x and from 7.56 um to 1,905.12 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
+The die of release 2.0 is 2,554.56 x 1,912.68 um (4,886,056 um2, an aspect ratio of 1.336). The core runs from 13.92 um to 2,540.64 um in x and from 7.56 um to 1,905.12 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
 
 .. list-table::
    :header-rows: 1

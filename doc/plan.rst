@@ -225,7 +225,7 @@ Clock gates (wrapper clock_gate on sg13g2_slgcp_1) stop the normalizer, divider 
 Floorplan
 ---------
 
-The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout (81.0% in release run C, whose cells fill 68.6% after the clock tree and the ECO). The outline is fixed at RTL freeze, and sized again only where synthesis of the same RTL changes the placed area before a release (release 2.0, section "Release 2.0"). Release 2.0's core is 2,526.72 x 1,897.56 um (4,794,604 um2), and release 1.1's was 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). Release 2.0's die is 2,554.56 x 1,912.68 um, 4,886,059 um2, with an aspect ratio of 1.336 (release 1.1: 2,575.20 x 1,927.80 um, 4,964,471 um2).
+The outline is a rectangle of about 4:3, wider than tall, sized so that the placed standard cells fill 66% of the core area outside the macros. In this project utilization always means that ratio. Note that the sign-off placement figure counts the macros too and will read about 79% for the same layout (81.0% in release run C, whose cells fill 68.6% after the clock tree and the ECO). The outline is fixed at RTL freeze, and sized again only where synthesis of the same RTL changes the placed area before a release (release 2.0, section "Release 2.0"). Release 2.0's core is 2,526.72 x 1,897.56 um (4,794,603 um2), and release 1.1's was 2,547.36 x 1,912.68 um (4,872,285 um2, run record "Floorplan 3"). The die adds only a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges, because the supply bars lie over the core (see "Power grid"). Release 2.0's die is 2,554.56 x 1,912.68 um, 4,886,056 um2, with an aspect ratio of 1.336 (release 1.1: 2,575.20 x 1,927.80 um, 4,964,471 um2).
 
 The core size follows from the macro area and the placed cell area at the freeze:
 
@@ -828,7 +828,7 @@ Outline
 
 The outline is sized as section "Floorplan" defines it, from the placed standard cells of the frozen RTL with the spares. At the freeze they took 1,928,954 um2 at release 1.1's outline, which gave a core of 4,847,991 um2 (2,542.56 x 1,905.12 um, die 2,570.40 x 1,920.24 um, 4,935,785 um2; run record "Floorplan 5"). The die goal of at most 4,900,000 um2 needs a core of at most 4,808,000 um2, that is at most 1,902,500 um2 of placed cells with the spares, and that outline missed it.
 
-With the registers that synthesis merges, the placed cells took 1,890,022 um2 at that first outline. At 66% of the core area outside the macros they need 2,863,670 um2, and the macros take 1,925,333 um2, so the core is 4,789,003 um2. At 4:3 on the placement grid it is 2,526.72 x 1,897.56 um (4,794,604 um2), and the die, with release 1.1's pin margins, is 2,554.56 x 1,912.68 um (4,886,059 um2, aspect ratio 1.336), within the goal. The placement at this outline came out 7,100 um2 smaller than at the first one, so the placed cells fill 65.6%, and the final cells 68.2%. The three macro columns, the spine, the band, the corner blockages and the pins keep their places relative to the core's edges.
+With the registers that synthesis merges, the placed cells took 1,890,022 um2 at that first outline. At 66% of the core area outside the macros they need 2,863,670 um2, and the macros take 1,925,333 um2, so the core is 4,789,003 um2. At 4:3 on the placement grid it is 2,526.72 x 1,897.56 um (4,794,603 um2), and the die, with release 1.1's pin margins, is 2,554.56 x 1,912.68 um (4,886,056 um2, aspect ratio 1.336), within the goal. The placement at this outline came out 7,100 um2 smaller than at the first one, so the placed cells fill 65.6%, and the final cells 68.2%. The three macro columns, the spine, the band, the corner blockages and the pins keep their places relative to the core's edges.
 
 Power grid
 ~~~~~~~~~~

@@ -55,7 +55,7 @@ The outline is sized as section "Floorplan" of the plan defines it. The trial's 
      - 82,423, 18,911, 3,446,914 um2
    * - core, die
      - 2,542.56 x 1,905.12 um; 2,570.40 x 1,920.24 um, 4,935,785 um2
-     - 2,526.72 x 1,897.56 um; 2,554.56 x 1,912.68 um, 4,886,059 um2
+     - 2,526.72 x 1,897.56 um; 2,554.56 x 1,912.68 um, 4,886,056 um2
    * - placed cells, utilization as the plan defines it
      - 1,928,956 um2, 66.1%
      - 1,882,908 um2, 65.6%

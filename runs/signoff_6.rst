@@ -60,7 +60,7 @@ Setup ends at +0.146 ns, in function and BIST mode at the slow corner, from the 
      - 0, 10 of 10, 0, 0
      - 0, 10 of 10, 0, 0
 
-Sign-off computes the die as 4,886,056 um2 from its own units; the DEF's outline is 2,554.56 x 1,912.68 um (4,886,059 um2).
+The die is 2,554.56 x 1,912.68 um.
 
 Project checks
 --------------

@@ -37,7 +37,7 @@ Release 2.0 is a new base layout with revision 1.2 folded into the sources: the 
 | Spare cells | about 1% of the cell area | 80 groups of 26 cells, 23,950 um2 (1.2%), every register within 315 um of a group | `make check-floorplan`; `scripts/spare_reach.py` |
 | Pins | release 1.1's edges and order | every pin on its edge in release 1.1's order | `make check-floorplan` |
 | Cell area (goal) | at most 1,960,000 um2 | 1,958,157 um2 | sign-off goals |
-| Die area (goal) | at most 4,900,000 um2 | 4,886,059 um2 (2,554.56 x 1,912.68 um) | sign-off goals |
+| Die area (goal) | at most 4,900,000 um2 | 4,886,056 um2 (2,554.56 x 1,912.68 um) | sign-off goals |
 | Power (goal) | at most 449.7 mW | 443.5 mW | sign-off goals |
 
 Release 2.0 against release 1.1, both from whole sign-off runs (release 1.1: release run D; cell classes by `scripts/cell_breakdown.py` on each final layout):
@@ -55,7 +55,7 @@ Release 2.0 against release 1.1, both from whole sign-off runs (release 1.1: rel
 | tie cells | 55,673 um2 (7,671) | 20,786 um2 (2,864) |
 | antenna diodes | 16 um2 (3) | 16 um2 (3) |
 | spare cells | none | 23,950 um2 (2,080) |
-| Core, die | 4,872,285 um2, 4,964,471 um2 | 4,794,604 um2, 4,886,059 um2 |
+| Core, die | 4,872,285 um2, 4,964,471 um2 | 4,794,603 um2, 4,886,056 um2 |
 | Utilization as the plan defines it, after placement and final | 65.8%, 68.6% | 65.6%, 68.2% |
 | Power at the workload (clock tree, repair buffers) | 449.7 mW (49.1, 4.9) | 443.5 mW (48.4, 6.2) |
 | Setup, hold | +0.151, +0.135 ns | +0.146, +0.108 ns |
