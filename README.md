@@ -147,7 +147,7 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: release 2.0, signed off by release run G (commit 3b7e103) with all three of its goals met; revision 1.2 folded in (RTL, model, testbench and the threshold_boundary run, equal to the locked copies); the general functional ECO stage, whose elaboration runs in the synthesis tool and which a demonstration patch exercised on release 2.0's final layout; the breakdown of area and power by class; the recoveries of tie cells, hold cells, clock tree cells and merged registers; the slew bound and the stage margins; the 80 spare groups with their floorplan check and self-test; release 1.1's pin order with its check; the outline at 66%; the power grid at the new size with its checks, the tap rule that finds every held node of a landing, and the renewed power hand-off; the rebuilt hand-off views; two reviews of the plan's section "Release 2.0" (findings R20-1 to R20-27); an equivalence self-test that also catches a wrong merge of two registers; and CI through detailed routing. signoff/pending is empty.
+Closed: release 2.0, signed off by release run G (commit 3b7e103) with all three of its goals met; revision 1.2 folded in (RTL, model, testbench and the threshold_boundary run, equal to the locked copies); the general functional ECO stage, whose elaboration runs in the synthesis tool and which a demonstration patch exercised on release 2.0's final layout; the breakdown of area and power by class; the recoveries of tie cells, hold cells, clock tree cells and merged registers; the slew bound and the stage margins; the 80 spare groups with their floorplan check and self-test; release 1.1's pin order with its check; the outline at 66%; the power grid at the new size with its checks, the tap rule that finds every held node of a landing, and the renewed power hand-off; the rebuilt hand-off views; two reviews of the plan's section "Release 2.0" (findings R20-1 to R20-27); an equivalence self-test that also catches a wrong merge of two registers; and CI through detailed routing (13 minutes with an empty environment on a clean clone of commit e1411bb; later commits change only documents). signoff/pending is empty.
 
 Open, none of them a sign-off check:
 - Revision 1.2's change was counted against the spares within 350 um of nms (30 XNOR2, the other two made of a MUX2 and an inverter each) and the ring node, but no metal-only change was laid out or timed.
