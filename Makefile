@@ -139,3 +139,4 @@ include verify.mk
 include handoff.mk
 include timing_views.mk
 include functional_eco.mk
+include revision.mk

@@ -13,12 +13,17 @@ FUNCTIONAL_ECO_PREFIX ?= eco_
 FUNCTIONAL_ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
 FUNCTIONAL_ECO_EXCEPT ?= signoff/$(DESIGN)_eco.swept.toml
 FUNCTIONAL_ECO_VIEWS ?= views/eco
+# FUNCTIONAL_ECO_MODE=metal makes the change in the spare cells and the
+# metal layers alone: the changed nets are rectified with spare gates, and no
+# cell is added, removed, moved or resized.
+FUNCTIONAL_ECO_MODE ?= cells
+FUNCTIONAL_ECO_REACH ?= 350
 
 # The rules below run from the top level only; the ECO's own build folder
 # runs the flow's rules.
 ifndef FUNCTIONAL_ECO_BUILD
 
-FUNCTIONAL_ECO_DIR := $(BUILD)/functional_eco
+FUNCTIONAL_ECO_DIR ?= $(BUILD)/functional_eco
 FUNCTIONAL_ECO_SRC := $(FUNCTIONAL_ECO_DIR)/src
 FUNCTIONAL_ECO_SYNTH_DIR := $(FUNCTIONAL_ECO_DIR)/synth
 FUNCTIONAL_ECO_STAGE_DIR := $(FUNCTIONAL_ECO_DIR)/eco
@@ -76,8 +81,30 @@ FUNCTIONAL_ECO_PATCH_ARGS = --old-rtl $(FUNCTIONAL_ECO_DIR)/rtl_base.json --new-
     --new-synth $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN).v --layout $(FUNCTIONAL_ECO_BASE)/$(DESIGN).v \
     $(addprefix --lib ,$(FUNCTIONAL_ECO_LIBERTY)) --prefix $(FUNCTIONAL_ECO_PREFIX)
 
+ifeq ($(FUNCTIONAL_ECO_MODE),metal)
+# Metal-only mode: find the layout nets to rectify and their new functions,
+# map those onto the spare types, and bind each gate to a free spare within
+# reach of its unit.
+FUNCTIONAL_ECO_METAL_DIR := $(FUNCTIONAL_ECO_DIR)/metal
+FUNCTIONAL_ECO_SPARE_TYPES = $(shell echo 'source flow/settings.tcl; foreach {name count} $$spare_group {puts $$name}' | tclsh)
+FUNCTIONAL_ECO_METAL_ARGS = --old-rtl $(FUNCTIONAL_ECO_DIR)/rtl_base.json --new-rtl $(FUNCTIONAL_ECO_DIR)/rtl_patched.json \
+    --new-synth $(FUNCTIONAL_ECO_SYNTH_DIR)/$(DESIGN).v --layout $(FUNCTIONAL_ECO_BASE)/$(DESIGN).v \
+    $(addprefix --lib ,$(FUNCTIONAL_ECO_LIBERTY)) $(addprefix --spare-type ,$(FUNCTIONAL_ECO_SPARE_TYPES))
+FUNCTIONAL_ECO_BIND_ARGS = $(FUNCTIONAL_ECO_METAL_ARGS) --plan $(FUNCTIONAL_ECO_METAL_DIR)/plan.json \
+    --mapped $(FUNCTIONAL_ECO_METAL_DIR)/mapped.v --base-def $(FUNCTIONAL_ECO_BASE)/$(DESIGN).def \
+    --reach $(FUNCTIONAL_ECO_REACH) --prefix $(FUNCTIONAL_ECO_PREFIX)
+
+$(FUNCTIONAL_ECO_METAL_DIR)/plan.json $(FUNCTIONAL_ECO_METAL_DIR)/cone.v &: $(FUNCTIONAL_ECO_DIR)/patch.sha scripts/metal_patch.py
+	@mkdir -p $(FUNCTIONAL_ECO_METAL_DIR)
+	python3 scripts/metal_patch.py cone $(FUNCTIONAL_ECO_METAL_ARGS) --out-dir $(FUNCTIONAL_ECO_METAL_DIR) \
+	    | tee $(FUNCTIONAL_ECO_METAL_DIR)/cone.log
+
+$(FUNCTIONAL_ECO_DIR)/patch.txt: $(FUNCTIONAL_ECO_METAL_DIR)/mapped.v $(FUNCTIONAL_ECO_METAL_DIR)/plan.json
+	python3 scripts/metal_patch.py bind $(FUNCTIONAL_ECO_BIND_ARGS) --out $@ | tee $(FUNCTIONAL_ECO_DIR)/patch.log
+else
 $(FUNCTIONAL_ECO_DIR)/patch.txt: $(FUNCTIONAL_ECO_DIR)/patch.sha
 	python3 scripts/eco_patch.py $(FUNCTIONAL_ECO_PATCH_ARGS) --out $@ | tee $(FUNCTIONAL_ECO_DIR)/patch.log
+endif
 
 include tools/functional_eco.mk
 

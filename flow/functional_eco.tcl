@@ -1,5 +1,11 @@
 # Functional ECO on a routed layout
 
+# A metal-only ECO binds spares and changes no cell.
+if {[info exists ::env(FUNCTIONAL_ECO_MODE)] && $::env(FUNCTIONAL_ECO_MODE) eq "metal"} {
+    source flow/metal_eco.tcl
+    exit
+}
+
 source flow/open.tcl
 source flow/functional_eco_settings.tcl
 set out $::env(FUNCTIONAL_ECO_STAGE_DIR)
