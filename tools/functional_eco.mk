@@ -37,3 +37,9 @@ $(FUNCTIONAL_ECO_STAGE_DIR)/$(DESIGN).odb $(FUNCTIONAL_ECO_STAGE_DIR)/$(DESIGN).
 	    FUNCTIONAL_ECO_PATCH_FILE=$(FUNCTIONAL_ECO_DIR)/patch.txt \
 	    $(LAYOUT) -log $(FUNCTIONAL_ECO_STAGE_DIR)/eco.log flow/functional_eco.tcl
 	STAGE_DIR=$(FUNCTIONAL_ECO_STAGE_DIR) $(LAYOUT) -log $(FUNCTIONAL_ECO_STAGE_DIR)/timing.log flow/timing.tcl
+
+# Register count and constant bits that synthesis reports, for the merge map
+MERGE_MAP_SYNTH_FACTS = $(shell sed -n \
+    -e 's/.*\[FLOW-040\] [0-9]* cells, \([0-9]*\) of them registers.*/--registers \1/p' \
+    -e 's/.*\[FLOW-050\] [0-9]* register bits are constants now, such as \([^;]*\);.*/--constant "\1"/p' \
+    $(dir $(MERGE_MAP_NETLIST))synth.log)
