@@ -140,3 +140,4 @@ include handoff.mk
 include timing_views.mk
 include functional_eco.mk
 include revision.mk
+include tools/mutant_proof.mk
