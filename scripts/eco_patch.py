@@ -595,6 +595,7 @@ def main():
     parser.add_argument("--seed", default="1", help="seed of the random vectors")
     parser.add_argument("--spoil", action="store_true",
                         help="connect one reused net to the wrong layout cell, to show that the check fails")
+    parser.add_argument("--merge-map", help="map of the registers that the base's synthesis merged")
     parser.add_argument("--out", required=True, help="patch file")
     arguments = parser.parse_args()
 
@@ -605,6 +606,17 @@ def main():
         print(f"eco_patch:   {label} {pin}")
     if missing:
         raise SystemExit("eco_patch: the patched RTL drops state inputs or outputs, which this ECO does not handle")
+
+    # A change that parts one register from those merged with it has no
+    # cell of its own to go to in the layout.
+    if arguments.merge_map:
+        from merge_map import check_merges
+        problems = check_merges(arguments.merge_map, changed, arguments.new_rtl)
+        for problem in problems:
+            print(f"eco_patch: {problem}")
+        if problems:
+            raise SystemExit("eco_patch: FAIL, the change splits registers that synthesis merged")
+        print("eco_patch: the change splits no register that synthesis merged")
 
     cells = read_liberty(arguments.lib)
     transparent = {base_type(name) for name, cell in cells.items()

@@ -47,3 +47,8 @@ built = "build/handoff/assabet_ncc_*.lib"
 [[rebuilt]]
 committed = "views/assabet_ncc_*.sdc"
 built = "build/handoff/assabet_ncc_*.sdc"
+
+# Map of the registers that synthesis merged, for later ECOs
+[[rebuilt]]
+committed = "views/assabet_ncc_merge_map.tsv"
+built = "build/merge_map/merge_map.tsv"
