@@ -135,6 +135,9 @@ def main():
     parser.add_argument("--pin-order", default="flow/pin_order.tcl", help="pins of release 1.1 by edge, in order")
     parser.add_argument("--skip-fill", action="store_true",
                         help="leave fill cells out of the utilization, for a filled layout")
+    parser.add_argument("--revision", action="store_true",
+                        help="allow spare cells bound to logic, as in a metal-only revision")
+    parser.add_argument("--released", help="with --revision, file of released cells, one instance name a line")
     args = parser.parse_args()
 
     failures = []
@@ -362,25 +365,37 @@ def main():
             problems.append("%d tie cells for %d inputs" % (len(ties), len(inputs)))
         if any(place is None for name, master, place in cells):
             problems.append("unplaced cells")
-        for name, pin in inputs:
-            members = layout["nets"].get(net_of.get((name, pin)), [])
-            drivers = [member[0] for member in members if member[0] in ties]
-            level = "high" if (name, pin) in high else "low"
-            if len(drivers) == 1 and ties[drivers[0]] == level and len(members) <= fanout + 1:
-                tied_inputs += 1
-            else:
-                problems.append("%s/%s not on a tie %s of its group" % (name, pin, level))
-        for name, master in gates:
-            for pin in outputs[master]:
-                net = net_of.get((name, pin))
-                if net is None or len(layout["nets"][net]) == 1:
-                    open_outputs += 1
+        # A revision's spares are sorted by their use below instead.
+        if not args.revision:
+            for name, pin in inputs:
+                members = layout["nets"].get(net_of.get((name, pin)), [])
+                drivers = [member[0] for member in members if member[0] in ties]
+                level = "high" if (name, pin) in high else "low"
+                if len(drivers) == 1 and ties[drivers[0]] == level and len(members) <= fanout + 1:
+                    tied_inputs += 1
                 else:
-                    problems.append("%s/%s is connected" % (name, pin))
+                    problems.append("%s/%s not on a tie %s of its group" % (name, pin, level))
+            for name, master in gates:
+                for pin in outputs[master]:
+                    net = net_of.get((name, pin))
+                    if net is None or len(layout["nets"][net]) == 1:
+                        open_outputs += 1
+                    else:
+                        problems.append("%s/%s is connected" % (name, pin))
         if problems:
             faulty.append("group %d: %s" % (group, ", ".join(problems[:3])))
-    check(not faulty, "spare groups hold their cells and ties, %d inputs tied, %d outputs open%s"
-          % (tied_inputs, open_outputs, "; " + "; ".join(faulty[:3]) if faulty else ""))
+    held = "" if args.revision else ", %d inputs tied, %d outputs open" % (tied_inputs, open_outputs)
+    check(not faulty, "spare groups hold their cells and ties%s%s"
+          % (held, "; " + "; ".join(faulty[:3]) if faulty else ""))
+    if args.revision:
+        from spare_reach import read_released, spare_usage
+        usage = spare_usage(layout["components"], layout["nets"], outputs, signals, settings,
+                            read_released(args.released))
+        check(not usage["faults"], "spare cells: %d used, %d free, %d released, %d neither%s"
+              % (sum(usage["used"].values()), sum(usage["free"].values()), sum(usage["released"].values()),
+                 len(usage["faults"]), "; " + "; ".join(usage["faults"][:3]) if usage["faults"] else ""))
+        check(not usage["overloaded"], "every tie net keeps within %d loads (%d over)"
+              % (fanout, len(usage["overloaded"])))
 
     if failures:
         print("check_floorplan: FAIL, %d checks missed" % len(failures))
