@@ -1,7 +1,7 @@
 Assabet-NCC interface
 =====================
 
-Assabet-NCC takes frames of 12-bit pixels on an AXI4-Stream port, scores every position of the frame by the normalized correlation of a disk template with its 15 x 15 surroundings, and sends the local maxima that pass a threshold as 64-bit peak records on a second AXI4-Stream port. Software configures it over a daisy-chained register ring. This document specifies what is seen at the ports and in the registers, exactly enough to verify the block from it. It covers release 1.1 and revision 1.2, which differ only in the threshold rule of section "Peaks" and in the value of the ID register.
+Assabet-NCC takes frames of 12-bit pixels on an AXI4-Stream port, scores every position of the frame by the normalized correlation of a disk template with its 15 x 15 surroundings, and sends the local maxima that pass a threshold as 64-bit peak records on a second AXI4-Stream port. Software configures it over a daisy-chained register ring. This document specifies what is seen at the ports and in the registers, exactly enough to verify the block from it. It covers release 1.1, revision 1.2, release 2.0 and revision 2.1. Revision 1.2 changes the threshold rule of section "Peaks" and the value of the ID register, release 2.0 has revision 1.2's function, and revision 2.1 adds the LOSS bit of the end-of-frame record (section "Records") and changes the ID register again.
 
 Ports
 -----
@@ -208,8 +208,11 @@ Peaks leave in raster order of (y, x). A frame's records are followed by exactly
      - [15:8]
      - number of frames in this record: 1, or more after a merge (saturating at 255)
    * -
-     - [7:2]
+     - [7:3]
      - 0
+   * -
+     - [2]
+     - LOSS (revision 2.1): 1 when bits [31:16] are not 0 or bits [15:8] are greater than 1, so that every merged record has LOSS = 1; 0 in earlier releases
    * -
      - [1]
      - frame error: a start of frame inside the frame (ORed over merged frames)
@@ -256,7 +259,7 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x4E43_0100 (release 1.1), 0x4E43_0101 (revision 1.2 and release 2.0)
+     - 0x4E43_0100 (release 1.1), 0x4E43_0101 (revision 1.2 and release 2.0), 0x4E43_0102 (revision 2.1)
      - block identifier and revision
    * - 0x01
      - CONTROL

@@ -839,3 +839,126 @@ Goals
 ~~~~~
 
 Sign-off judges release 2.0 by the specification's limits and by three goals of its own: cell area at most 1,960,000 um2 (3% below release 1.1), die area at most 4,900,000 um2 and workload power at most 449.7 mW (release 1.1's). The estimates before the registers were merged missed the first two, and the layout with merged registers at the new outline meets all three (run record "Recovery 3"). No tighter goal is set: the breakdown shows no further class that a layout step can recover by more than the run-to-run spread of the hold and repair cells, several thousand um2 (run record "Recovery 2").
+
+Revision 2.1 ECO
+----------------
+
+Revision 2.1 adds the LOSS bit to the end-of-frame record and changes the ID register to 0x4E43_0102 ("Assabet-NCC interface", sections "Records" and "Registers"). LOSS is 1 when the record counts dropped peaks or stands for more than one frame. A merged record stands for at least two frames, so the RTL sets LOSS to 1 for a merged record and to ``dropped != 0`` for an unmerged one, which is the same rule in every state the FIFO can reach. Everything else is release 2.0's. The revision is made in the metal and via layers alone, on release 2.0's routed database (layout of commit 3b7e103), and every base-layer mask of release 2.0 is used again. It is the first use of the spare groups.
+
+As in revision 1.2, rtl/, model/ and tb/ stay release 2.0's, and the revision's changes are patches in eco/r21/, which the ECO stage applies to a copy. The RTL patch changes two lines of peak_out and the ID constant of ring_node.
+
+Rectification
+~~~~~~~~~~~~~
+
+A metal-only change cannot copy the cones of a new synthesis (the functional ECO of the same patch copies 176 cells). The stage instead finds the nets of the layout whose new function puts every changed register input right, and builds only those functions in the spares:
+
+1. The comparison of the two elaborated RTL versions finds 15 changed register inputs: bit 2 of the 13 store entries of peak_out and bits 0 and 1 of the ring node's read register.
+2. The layout's netlist and the patched synthesis are simulated side by side on 8,192 random states (a third of them mostly 0 and a third mostly 1 in every register, so that a count being 0 is seen). For each net within 8 gates behind a wrong input, the values that the net must carry are found by forcing it to 0 and to 1: every input ahead of it that is right must stay right, and as many wrong ones as possible must come right. A net that its inputs see in fewer than 64 states is not used.
+3. The new function of a chosen net is a net of the patched synthesis, a net of the layout, or the net's old value ANDed or ORed with one of those. Its cone is copied from the synthesis down to nets that the layout already has. The cheapest function wins, and the steps repeat until every changed input agrees.
+4. The cones are mapped by synthesis onto the spare types alone (XNOR2, NAND2, NOR2, INV, A21OI, MUX2, BUF2), and each gate is bound to the nearest free spare of its type within 350 um of its unit's registers.
+5. The patched netlist is simulated again on 16,384 fresh states, and every input ahead of the changed nets must agree with the patched synthesis.
+
+For revision 2.1 the stage changes four nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 40 28
+
+   * - Net
+     - Unit
+     - New function
+     - Inputs put right
+   * - _004109_
+     - peak_out
+     - record bit 2, inverted (10 gates of the synthesis)
+     - 12 store entries
+   * - _049857_
+     - peak_out
+     - write enable of entry 1 for bit 2, with the merge write (5 gates)
+     - entry 1
+   * - _003699_
+     - ring node
+     - its old value AND NOT (ring_in_data = 0x00) (2 gates and the decode). The net carries bit 1 of the register value inverted, so clearing it sets bit 1 when the ID is read
+     - read bit 1
+   * - _019382_
+     - ring node
+     - its old value AND NOT (ring_in_data = 0x00), sharing the decode. The net carries bit 0 of the register value ahead of the load and the shift, so bit 0 of the ID is cleared and the other bytes shift in as before
+     - read bit 0
+
+Entry 1 needs a second net because release 2.0's synthesis left the merge write out of that entry's bit 2: a merged record wrote 0 there, and the write by the write pointer alone gave the same value. The other entries take the merge write through the same gate as every other bit.
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+The mapped cones take 36 gates, and 10 spare buffers are added where a new net spans more than 200 um or a spare reads a net of the layout more than 100 um from its driver (section "Slew"). The stage counts a spare as within reach when the cell lies within 350 um of the middle of its unit's registers. Release 2.0 has these free spares within reach, and revision 2.1 uses these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Unit
+     - Groups
+     - NOR2
+     - NAND2
+     - INV
+     - A21OI
+     - BUF2
+     - XNOR2
+   * - peak_out, free
+     - 11
+     - 40
+     - 40
+     - 20
+     - 10
+     - 11
+     - 59
+   * - peak_out, used
+     -
+     - 14
+     - 8
+     - 4
+     - 1
+     - 7
+     - 0
+   * - ring node, free
+     - 5
+     - 13
+     - 12
+     - 8
+     - 4
+     - 4
+     - 23
+   * - ring node, used
+     -
+     - 1
+     - 5
+     - 3
+     - 0
+     - 3
+     - 0
+
+No logic type is short within reach, so no gate has to be rebuilt from other types; buffers are short near the ring node (section "Slew"). Had XNOR2 or NOR2 run short, a MUX2 that selects one input or its complement by the other, with an inverter, stands for an XNOR2, and a NAND2 of the inverted inputs followed by an inverter for a NOR2. The stage does not rebuild gates by itself: the mapping would be run again with the short type barred. The stage stops with an error that names the type and the unit when a unit needs more cells of a type than its groups hold, and its self-test sees that error on a patch that puts the parity of 128 record bits into LOSS.
+
+Each bound spare leaves its tie nets, so the ties lose loads and none gains one. The drivers of _004109_ and _049857_ lose their loads and stay in place with their outputs cut off, their inputs still on their nets. They are listed as released cells of their types. The two ring node nets keep their drivers, because their old values are read by the new gates.
+
+Slew
+~~~~
+
+Every spare gate but the buffer is of the smallest size, so a new net that spans more than 200 um takes a spare buffer next to its driver. The longest new net, from the ring_in_data decode south of the ring node to the read register's gates, spans 458 um and is driven by a spare BUF2. Each net of the layout that a spare reads gains wire from its driver to the spare, so a read more than 100 um away goes through a spare buffer next to the driver where one is free. Near the ring node the five groups hold only five buffers, and two reads stay unbuffered (byte_index[0] at 123 um and net _003642_ at 135 um). On _003642_, which a NAND2B drives with a slew of 0.75 ns in release 2.0, the added wire gives 1.10 ns at the slow corner, above the layout's bound of 1.0 ns and below the library's limit. This is a finding about the spare plan (section "Findings").
+
+Timing
+~~~~~~
+
+The changed paths run from peak_out's drop counter and record registers through five spare gates to the store entries (6.25 ns), and from ring_in_data through the decode to the read register (50 ns ring clock). At the slow corner each spare gate and its wire take about 0.3 to 0.5 ns, so the store paths are expected to keep more than 1 ns of setup slack, and hold is not at risk, because every new path passes at least three gates. The stage's own extraction of the routed result gives the changed paths 1.36 ns of setup and 1.37 ns of hold slack at the slow corner, and 4.27 ns and 0.48 ns at the fast corner; the design's worst paths do not pass through them.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+Only nets whose pins change are routed again: the 46 new nets, the 33 nets of the layout that spares now read, and the 27 tie nets that lose loads, 106 in all. The two nets whose drivers are cut off are removed. Sign-off's frozen-layout check counts the nets whose wiring changed, and its goal for revision 2.1 is twice this estimate, 212. The cells, fill and tie cells included, stay as they are, and so do the power grid's Metal5, TopVia1 and TopMetal1 wiring. The signal routing uses Metal2 to Metal5, with Metal1 and Via1 at the pins, so the masks expected to change are Metal1 to Metal5 and Via1 to Via4. The mask comparison of the two GDS files fails on any other layer.
+
+Findings
+~~~~~~~~
+
+* One buffer a group is short where groups are sparse. The ring node's five groups within reach hold five buffers, and revision 2.1 needed seven, so two reads stay unbuffered and one net of the layout exceeds the slew bound by 10%. The next base layout should carry two BUF2 a group (or a BUF4), and one more group within 200 um of the ring node's read path.
+* The NOR2 and NAND2 of a group serve OR trees. peak_out's count being 0 took 14 NOR2, a third of those within reach. XNOR2, at six a group, went unused in this change.
+* Synthesis merges logic that a later change needs apart, as entry 1's merge write shows. The rectification finds such nets, but each costs a further cone.

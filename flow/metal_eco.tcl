@@ -204,6 +204,74 @@ load_constraints
 file delete {*}[glob -nocomplain $out/metal*.spef]
 puts [format "metal eco: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
+# slack of the paths through the new nets, and the slew of every net routed
+# again, at each corner
+set new_nets {}
+foreach line $lines {
+    if {[lindex $line 0] eq "net"} {
+        lappend new_nets [lindex $line 1]
+    }
+}
+set path_report [open $out/changed_paths.rpt w]
+foreach corner $corners {
+    foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -through [get_nets $new_nets] -path_delay $delay -corner $corner \
+                       -group_path_count 1]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        puts $path_report "changed_paths $corner $kind $slack"
+        puts "metal eco: changed paths, $corner corner, $kind slack $slack ns"
+    }
+    set worst_slew 0.0
+    set worst_pin ""
+    foreach net [get_nets -quiet [dict keys $touched]] {
+        foreach pin [get_pins -of_objects $net] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    puts $path_report "rerouted_net_slew $corner $worst_slew $worst_pin"
+    puts "metal eco: worst slew on the nets routed again, $corner corner, $worst_slew ns at $worst_pin"
+}
+
+# the longest new net, by the half perimeter of its pins, and its slew
+set longest ""
+set longest_span 0
+foreach name $new_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+                     - [tcl::mathfunc::min {*}$ys]) / double([$block getDefUnits])}]
+    if {$span > $longest_span} {
+        set longest $name
+        set longest_span $span
+    }
+}
+if {$longest ne ""} {
+    set worst_slew 0.0
+    foreach pin [get_pins -of_objects [get_nets $longest]] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst_slew} {
+            set worst_slew $slew
+        }
+    }
+    puts $path_report [format "longest_new_net %s %.0f %s" $longest $longest_span $worst_slew]
+    puts [format "metal eco: longest new net %s spans %.0f um, slew %s ns" $longest $longest_span $worst_slew]
+}
+close $path_report
+
 # changes against the base layout
 set added 0
 set resized 0
@@ -240,6 +308,11 @@ foreach name [lsort [dict keys $touched]] {
     puts $report "rerouted $name"
 }
 close $report
+set released_list [open $out/released.txt w]
+foreach entry $released {
+    puts $released_list [lindex $entry 0]
+}
+close $released_list
 puts "metal eco: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $touched] nets routed again"
 if {$added || $removed || $resized || $moved} {
     error "metal eco: the base layers changed"

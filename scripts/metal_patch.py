@@ -533,6 +533,17 @@ def describe(best):
 
 
 def cone_command(arguments):
+    # A change that parts one register from those that synthesis merged with
+    # it has no flip-flop of its own in the layout.
+    if arguments.merge_map:
+        from merge_map import check_merges
+        changed, _ = changed_rtl_sinks(arguments.old_rtl, arguments.new_rtl)
+        problems = check_merges(arguments.merge_map, changed, arguments.new_rtl)
+        for problem in problems:
+            print(f"metal_patch: {problem}")
+        if problems:
+            raise SystemExit("metal_patch: FAIL, the change splits registers that synthesis merged")
+        print("metal_patch: the change splits no register that synthesis merged")
     rectifier = Rectifier(arguments)
     chosen, targets = rectifier.run(arguments)
     os.makedirs(arguments.out_dir, exist_ok=True)
@@ -679,19 +690,6 @@ def bind_command(arguments):
                 if connection[0] == "new" and pin_direction(cells, gates[name][0], pin) != "output":
                     work.append(drivers_of[connection[1]])
 
-    # anchors: drivers of the layout nets read, loads of the rectified nets
-    anchors = collections.defaultdict(list)
-    for name, (master, connections) in gates.items():
-        for pin, connection in connections.items():
-            if connection[0] != "layout":
-                continue
-            driver = structure.driver.get(connection[1])
-            if driver is not None:
-                anchors[name].append(place_of(driver[0]))
-    for entry in outputs.values():
-        name = drivers_of[entry["new_net"]]
-        for instance, pin in structure.loads.get(entry["net"], []):
-            anchors[name].append(place_of(instance))
     neighbours = collections.defaultdict(list)
     for name, (master, connections) in gates.items():
         for pin, connection in connections.items():
@@ -700,6 +698,13 @@ def bind_command(arguments):
                 if other is not None and other != name:
                     neighbours[name].append(other)
                     neighbours[other].append(name)
+
+    # Read each net of the layout from its nearest copy in a buffer tree.
+    layout_structure = rectifier.patch.layout_structure
+    copies = collections.defaultdict(list)
+    for net, (instance, pin) in layout_structure.driver.items():
+        if layout_structure.key(net) is not None and instance in components:
+            copies[layout_structure.key(net)].append(net)
 
     # spares within reach of each unit
     spares = free_spares(layout, cells)
@@ -710,12 +715,14 @@ def bind_command(arguments):
                 if instance.startswith(unit + "."):
                     registers[unit].append((x, y))
     reach = {}
+    middles = {}
     report = []
     for unit in sorted(set(unit_of_gate.values())):
         places = registers[unit]
         if not places:
             raise SystemExit(f"metal_patch: FAIL, no register of {unit} in the base layout")
         middle = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+        middles[unit] = middle
         near = {spare: master for spare, master in spares.items()
                 if math.dist(place_of(spare), middle) <= arguments.reach}
         needed = collections.Counter(gates[name][0] for name, gate_unit in unit_of_gate.items() if gate_unit == unit)
@@ -730,6 +737,26 @@ def bind_command(arguments):
                 raise SystemExit(f"metal_patch: FAIL, {unit} needs {count} {master} but the spare groups within "
                                  f"{arguments.reach:.0f} um hold {held[master]} free")
         reach[unit] = near
+
+    # anchors: the nearest copies of the layout nets read, and the loads of
+    # the rectified nets
+    anchors = collections.defaultdict(list)
+    for name, (master, connections) in gates.items():
+        middle = middles[unit_of_gate[name]]
+        for pin, connection in sorted(connections.items()):
+            if connection[0] != "layout":
+                continue
+            options = copies.get(layout_structure.key(connection[1]), []) or [connection[1]]
+            nearest = min(options, key=lambda net: (math.dist(place_of(structure.driver[structure.resolve(net)][0])
+                                                              if structure.resolve(net) in structure.driver else middle,
+                                                              middle), net))
+            driver = structure.driver.get(structure.resolve(nearest))
+            if driver is not None:
+                anchors[name].append(place_of(driver[0]))
+    for entry in outputs.values():
+        name = drivers_of[entry["new_net"]]
+        for instance, pin in structure.loads.get(entry["net"], []):
+            anchors[name].append(place_of(instance))
 
     # place each gate between its anchors and neighbours, then bind it to the
     # nearest free spare of its type; bound places feed the next round
@@ -762,8 +789,129 @@ def bind_command(arguments):
                 continue
             binding[name] = spare
             taken.add(spare)
+    if arguments.verbose:
+        for name in sorted(binding):
+            print(f"metal_patch:   {name} {gates[name][0]} {unit_of_gate[name]} target "
+                  f"({targets[name][0]:.0f}, {targets[name][1]:.0f}) bound {binding[name]} "
+                  f"({place_of(binding[name])[0]:.0f}, {place_of(binding[name])[1]:.0f}), anchors "
+                  + " ".join(f"({x:.0f},{y:.0f})" for x, y in anchors[name]))
     length = sum(math.dist(targets[name], place_of(spare)) for name, spare in binding.items())
     print(f"metal_patch: {len(binding)} gates bound to spares, {length:.0f} um from their targets in all")
+
+    # Copies ahead of a rectified net carry its new value, and reading one
+    # would close a loop.
+    ahead = set()
+    for entry in plan["outputs"]:
+        cone = rectifier.fanout(entry["net"])
+        if cone is None:
+            raise SystemExit(f"metal_patch: FAIL, the fan-out of {entry['net']} is too large to follow")
+        ahead |= cone[2] - {entry["net"]}
+    switched = 0
+    for name in sorted(gates):
+        master, connections = gates[name]
+        for pin, connection in sorted(connections.items()):
+            if connection[0] != "layout":
+                continue
+            options = [net for net in copies.get(layout_structure.key(connection[1]), [])
+                       if structure.resolve(net) not in ahead]
+            if len(options) < 2:
+                continue
+            nearest = min(options, key=lambda net: (math.dist(place_of(layout_structure.driver[net][0]),
+                                                              place_of(binding[name])), net))
+            if nearest != connection[1]:
+                driver = list(layout_structure.driver[nearest])
+                connections[pin] = ("layout", structure.resolve(nearest), {"pin": driver})
+                switched += 1
+    print(f"metal_patch: {switched} inputs read a nearer copy of their net")
+
+    # A spare gate of the smallest size drives a long net too slowly for the
+    # slew bound, so such a net gets a spare buffer next to its driver.
+    taken = set(binding.values())
+    buffer_type = arguments.buffer_type
+    for net in sorted({connection[1] for _, connections in gates.values() for connection in connections.values()
+                       if connection[0] == "new"}):
+        driver = drivers_of[net]
+        points = [place_of(binding[driver])]
+        for name, (master, connections) in gates.items():
+            if name != driver and any(connection == ("new", net) for connection in connections.values()):
+                points.append(place_of(binding[name]))
+        for entry in outputs.values():
+            if entry["new_net"] == net:
+                points += [place_of(instance) for instance, _ in structure.loads.get(entry["net"], [])]
+        span = (max(p[0] for p in points) - min(p[0] for p in points)) + (max(p[1] for p in points) - min(p[1] for p in points))
+        if span <= arguments.buffer_length or gates[driver][0] == buffer_type:
+            continue
+        unit = unit_of_gate[driver]
+        free = [spare for spare, master in reach[unit].items() if master == buffer_type and spare not in taken]
+        if not free:
+            raise SystemExit(f"metal_patch: FAIL, {unit} needs another {buffer_type} for net {net} but the spare "
+                             f"groups within {arguments.reach:.0f} um hold no free one")
+        spare = min(free, key=lambda name: math.dist(place_of(name), points[0]))
+        buffered = net + "_buffered"
+        for name, (master, connections) in gates.items():
+            if name != driver:
+                for pin, connection in list(connections.items()):
+                    if connection == ("new", net):
+                        connections[pin] = ("new", buffered)
+        for entry in outputs.values():
+            if entry["new_net"] == net:
+                entry["new_net"] = buffered
+        name = f"buffer_{net}"
+        gates[name] = (buffer_type, {"A": ("new", net), "X": ("new", buffered)})
+        drivers_of[buffered] = name
+        unit_of_gate[name] = unit
+        binding[name] = spare
+        taken.add(spare)
+        print(f"metal_patch: net {net} spans {span:.0f} um, buffered by {spare}")
+
+    # A far spare that reads a net of the layout would load that net's
+    # driver with a long wire, so it reads a spare buffer next to the driver.
+    all_free = {spare: master for spare, master in spares.items() if spare not in taken}
+    for name in sorted(gates):
+        master, connections = gates[name]
+        for pin, connection in sorted(connections.items()):
+            if connection[0] != "layout":
+                continue
+            driver = structure.driver.get(connection[1])
+            if driver is None:
+                continue
+            source = place_of(driver[0])
+            distance = math.dist(source, place_of(binding[name]))
+            if distance <= arguments.read_length:
+                continue
+            buffered = prefix + "read_" + re.sub(r"[^A-Za-z0-9_]", "_", connection[1])
+            if buffered not in drivers_of:
+                free = [spare for spare, spare_master in all_free.items()
+                        if spare_master == buffer_type and spare not in taken
+                        and math.dist(place_of(spare), source) <= arguments.buffer_length]
+                if not free and distance <= arguments.buffer_length:
+                    print(f"metal_patch: {connection[1]} is read {distance:.0f} um from its driver, unbuffered")
+                    continue
+                if not free:
+                    raise SystemExit(f"metal_patch: FAIL, {name} reads {connection[1]} {distance:.0f} um from its "
+                                     f"driver, and no free {buffer_type} lies within {arguments.buffer_length:.0f} um "
+                                     f"of that driver")
+                spare = min(free, key=lambda other: math.dist(place_of(other), source))
+                buffer_name = f"buffer_{buffered}"
+                gates[buffer_name] = (buffer_type, {"A": connection, "X": ("new", buffered)})
+                drivers_of[buffered] = buffer_name
+                unit_of_gate[buffer_name] = unit_of_gate[name]
+                binding[buffer_name] = spare
+                taken.add(spare)
+                print(f"metal_patch: {connection[1]} is read {distance:.0f} um from its driver, "
+                      f"through {spare}")
+            connections[pin] = ("new", buffered)
+
+    # For the check's self-test, give one bound gate's input another net.
+    if arguments.spoil:
+        for name in sorted(gates):
+            master, connections = gates[name]
+            reads = [pin for pin, connection in sorted(connections.items()) if connection[0] in ("layout", "new")
+                     and pin_direction(cells, master, pin) != "output"]
+            if len(reads) >= 2 and connections[reads[0]] != connections[reads[1]]:
+                connections[reads[0]] = connections[reads[1]]
+                print(f"metal_patch: spoiled {binding[name]}/{reads[0]}, now on the net of {reads[1]}")
+                break
 
     # the patched netlist, checked against the new synthesis on fresh vectors
     patched = Netlist.__new__(Netlist)
@@ -785,7 +933,25 @@ def bind_command(arguments):
             if connection[0] != "tie":
                 pins[pin] = connection[1]
         patched.instances[spare] = (master, pins)
-    checker = Rectifier.__new__(Rectifier)
+    # no loop through the bound gates
+    patched_structure = BiasedSimulator(patched, cells, 64, "loops").structure
+    for spare in binding.values():
+        master, pins = patched.instances[spare]
+        start = [patched_structure.resolve(pins[pin]) for pin in pins if pin_direction(cells, master, pin) != "output"]
+        seen = set()
+        while start:
+            net = start.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = patched_structure.driver.get(net)
+            if driver is None or not rectifier.combinational(patched.instances[driver[0]][0]):
+                continue
+            if driver[0] == spare:
+                raise SystemExit(f"metal_patch: FAIL, the patch closes a loop through {spare}")
+            driver_master, driver_pins = patched.instances[driver[0]]
+            start += [patched_structure.resolve(driver_pins[pin]) for pin in driver_pins
+                      if pin_direction(cells, driver_master, pin) != "output"]
     reference = BiasedSimulator(rectifier.new, cells, arguments.check_vectors, "check")
     original = BiasedSimulator(layout, cells, arguments.check_vectors, "check")
     result = BiasedSimulator(patched, cells, arguments.check_vectors, "check")
@@ -807,7 +973,7 @@ def bind_command(arguments):
                       f"{arguments.check_vectors} vectors")
     print(f"metal_patch: {checked - differing} of {checked} inputs behind the rectified nets agree with the new "
           f"netlist in {arguments.check_vectors} fresh random vectors")
-    if differing > 0 and not arguments.spoil:
+    if differing > 0:
         raise SystemExit(f"metal_patch: FAIL, {differing} inputs differ after the patch")
 
     # the patch, one Tcl list a line
@@ -866,6 +1032,7 @@ def main():
     cone.add_argument("--seed", default="1")
     cone.add_argument("--depth", type=int, default=8)
     cone.add_argument("--steps", type=int, default=12)
+    cone.add_argument("--merge-map", help="map of the registers that the base's synthesis merged")
     cone.add_argument("--out-dir", required=True)
     bind = commands.add_parser("bind", help="bind the mapped cones to spare cells and write the patch")
     for parser_of in (bind,):
@@ -883,8 +1050,13 @@ def main():
     bind.add_argument("--base-def", required=True)
     bind.add_argument("--reach", type=float, default=350.0, help="reach of a unit's spares in um")
     bind.add_argument("--prefix", default="eco21_")
+    bind.add_argument("--buffer-length", type=float, default=200.0, help="longest new net left without a buffer, um")
+    bind.add_argument("--buffer-type", default="sg13g2_buf_2")
+    bind.add_argument("--read-length", type=float, default=100.0,
+                      help="farthest a spare reads a net of the layout without a buffer, um")
     bind.add_argument("--check-vectors", type=int, default=16384)
     bind.add_argument("--spoil", action="store_true")
+    bind.add_argument("--verbose", action="store_true")
     bind.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.command == "cone":

@@ -13,11 +13,19 @@ synth = "$synthesis/assabet_ncc.v"
 def = "$layout/assabet_ncc.def"
 gds = "$layout/assabet_ncc.gds"
 
+# The design's bench holds the specification's limit of 12 runs, so the
+# revision's own run of the loss flag is an extra bench.
+[[extra_bench]]
+top = "assabet_ncc_tb"
+files = ["build/r21/src/tb/assabet_tb_pkg.sv", "build/r21/src/tb/assabet_ncc_tb.sv"]
+plusargs = ["+test=loss_flag"]
+
+# The memory fault runs plant faults in the macros' read data.
 [[extra_bench]]
 top = "assabet_ncc_tb"
 files = ["build/r21/src/tb/assabet_tb_pkg.sv", "build/r21/src/tb/assabet_ncc_tb.sv"]
 defines = ["ASSABET_BIST_FAULTS"]
-plusargs = ["+test=bist_faults +seed=10"]
+plusargs = ["+test=bist_faults +seed=10", "+test=bist_back_clock +seed=11"]
 
 # Release 2.0's final layout, as make builds it, is the start. Only metal
 # and via shapes may change.
@@ -46,7 +54,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 170
+max = 212
 
 # Hand-off views of the revision, rebuilt from its final layout by make
 # handoff. The LEF abstract is release 2.0's; the models and constraints
