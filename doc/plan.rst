@@ -890,11 +890,11 @@ Entry 1 needs a second net because release 2.0's synthesis left the merge write 
 Gates and spares
 ~~~~~~~~~~~~~~~~
 
-The mapped cones take 36 gates, and 10 spare buffers are added where a new net spans more than 200 um or a spare reads a net of the layout more than 100 um from its driver (section "Slew"). The stage counts a spare as within reach when the cell lies within 350 um of the middle of its unit's registers. Release 2.0 has these free spares within reach, and revision 2.1 uses these:
+The mapped cones take 36 gates. A further 24 spares serve as buffers: a new net that spans more than 200 um, a net of the layout that a spare reads more than 100 um from its driver, and a net of the layout that the new reads would load past the library's fanout of 8 each take a spare BUF2 next to the driver, or, where no BUF2 is free there, two spare inverters (an XNOR2 with one input left on its low tie serves as one). Where a net is loaded past 8, its buffer also takes the base load nearest to it. The stage counts a spare as within reach when the cell lies within 350 um of the middle of its unit's registers. Release 2.0 has these free spares within reach, and revision 2.1 uses these (the ECO stage's report, run record "ECO 2"):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 16 10 11 11 11 11 10 10 10
 
    * - Unit
      - Groups
@@ -902,6 +902,7 @@ The mapped cones take 36 gates, and 10 spare buffers are added where a new net s
      - NAND2
      - INV
      - A21OI
+     - MUX2
      - BUF2
      - XNOR2
    * - peak_out, free
@@ -910,21 +911,24 @@ The mapped cones take 36 gates, and 10 spare buffers are added where a new net s
      - 40
      - 20
      - 10
+     - 10
      - 11
      - 59
    * - peak_out, used
      -
      - 14
      - 8
-     - 4
+     - 6
      - 1
-     - 7
      - 0
+     - 6
+     - 14
    * - ring node, free
      - 5
      - 13
      - 12
      - 8
+     - 4
      - 4
      - 4
      - 23
@@ -934,31 +938,33 @@ The mapped cones take 36 gates, and 10 spare buffers are added where a new net s
      - 5
      - 3
      - 0
-     - 3
+     - 0
+     - 2
      - 0
 
-No logic type is short within reach, so no gate has to be rebuilt from other types; buffers are short near the ring node (section "Slew"). Had XNOR2 or NOR2 run short, a MUX2 that selects one input or its complement by the other, with an inverter, stands for an XNOR2, and a NAND2 of the inverted inputs followed by an inverter for a NOR2. The stage does not rebuild gates by itself: the mapping would be run again with the short type barred. The stage stops with an error that names the type and the unit when a unit needs more cells of a type than its groups hold, and its self-test sees that error on a patch that puts the parity of 128 record bits into LOSS.
+No logic type is short within reach, so no gate has to be rebuilt from other types. Had XNOR2 or NOR2 run short, a MUX2 that selects one input or its complement by the other, with an inverter, stands for an XNOR2, and a NAND2 of the inverted inputs followed by an inverter for a NOR2. The stage does not rebuild gates by itself: it stops with an error that names the type and the unit when a unit needs more cells of a type than its groups hold, and the mapping would be run again with the short type barred. Its self-test sees that error on a patch that puts the parity of 128 record bits into LOSS.
 
 Each bound spare leaves its tie nets, so the ties lose loads and none gains one. The drivers of _004109_ and _049857_ lose their loads and stay in place with their outputs cut off, their inputs still on their nets. They are listed as released cells of their types. The two ring node nets keep their drivers, because their old values are read by the new gates.
 
 Slew
 ~~~~
 
-Every spare gate but the buffer is of the smallest size, so a new net that spans more than 200 um takes a spare buffer next to its driver. The longest new net, from the ring_in_data decode south of the ring node to the read register's gates, spans 458 um and is driven by a spare BUF2. Each net of the layout that a spare reads gains wire from its driver to the spare, so a read more than 100 um away goes through a spare buffer next to the driver where one is free. Near the ring node the five groups hold only five buffers, and two reads stay unbuffered (byte_index[0] at 123 um and net _003642_ at 135 um). On _003642_, which a NAND2B drives with a slew of 0.75 ns in release 2.0, the added wire gives 1.10 ns at the slow corner, above the layout's bound of 1.0 ns and below the library's limit. This is a finding about the spare plan (section "Findings").
+The longest new net, from the ring_in_data decode south of the ring node to the read register's gates, spans 439 um between its pins and is driven by a spare BUF2, with a slew of 0.69 ns at the slow corner (the stage's own extraction, run record "ECO 2"). Near the ring node no spare lies within 100 um of three drivers whose nets the decode reads, so byte_index[0] (123 um), _003642_ (135 um) and _003643_ (148 um) are read without a buffer. The nearest spare of any type lies 123 um from _003642_'s driver, a NAND2B whose net has a slew of 0.75 ns in release 2.0. With the added wire that net reaches 0.95 ns at the slow corner, the worst of every net routed again and within the layout's bound of 1.0 ns, with little to spare.
 
 Timing
 ~~~~~~
 
-The changed paths run from peak_out's drop counter and record registers through five spare gates to the store entries (6.25 ns), and from ring_in_data through the decode to the read register (50 ns ring clock). At the slow corner each spare gate and its wire take about 0.3 to 0.5 ns, so the store paths are expected to keep more than 1 ns of setup slack, and hold is not at risk, because every new path passes at least three gates. The stage's own extraction of the routed result gives the changed paths 1.36 ns of setup and 1.37 ns of hold slack at the slow corner, and 4.27 ns and 0.48 ns at the fast corner; the design's worst paths do not pass through them.
+The changed paths run from peak_out's drop counter and record registers through five spare gates to the store entries (6.25 ns), and from ring_in_data through the decode to the read register (50 ns ring clock). At the slow corner each spare gate and its wire take about 0.3 to 0.5 ns, so the store paths are expected to keep more than 1 ns of setup slack, and hold is not at risk, because every new path passes at least three gates. The stage's own extraction of the routed result gives the changed paths 1.32 ns of setup and 1.36 ns of hold slack at the slow corner, and 4.27 ns and 0.48 ns at the fast corner, and the design's worst paths do not pass through them (run record "ECO 2").
 
 Routing and masks
 ~~~~~~~~~~~~~~~~~
 
-Only nets whose pins change are routed again: the 46 new nets, the 33 nets of the layout that spares now read, and the 27 tie nets that lose loads, 106 in all. The two nets whose drivers are cut off are removed. Sign-off's frozen-layout check counts the nets whose wiring changed, and its goal for revision 2.1 is twice this estimate, 212. The cells, fill and tie cells included, stay as they are, and so do the power grid's Metal5, TopVia1 and TopMetal1 wiring. The signal routing uses Metal2 to Metal5, with Metal1 and Via1 at the pins, so the masks expected to change are Metal1 to Metal5 and Via1 to Via4. The mask comparison of the two GDS files fails on any other layer.
+Only nets whose pins change are routed again: the 60 new nets, the 33 nets of the layout that spares now read (two of which also lose a load to a fanout buffer), and the 29 tie nets that lose loads, 122 in all. The two nets whose drivers are cut off are removed. Sign-off's frozen-layout check counts the nets whose wiring changed, and its goal for revision 2.1 is twice this estimate, 244. The cells, fill and tie cells included, stay as they are, and so do the power grid's Metal5, TopVia1 and TopMetal1 wiring. The signal routing uses Metal2 to Metal5, with Metal1 and Via1 at the pins, so the masks expected to change are Metal1 to Metal5 and Via1 to Via4. The mask comparison of the two GDS files fails on any other layer.
 
 Findings
 ~~~~~~~~
 
-* One buffer a group is short where groups are sparse. The ring node's five groups within reach hold five buffers, and revision 2.1 needed seven, so two reads stay unbuffered and one net of the layout exceeds the slew bound by 10%. The next base layout should carry two BUF2 a group (or a BUF4), and one more group within 200 um of the ring node's read path.
-* The NOR2 and NAND2 of a group serve OR trees. peak_out's count being 0 took 14 NOR2, a third of those within reach. XNOR2, at six a group, went unused in this change.
+* One buffer a group is short. Revision 2.1 needed 24 buffers, and the groups within reach held 15 BUF2, so 16 inverters stand in as eight buffers. The next base layout should carry two BUF2 a group (or one BUF4), since XNOR2, at six a group, were otherwise unused.
+* The ring node's read path is sparse in spares. Three nets there are read 123 to 148 um from their drivers because no spare lies closer, and one of them ends at 0.95 ns against the bound of 1.0 ns. The next base layout should place one more group within 100 um of the ring node's address decode.
+* The NOR2 and NAND2 of a group serve OR trees. peak_out's count being 0 took 14 NOR2, a third of those within reach.
 * Synthesis merges logic that a later change needs apart, as entry 1's merge write shows. The rectification finds such nets, but each costs a further cone.

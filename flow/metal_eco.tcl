@@ -137,6 +137,17 @@ foreach line $lines {
     }
 }
 
+# move the base loads that a fanout buffer takes over
+foreach line $lines {
+    if {[lindex $line 0] ne "move"} continue
+    lassign $line - name pin_name
+    set net [patch_net {*}[lrange $line 3 end]]
+    set iterm [[$block findInst $name] findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $net
+    puts "metal eco: $name/$pin_name moves to [$net getName]"
+}
+
 # A spare keeps an input that the mapped gate leaves free on its tie.
 foreach entry $bound {
     set inst [$block findInst [lindex $entry 0]]

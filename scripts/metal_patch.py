@@ -864,6 +864,43 @@ def bind_command(arguments):
         taken.add(spare)
         print(f"metal_patch: net {net} spans {span:.0f} um, buffered by {spare}")
 
+    # A buffer next to a point: a spare BUF2, or else two spare inverters,
+    # an XNOR2 with one input left on its low tie serving as one.
+    def add_buffer(source, radius, unit, connection, net):
+        free = [spare for spare, master in spares.items() if spare not in taken and master == buffer_type
+                and math.dist(place_of(spare), source) <= radius]
+        if free:
+            spare = min(free, key=lambda other: (math.dist(place_of(other), source), other))
+            name = f"buffer_{net}"
+            gates[name] = (buffer_type, {"A": connection, "X": ("new", net)})
+            drivers_of[net] = name
+            unit_of_gate[name] = unit
+            binding[name] = spare
+            taken.add(spare)
+            return [spare]
+        inverters = [spare for spare, master in spares.items() if spare not in taken
+                     and master in ("sg13g2_inv_1", "sg13g2_xnor2_1") and math.dist(place_of(spare), source) <= radius]
+        if len(inverters) < 2:
+            return None
+        first = min(inverters, key=lambda other: (math.dist(place_of(other), source), other))
+        second = min((other for other in inverters if other != first),
+                     key=lambda other: (math.dist(place_of(other), place_of(first)), other))
+        middle = net + "_inverted"
+        chain = []
+        for spare, source_connection, output in ((first, connection, middle), (second, ("new", middle), net)):
+            master = spares[spare]
+            pins = {"A": source_connection, "Y": ("new", output)}
+            if master == "sg13g2_xnor2_1":
+                pins["B"] = ("tie",)
+            name = f"buffer_{output}"
+            gates[name] = (master, pins)
+            drivers_of[output] = name
+            unit_of_gate[name] = unit
+            binding[name] = spare
+            taken.add(spare)
+            chain.append(spare)
+        return chain
+
     # A far spare that reads a net of the layout would load that net's
     # driver with a long wire, so it reads a spare buffer next to the driver.
     all_free = {spare: master for spare, master in spares.items() if spare not in taken}
@@ -881,26 +918,53 @@ def bind_command(arguments):
                 continue
             buffered = prefix + "read_" + re.sub(r"[^A-Za-z0-9_]", "_", connection[1])
             if buffered not in drivers_of:
-                free = [spare for spare, spare_master in all_free.items()
-                        if spare_master == buffer_type and spare not in taken
-                        and math.dist(place_of(spare), source) <= arguments.buffer_length]
-                if not free and distance <= arguments.buffer_length:
+                chain = add_buffer(source, arguments.read_length, unit_of_gate[name], connection, buffered)
+                if chain is None and distance <= arguments.buffer_length:
                     print(f"metal_patch: {connection[1]} is read {distance:.0f} um from its driver, unbuffered")
                     continue
-                if not free:
+                if chain is None:
                     raise SystemExit(f"metal_patch: FAIL, {name} reads {connection[1]} {distance:.0f} um from its "
-                                     f"driver, and no free {buffer_type} lies within {arguments.buffer_length:.0f} um "
-                                     f"of that driver")
-                spare = min(free, key=lambda other: math.dist(place_of(other), source))
-                buffer_name = f"buffer_{buffered}"
-                gates[buffer_name] = (buffer_type, {"A": connection, "X": ("new", buffered)})
-                drivers_of[buffered] = buffer_name
-                unit_of_gate[buffer_name] = unit_of_gate[name]
-                binding[buffer_name] = spare
-                taken.add(spare)
+                                     f"driver, and no free buffer or inverter pair lies within "
+                                     f"{arguments.read_length:.0f} um of that driver")
                 print(f"metal_patch: {connection[1]} is read {distance:.0f} um from its driver, "
-                      f"through {spare}")
+                      f"through {' and '.join(chain)}")
             connections[pin] = ("new", buffered)
+
+    # A net of the layout that the spares would load past the fanout limit
+    # gets a spare buffer next to its driver, which takes the new reads and
+    # the base loads nearest to it.
+    rectified_nets = {entry["net"] for entry in plan["outputs"]}
+    reads = collections.defaultdict(list)
+    for name in sorted(gates):
+        for pin, connection in sorted(gates[name][1].items()):
+            if connection[0] == "layout":
+                reads[connection[1]].append((name, pin))
+    moved_loads = []
+    for net, readers in sorted(reads.items()):
+        base = [] if net in rectified_nets else list(structure.loads.get(net, []))
+        if len(base) + len(readers) <= arguments.max_fanout:
+            continue
+        driver = structure.driver.get(net)
+        if driver is None:
+            raise SystemExit(f"metal_patch: FAIL, port net {net} would drive more than {arguments.max_fanout} loads")
+        source = place_of(driver[0])
+        moving = len(base) + 1 - arguments.max_fanout
+        if len(readers) + moving > arguments.max_fanout:
+            raise SystemExit(f"metal_patch: FAIL, {net} needs more than one buffer for its loads")
+        buffered = prefix + "fanout_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
+        connection = gates[readers[0][0]][1][readers[0][1]]
+        chain = add_buffer(source, arguments.buffer_length, unit_of_gate[readers[0][0]], connection, buffered)
+        if chain is None:
+            raise SystemExit(f"metal_patch: FAIL, {net} would drive {len(base) + len(readers)} loads and no free "
+                             f"buffer or inverter pair lies within {arguments.buffer_length:.0f} um of its driver")
+        spare = chain[-1]
+        for name, pin in readers:
+            gates[name][1][pin] = ("new", buffered)
+        nearest = sorted(base, key=lambda load: (math.dist(place_of(load[0]), place_of(spare)), load))[:moving]
+        for instance, pin in nearest:
+            moved_loads.append((instance, pin, buffered))
+        print(f"metal_patch: {net} would drive {len(base) + len(readers)} loads; {spare} takes "
+              f"{len(readers)} new reads and {moving} of its loads")
 
     # For the check's self-test, give one bound gate's input another net.
     if arguments.spoil:
@@ -926,6 +990,9 @@ def bind_command(arguments):
                    if pin_direction(cells, master, pin) != "output" and structure.resolve(net) in moves}
         if changed:
             patched.instances[instance] = (master, {**pins, **changed})
+    for instance, pin, net in moved_loads:
+        master, pins = patched.instances[instance]
+        patched.instances[instance] = (master, {**pins, pin: net})
     for name, spare in binding.items():
         master, connections = gates[name]
         pins = dict(layout.instances[spare][1])
@@ -1005,6 +1072,8 @@ def bind_command(arguments):
                     handle.write(line("pin", spare, pin, *words(connection[2])))
                 elif connection[0] == "new":
                     handle.write(line("pin", spare, pin, "new", connection[1]))
+        for instance, pin, net in moved_loads:
+            handle.write(line("move", instance, pin, "new", net))
         for unit, master, needed, held in report:
             handle.write(line("reach", unit, master, needed, held, arguments.reach))
     print(f"metal_patch: {len(binding)} spares bound, {len(new_nets)} new nets, "
@@ -1052,6 +1121,7 @@ def main():
     bind.add_argument("--prefix", default="eco21_")
     bind.add_argument("--buffer-length", type=float, default=200.0, help="longest new net left without a buffer, um")
     bind.add_argument("--buffer-type", default="sg13g2_buf_2")
+    bind.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     bind.add_argument("--read-length", type=float, default=100.0,
                       help="farthest a spare reads a net of the layout without a buffer, um")
     bind.add_argument("--check-vectors", type=int, default=16384)

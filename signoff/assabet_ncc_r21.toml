@@ -54,7 +54,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 212
+max = 244
 
 # Hand-off views of the revision, rebuilt from its final layout by make
 # handoff. The LEF abstract is release 2.0's; the models and constraints
