@@ -459,3 +459,93 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
      - low
      - Each figure now names its run record or release run.
      - plan, section "Release 2.0"
+
+Revision 2.1 ECO
+----------------
+
+The plan's section "Revision 2.1 ECO" was reviewed against the requirements alone, by a reviewer who did not see the scripts, the layouts or the reports. Findings R21-1 to R21-15 and their answers are below. Where a finding is answered by a run, the run is named; release run H is the run that signed off release 2.0 and then revision 2.1 from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 31 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - R21-1
+     - The table gave both ID read bits the same function, which can only clear a bit, so bit 1 of the ID would stay 0.
+     - high
+     - The net of bit 1 carries the register value's bit 1 inverted, so clearing it sets the bit; the table now gives each net's polarity. The ring reads of every register and of all four ID bytes on the final netlist are in the bench's ring and loss_flag runs, and the equivalence proof compares both read bits with the patched RTL.
+     - loss_flag and ring on the final netlist (sign-off gatesim); ``make equiv`` on revision 2.1
+   * - R21-2
+     - Random simulation is the only evidence, and it rarely hits combined conditions such as a merge write into entry 1.
+     - high
+     - The random states are biased (a third mostly 0, a third mostly 1), which is how entry 1's merge write was found. The final netlist of revision 2.1 is then proved equal to the patched RTL by the equivalence checker, and sign-off's equiv and rtl checks compare it with the patched synthesis and the patched RTL.
+     - ``make equiv`` and sign-off equiv and rtl on revision 2.1
+   * - R21-3
+     - LOSS = 1 for merged records relies on reachability, and the release model cannot check bit 2.
+     - high
+     - The revision's model computes LOSS from the record's fields by the interface's rule, not from the RTL's. loss_flag merges 20 frames with nothing dropped and three with drops, and fails on an RTL that gives merged records LOSS only with drops. A reset during a merge clears the FIFO and the counts together, so no record survives it; no run resets in the middle of a merge, and that case stays untested.
+     - loss_flag on RTL and on the final netlist. Open: reset in the middle of a merge
+   * - R21-4
+     - _003642_ reaches 1.10 ns against the layout's bound of 1.0 ns, and other long new nets have no figure.
+     - high
+     - The stage now also buffers far reads with two spare inverters (an XNOR2 with one input on its low tie serves as one) where no BUF2 is free. The nearest spare of any type lies 123 um from _003642_'s driver, so that net keeps its long wire; the bound is the layout's own, under the library's 2.5 ns, and sign-off's electrical check judges the library's limits. The stage reports the longest new net's slew and the worst slew of every net routed again.
+     - sign-off electrical (release run H); the stage's report changed_paths.rpt. Open: the slew bound on _003642_ (finding of the spare plan)
+   * - R21-5
+     - The spare table did not add up, and the buffer shortage was handled silently.
+     - medium
+     - The figures now come from the stage's report and from the floorplan check's count of used, free and released spares on the final layout. A missing buffer is logged with the net and its distance, and a missing buffer for a fanout or a long read stops the stage.
+     - ``make revision-checks`` (spare count); the stage's patch.log
+   * - R21-6
+     - The NOR2 fallback was written as a NAND2 of inverted inputs, which is an OR2.
+     - low
+     - Corrected to a NAND2 of the inverted inputs followed by an inverter. The stage does not rebuild a short type by itself; it stops and names the type and the unit, and its self-test sees that stop.
+     - functional-eco-exhausted-selftest (CI)
+   * - R21-7
+     - Timing is given only for the changed paths from the stage's extraction, in function mode.
+     - high
+     - Sign-off times revision 2.1 in func, shift and bist at the slow, typical and fast corners with its own extraction and derates, and checks the port budgets and the clocks.
+     - sign-off slack, clocks and constrained on revision 2.1 (release run H)
+   * - R21-8
+     - Scan capture values change, released cells become unobservable, and unused spares are untestable.
+     - medium
+     - The chains are release 2.0's and shift without error on the revision's netlist. The used spares sit between scanned flip-flops. Test patterns are not made in this project (the requirements ask for scan insertion and a shift check); the integration notes tell the chip team that release 2.0's patterns do not hold for revision 2.1 and that the released cells and the unused spares are untestable.
+     - ``make scan-sim`` on revision 2.1; integration notes
+   * - R21-9
+     - The state of the unused spare flip-flops is not given.
+     - low
+     - They are clocked by core_clk, off the chains, with the reset tied high, as in release 2.0 ("Assabet-NCC plan", section "Spare cells"), and the scan check counts them as expected flops off the chains.
+     - ``make scan-sim``; plan
+   * - R21-10
+     - The testbench, BIST and the four-state check on the final netlist are not named.
+     - high
+     - Sign-off runs every bench run, the BIST run included, on the revision's synthesized and final netlists, and the project runs the memory fault run, the scan shift and the four-state reset check on the revision's final netlist.
+     - sign-off gatesim, bench, coverage and mutants; ``make revision-checks``
+   * - R21-11
+     - Fill on base layers would change, or new routes would cross old metal fill.
+     - medium
+     - The block has no metal or active fill; its filler cells are standard cells and stay in place. The mask comparison compares every layer of the kit's map, fill datatypes included, and allows only the metal and via layers to differ. DRC and LVS run on the revision's layout.
+     - ``make revision-checks`` (masks); sign-off drc and lvs
+   * - R21-12
+     - Antenna repair would add diodes.
+     - medium
+     - The metal-only stage inserts no diode; it reports the antenna count after routing and sign-off's antenna check judges the layout.
+     - the stage's log (0 violations); sign-off antenna
+   * - R21-13
+     - Twice the estimate lets 106 unplanned nets change.
+     - medium
+     - The stage routes only the nets whose pins change and lists them in its report; sign-off's count of nets whose wiring changed is the goal's figure. The goal stays twice the estimate, as the change request asks, and the run record compares the two counts.
+     - sign-off frozen and goals (release run H); run record "ECO 2"
+   * - R21-14
+     - A rebuild could give another base layout than the released one.
+     - high
+     - The revision's build checks the rebuilt base's DEF against the digest of release 2.0's final DEF that is committed with the revision, and stops if they differ.
+     - functional-eco-base-check (CI, release run H)
+   * - R21-15
+     - Hand-off views and power figures of revision 2.1 are not named.
+     - low
+     - The revision's Liberty models and integration constraints are rebuilt under views/r21 and checked by sign-off's rebuilt check; the LEF abstract is release 2.0's and is compared too. The power hand-off gives the revision's power, drop and tap currents.
+     - sign-off rebuilt; "Assabet-NCC power hand-off"

@@ -16,6 +16,18 @@ Release 2.0 replaces release 1.1 and revision 1.2 in the chip. Its function is r
 
 Unchanged are the ports, their edges, layers and order along each edge, the pin size, the supply nets and layers with five taps a rail, the port budgets, drivers and loads, the clocks and resets, the number of scan chains and the memory BIST. The 80 groups of spare cells inside the block have no port and need nothing from the chip.
 
+Changes in revision 2.1
+-----------------------
+
+Revision 2.1 is a metal-only change of release 2.0. It adds the LOSS bit to the end-of-frame record and makes ID read 0x4E43_0102 ("Assabet-NCC interface", sections "Records" and "Registers"). It is made in release 2.0's spare cells, so every cell, fill cell and tie cell of release 2.0 stays in its place and keeps its master, and the masks below Metal1 are release 2.0's.
+
+* Masks. The mask comparison of the two GDS files finds differences on Metal2 to Metal5 and Via1 to Via4 only. Activ, GatPoly, Cont, the implants, NWell and every other layer of the kit's map, Metal1 and TopMetal1 included, are release 2.0's (``make revision-checks``, run record "ECO 2"). The block has no metal fill of its own.
+* Timing. The ID's new decode reads ring_in_data inside the block, so the setup time that the Liberty models give for ring_in_data[7:0] grows by up to 1.65 ns at the slow corner (table maximum 4.39 ns in release 2.0 against 6.04 ns), well inside the south budget of 20 ns. The arcs of peak_tdata move by 3 ps or less, and the clock arrivals in the integration constraints by up to 5 ps. Use the views of revision 2.1 (views/r21), whose LEF abstract is release 2.0's.
+* Test. The scan chains are release 2.0's. Test patterns made for release 2.0 do not hold for revision 2.1, because the captured values of the store entries' bit 2 and the read register's bits 0 and 1 change. The two cells whose outputs the change cut off, and the unused spare cells, are untestable.
+* Power. The workload's power, the static drop and the tap currents of revision 2.1 are given in "Assabet-NCC power hand-off".
+
+The block is delivered without metal fill, and the kit's density rules and extra DRC rules were not run at block level (sign-off's note in run record "Sign-off 6"), so the chip's fill and density checks must cover the block for release 2.0 and revision 2.1 alike.
+
 Outline and pins
 ----------------
 
