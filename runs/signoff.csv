@@ -33,3 +33,20 @@ assabet_ncc_r12,setup_slack_ns,0.15048
 assabet_ncc_r12,synth_cells,83475
 assabet_ncc_r12,timed_endpoints,124205
 assabet_ncc_r12,wire_length_um,5.94079e+06
+assabet_ncc_r21,bench_cycles,49152
+assabet_ncc_r21,bench_pixels_per_kcycle,2000
+assabet_ncc_r21,bench_stream_end_ns,311894
+assabet_ncc_r21,bench_stream_start_ns,4700
+assabet_ncc_r21,cell_area_um2,1.95816e+06
+assabet_ncc_r21,core_area_um2,4.7946e+06
+assabet_ncc_r21,die_area_um2,4.88606e+06
+assabet_ncc_r21,excepted_endpoints,4420
+assabet_ncc_r21,exceptions,9
+assabet_ncc_r21,hold_slack_ns,0.108386
+assabet_ncc_r21,max_delays_ns,6.25
+assabet_ncc_r21,period_ns,6.25
+assabet_ncc_r21,power_mw,443.555
+assabet_ncc_r21,setup_slack_ns,0.14639
+assabet_ncc_r21,synth_cells,82683
+assabet_ncc_r21,timed_endpoints,119987
+assabet_ncc_r21,wire_length_um,5.26682e+06
