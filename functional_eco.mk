@@ -137,7 +137,8 @@ $(MERGE_MAP_DIR)/merge_map.tsv: $(MERGE_MAP_DIR)/rtl_base.json $(MERGE_MAP_NETLI
 merge-map: $(MERGE_MAP_DIR)/merge_map.tsv
 
 $(MERGE_MAP_SELFTEST_DIR)/%/functional_eco/rtl_patched.json: eco/selftest/%.patch FORCE
-	$(MAKE) --no-print-directory BUILD=$(MERGE_MAP_SELFTEST_DIR)/$* FUNCTIONAL_ECO_PATCHES=$< $@
+	$(MAKE) --no-print-directory BUILD=$(MERGE_MAP_SELFTEST_DIR)/$* FUNCTIONAL_ECO_DIR=$(MERGE_MAP_SELFTEST_DIR)/$*/functional_eco \
+	    FUNCTIONAL_ECO_MODE=cells FUNCTIONAL_ECO_PATCHES=$< $@
 
 # The check must stop a change of one register of a merged class, naming it,
 # and pass the same change made to the whole class.
