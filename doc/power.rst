@@ -60,6 +60,11 @@ In each map, a pixel of 8 um shows the largest share of the allowed current with
      - .. image:: power/density_Via4.png
      - .. image:: power/density_TopVia1.png
 
+Revision 2.1
+------------
+
+Revision 2.1 changes only metal and vias on release 2.0's layout, and its grid is release 2.0's. Its sign-off in release run H measured 443.6 mW at the workload (release 2.0: 443.5 mW) and a static drop of 0.631% on VDD, as for release 2.0. Each net's five taps carry the whole 369.6 mA, and every tap's current equals release 2.0's to 0.1 mA: 59.2, 63.9 and 58.5 mA at the north VDD taps, 94.9 and 93.0 mA at the south VDD taps, 66.9, 69.3 and 66.1 mA at the north VSS taps, and 84.7 and 82.7 mA at the south VSS taps (``make power-grid`` on the revision's sign-off run). At 1.25 times the workload power the worst current density is again Metal4 at 77.7% of the allowed 70%, TopMetal1 at 71.3% and the tap landings at 70.6%. The tables and maps above therefore hold for revision 2.1 too.
+
 Making the figures
 ------------------
 

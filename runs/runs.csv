@@ -60,3 +60,8 @@ recovery_2,sg13g2_buf_2 in the clock tree (flow after ECO),0.054,0.000,0.108,0,0
 recovery_3,registers merged in synthesis and outline sized again (flow after ECO),0.114,0.000,0.089,0,0,1958157
 signoff_6,release run F: SIGNOFF FAIL --release on cell area and die (commit 3c3083b),0.108,0.000,0.110,0,0,2012454
 signoff_6,release run G: SIGNOFF PASS --release (commit 3b7e103),0.146,0.000,0.108,0,0,1958157
+eco_2,first search with unserved states allowed (trial; fresh states refuted entry 1),,,,,,
+eco_2,nearest spares without buffers (stage; trial; worst rerouted slew 2.23 ns),0.114,0.000,0.089,0,0,1958157
+eco_2,fanout and inverter-pair buffers (stage; worst rerouted slew 0.95 ns),0.114,0.000,0.089,0,0,1958157
+eco_2,revision sign-off before the fanout fix: SIGNOFF FAIL on electrical (fanout 9) and record,0.146,0.000,0.108,0,0,1958157
+eco_2,release run H: SIGNOFF PASS --release for release 2.0 and revision 2.1 (commit 951f61d),0.146,0.000,0.108,0,0,1958157

@@ -2,7 +2,7 @@
 
 Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-STEM detector processor, built as one flat block in IHP SG13G2 at 160 MHz at the slow corner. Frames of 12-bit pixels arrive two a cycle on an AXI4-Stream port. Fifteen line buffers hold the window rows, each row keeps a running prefix sum, and a masked, widening adder tree forms the disk sum at every position from the chord differences of those prefixes. Column sums give the mean and energy of the 15 x 15 box, a pipelined divider forms the signed, normalized score without a square root, and 3 x 3 suppression with a threshold and a parabolic subpixel fit turns the local maxima into 64-bit peak records on a second AXI4-Stream port. Configuration comes over a daisy-chained register ring. The block holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains, a memory BIST of all 20 macros and 80 groups of spare cells.
 
-Release 2.0 is the current layout. It has revision 1.2's function (an inclusive peak threshold, ID 0x4E43_0101) in a new base layout with fewer registers, less area in tie, hold and clock tree cells, spare cells for metal-only changes, and a smaller outline. Releases 1.1 and 1.2 are kept at commit 5c295f9.
+Release 2.0 is the current base layout. It has revision 1.2's function (an inclusive peak threshold, ID 0x4E43_0101) in a new base layout with fewer registers, less area in tie, hold and clock tree cells, spare cells for metal-only changes, and a smaller outline. Revision 2.1 adds a loss flag to the end-of-frame record and ID 0x4E43_0102 as a metal-only change of release 2.0, made in its spare cells. Both were signed off by release run H (commit 951f61d). Releases 1.1 and 1.2 are kept at commit 5c295f9.
 
 ![Routed layout](doc/layout.png)
 
@@ -63,6 +63,40 @@ Release 2.0 against release 1.1, both from whole sign-off runs (release 1.1: rel
 | Tap currents at the workload, north and south | 58.7 to 71.7 mA, 84.1 to 96.8 mA | 58.5 to 69.3 mA, 82.7 to 94.9 mA |
 | Wire length, vias | 5,907,512 um, 797,387 | 5,259,479 um, 773,161 |
 | Synthesized cells, registers | 83,594, 19,553 | 82,403, 18,911 |
+
+## Revision 2.1
+
+Revision 2.1 sets bit 2 of the end-of-frame record, LOSS, when the record counts dropped peaks or stands for more than one frame, so that every merged record has LOSS = 1, and ID reads 0x4E43_0102 ("Assabet-NCC interface", sections "Records" and "Registers"). Everything else is release 2.0's. It is a metal-only ECO on release 2.0's routed database, made in release 2.0's spare cells: every cell, fill cell and tie cell stays in its place with its master, and every base-layer mask of release 2.0 is used again. rtl/, model/ and tb/ stay release 2.0's; the revision's changes are the patches in eco/r21/, which the build applies to a copy of them, and its testbench adds the loss_flag run and the bist_back_clock run.
+
+`make revision` builds it ("Assabet-NCC plan", section "Revision 2.1 ECO"; run record "ECO 2"). The ECO stage compares the two elaborated RTL versions (15 changed register inputs), finds by simulation of the layout's netlist against the patched synthesis the four layout nets whose new function puts every changed input right, maps those functions onto the spare types by synthesis, binds each gate to a free spare within 350 um of its unit, checks the patched netlist against the patched synthesis on fresh random states, and routes only the nets whose pins changed. The stage stops with an error that names the type and the unit when a change needs more spares than the groups within reach hold, and stops when a change would split a register that synthesis merged (the merge map, views/assabet_ncc_merge_map.tsv, goes with the hand-off).
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 951f61d, made beside the locked files, signed off release 2.0 and then revision 2.1 in one run (80 minutes, release run H). Release 2.0 ended with **SIGNOFF PASS** (31 passed; frozen, levels and faults not applicable) and its final DEF was the same file as in release run G. Revision 2.1 ended with **SIGNOFF PASS** (32 passed; levels and faults not applicable), its frozen-layout check (base layers, ports, pins, pin order, outline and clock tree of release 2.0) and its goals included. The project's own checks passed on the revision's layout in the same run, each with its self-test: the base's digest, the binding's simulation check, the mask comparison, the spare count, the stops on exhausted spares and on a split register, scan shift, the memory fault run, the reset check, the equivalence proof of the final netlist against the patched RTL, the hand-off views' checks and the power-grid checks. Every figure below is from release run H unless its row names another run.
+
+| ECO | Plan estimate | Goal | Result (release run H) |
+|---|---|---|---|
+| spares used | 60 (36 gates and 24 buffers or inverters, no type short within reach) | within reach of each unit | 60: 15 NOR2, 14 XNOR2, 13 NAND2, 9 INV, 8 BUF2, 1 A21OI; 2 cells cut off and listed as released |
+| cells added, removed, moved, resized | 0 | 0 each | 0, 0, 0, 0 (sign-off frozen and goals) |
+| nets routed again | 122 | at most 244 | 138 by sign-off's count (122 in the stage's report) |
+| masks changed | Metal1 to Metal5, Via1 to Via4 | metal and via layers only | Metal2 to Metal5 and Via1 to Via4; no other layer of the kit's map differs (`make revision-checks`, mask comparison) |
+
+| Figure | Release 2.0 (release run H) | Revision 2.1 (release run H) |
+|---|---|---|
+| Setup slack, worst of func, shift and bist at every corner | +0.146 ns | +0.146 ns (the same endpoint, 0.3 ps apart) |
+| Hold slack | +0.108 ns | +0.108 ns (the same endpoint) |
+| Changed paths at the slow corner, setup and hold (stage's extraction) | not applicable | +1.32 ns, +1.36 ns (fast corner +4.27 ns, +0.48 ns) |
+| Worst slew of the nets routed again (stage, slow corner), layout bound 1.0 ns | 0.75 ns on the same net (a timing probe of the base) | 0.95 ns (_003642_, read 135 um from its driver) |
+| Clock insertion at the slow corner, skew, port skew | 2.086, 0.203, 0.077 ns | 2.088, 0.201, 0.076 ns |
+| Power at the workload | 443.5 mW | 443.6 mW |
+| Static IR drop at the workload | 0.631%, 7.57 mV | 0.631%, 7.57 mV |
+| Wire length, vias | 5,259,479 um, 773,161 | 5,266,820 um, 773,506 |
+| DRC, LVS, router and antenna violations | 0, 10 of 10, 0, 0 | 0, 10 of 10, 0, 0 |
+| Testbench on RTL and netlists, coverage, mutants (design bench alone) | 12 of 12; 99.4%, 98.1%; 29 of 30, 19 of 20 | 12 of 12 and the extra runs loss_flag, bist_faults and bist_back_clock; 99.4%, 98.1%; 29 of 30, 19 of 20 (the survivor rtl/mbist.sv:158 is proved equivalent at the outputs the design reads, `make mutant-proof`) |
+| Equivalence | final netlist equal to the RTL | final netlist equal to the patched synthesis and the patched RTL (sign-off equiv and rtl; `make equiv`) |
+| Hand-off views equal to a rebuild | 8 of 8, the merge map included | 7 of 7 (LEF as release 2.0's; Liberty models and constraints in views/r21) |
+
+The taps of each net carry the whole 369.6 mA at 443.6 mW, as in release 2.0, with every tap's current the same as release 2.0's to 0.1 mA, and at 1.25 times the workload power the worst current density is again Metal4 at 77.7% of the allowed 70% ("Assabet-NCC power hand-off", section "Revision 2.1"). The revision's function at the ports is checked by the design's bench, whose expected records follow the patched model, and by loss_flag; the revision's views are views/r21, with release 2.0's LEF abstract ("Assabet-NCC integration notes", section "Changes in revision 2.1").
+
+What the spares could not carry: the groups within reach held 15 BUF2 where the revision needed 24 buffers, so 16 spare inverters stand in as eight buffers, and near the ring node three nets are read 123 to 148 um from their drivers with no buffer, one of them at 0.95 ns of slew against the layout's bound of 1.0 ns. The plan's section "Revision 2.1 ECO" gives the spare mix that the next base layout needs (two BUF2 a group and one more group near the ring node's address decode).
 
 ## Releases 1.1 and 1.2
 
@@ -147,14 +181,16 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: release 2.0, signed off by release run G (commit 3b7e103) with all three of its goals met; revision 1.2 folded in (RTL, model, testbench and the threshold_boundary run, equal to the locked copies); the general functional ECO stage, whose elaboration runs in the synthesis tool and which a demonstration patch exercised on release 2.0's final layout; the breakdown of area and power by class; the recoveries of tie cells, hold cells, clock tree cells and merged registers; the slew bound and the stage margins; the 80 spare groups with their floorplan check and self-test; release 1.1's pin order with its check; the outline at 66%; the power grid at the new size with its checks, the tap rule that finds every held node of a landing, and the renewed power hand-off; the rebuilt hand-off views; two reviews of the plan's section "Release 2.0" (findings R20-1 to R20-27); an equivalence self-test that also catches a wrong merge of two registers; and CI through detailed routing (13 minutes with an empty environment on a clean clone of commit e1411bb; later commits change only documents). signoff/pending is empty.
+Closed: release 2.0, signed off again by release run H (commit 951f61d) with the same final DEF as release run G and all three of its goals met; revision 2.1, signed off in the same run with its frozen-layout check and its goals (no cell added, removed, moved or resized, 138 nets routed again against at most 244); the metal-only mode of the ECO stage with its self-tests (a binding with a wrong input, a patch too large for the spares, a moved cell in the mask comparison, the spare count, the base's digest); the merge map of release 2.0's synthesis, kept with the hand-off, and the stop on a change that splits a merged register, with its self-test; the mask comparison; the count of used, free and released spares; the review of the plan's section "Revision 2.1 ECO" (findings R21-1 to R21-15); a test that kills the mutant at rtl/assabet_ncc.sv:124 (bist_back_clock) and a proof that the mutant at rtl/mbist.sv:158 is equivalent at the outputs the design reads; and CI with the revision's stage and self-tests (a clean clone of commit 951f61d passed .ci/run with an empty environment in 29 minutes, run beside release run H; later commits change only documents). signoff/pending is empty.
 
 Open, none of them a sign-off check:
-- Revision 1.2's change was counted against the spares within 350 um of nms (30 XNOR2, the other two made of a MUX2 and an inverter each) and the ring node, but no metal-only change was laid out or timed.
-- No functional ECO that must split a register that synthesis merged was tried, and the merges are not written out as a map for later ECOs (review finding R20-20).
-- Two mutants survive at the release bars: rtl/mbist.sv:158 (equivalent at the ports) and rtl/assabet_ncc.sv:124 (the BIST term of the back end's clock enable, which the memory fault run catches outside a release).
+- The spares could not buffer every net of revision 2.1: 16 inverters stand in for eight buffers, and three nets near the ring node are read 123 to 148 um from their drivers without a buffer, one at 0.95 ns of slew against the layout's bound of 1.0 ns. The next base layout needs two BUF2 a group and one more group near the ring node's address decode.
+- The revision's sign-off run counts 138 nets routed again against the stage's 122; the router also redrew neighbouring wires.
+- A core reset in the middle of a merge of end-of-frame records is not tested.
+- The rectification rests on random simulation until the equivalence proof of the final netlist, which passed; a change whose new function no single net can carry stops the stage.
+- Four carriers of the merge map rest on simulation alone (registers kept under another name), and the map counts 64 constant bits where the synthesis log reports 56.
 - The equivalence proof treats the peak FIFO's reads past its 13-entry store as free values.
-- The cell-area goal is met by 1,843 um2. The flow repeats exactly at 8 threads, but a change anywhere in the flow moves the hold and repair cells by several thousand um2 (run record "Recovery 2").
+- The cell-area goal of release 2.0 is met by 1,843 um2. The flow repeats exactly at 8 threads, but a change anywhere in the flow moves the hold and repair cells by several thousand um2 (run record "Recovery 2").
 - The BIST expected-data register stage of the plan was not built; release 2.0 needs it on no path.
 
 ## Using the repository
@@ -163,7 +199,7 @@ You need the installed `signoff` command (the project's sign-off), the IHP SG13G
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, case check, reset check, testbench with coverage and mutants, the flow through detailed routing and GDS, the floorplan (with spare groups and pin order), routing, scan, memory fault and equivalence checks with their self-tests, the hand-off views with their checks, and the early sign-off run |
+| `make ci` | the test command: model self-check, case check, reset check, testbench with coverage and mutants, the flow through detailed routing and GDS, the floorplan (with spare groups and pin order), routing, scan, memory fault and equivalence checks with their self-tests, the hand-off views with their checks, the early sign-off run, revision 2.1's metal-only ECO with the stage's self-tests (binding, masks, spare count, exhausted spares, split register, base digest), and the mutant proof |
 | `make all` | the flow from RTL to GDS, with pictures and the floorplan check |
 | `make signoff` | rebuilds to GDS, builds and checks the hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--release` for a release) and the project's own checks |
 | `make handoff` | the hand-off views in build/handoff/ |
@@ -172,13 +208,17 @@ You need the installed `signoff` command (the project's sign-off), the IHP SG13G
 | `make cases` | regenerates tests/cases from model/gen_cases.py |
 | `make functional-eco FUNCTIONAL_ECO_PATCHES="PATCH ..."` | a functional ECO on this checkout's final layout: the patched copy, its synthesis, the elaboration and comparison of both RTL versions, the patch and its simulation check, and the ECO on the routed database, to build/functional_eco/final/ (`FUNCTIONAL_ECO_BASE` and `FUNCTIONAL_ECO_BASE_RTL` name another base) |
 | `make functional-eco-selftest`, `functional-eco-checks`, `functional-eco-signoff` | the patch check's self-test, the project's checks and the whole sign-off of the ECO, with its own configuration in `FUNCTIONAL_ECO_CONFIG` |
+| `make functional-eco FUNCTIONAL_ECO_MODE=metal ...` | the same change made in the spare cells and the metal layers alone |
+| `make revision`, `revision-checks`, `revision-signoff`, `revision-views` | revision 2.1 on this checkout's final layout, to build/r21/, with the project's checks, its whole sign-off (signoff/assabet_ncc_r21.toml) and its hand-off views (views/r21) |
+| `make merge-map`, `merge-map-selftest` | the merge map of the synthesis and its check's self-test |
+| `make mutant-proof`, `mutant-proof-selftest` | the proof that the mutant at rtl/mbist.sv:158 is equivalent at the outputs the design reads |
 
 ## Documents
 
 - doc/interface.rst: ports, registers, frames, scores, records, banks, BIST and resets
-- doc/plan.rst: the plan, with the pipeline, floorplan, clocking, power grid, budgets, revision 1.2's ECO and release 2.0
+- doc/plan.rst: the plan, with the pipeline, floorplan, clocking, power grid, budgets, revision 1.2's ECO, release 2.0 and revision 2.1's ECO
 - doc/design_review.rst: the review findings and the runs that cover them
 - doc/verification.rst: the test plan
-- doc/integration.rst: notes for chip integration, with the hand-off views and what release 2.0 changed
+- doc/integration.rst: notes for chip integration, with the hand-off views and what release 2.0 and revision 2.1 changed
 - doc/power.rst: the power hand-off, with tap currents, IR drop and current-density maps
-- runs/: the run table (runs/runs.csv) and a record of each run that decided something; "Recovery 1" to "Recovery 3", "Floorplan 5", "Power grid 3", "Sign-off 5" and "Sign-off 6" for release 2.0
+- runs/: the run table (runs/runs.csv) and a record of each run that decided something; "Recovery 1" to "Recovery 3", "Floorplan 5", "Power grid 3", "Sign-off 5" and "Sign-off 6" for release 2.0, "ECO 2" for revision 2.1
