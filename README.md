@@ -181,7 +181,7 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: release 2.0, signed off again by release run H (commit 951f61d) with the same final DEF as release run G and all three of its goals met; revision 2.1, signed off in the same run with its frozen-layout check and its goals (no cell added, removed, moved or resized, 138 nets routed again against at most 244); the metal-only mode of the ECO stage with its self-tests (a binding with a wrong input, a patch too large for the spares, a moved cell in the mask comparison, the spare count, the base's digest); the merge map of release 2.0's synthesis, kept with the hand-off, and the stop on a change that splits a merged register, with its self-test; the mask comparison; the count of used, free and released spares; the review of the plan's section "Revision 2.1 ECO" (findings R21-1 to R21-15); a test that kills the mutant at rtl/assabet_ncc.sv:124 (bist_back_clock) and a proof that the mutant at rtl/mbist.sv:158 is equivalent at the outputs the design reads; and CI with the revision's stage and self-tests (a clean clone of commit 951f61d passed .ci/run with an empty environment in 29 minutes, run beside release run H; later commits change only documents). signoff/pending is empty.
+Closed: release 2.0, signed off again by release run H (commit 951f61d) with the same final DEF as release run G and all three of its goals met; revision 2.1, signed off in the same run with its frozen-layout check and its goals (no cell added, removed, moved or resized, 138 nets routed again against at most 244); the metal-only mode of the ECO stage with its self-tests (a binding with a wrong input, a patch too large for the spares, a moved cell in the mask comparison, the spare count, the base's digest); the merge map of release 2.0's synthesis, kept with the hand-off, and the stop on a change that splits a merged register, with its self-test; the mask comparison; the count of used, free and released spares; the review of the plan's section "Revision 2.1 ECO" (findings R21-1 to R21-15); a test that kills the mutant at rtl/assabet_ncc.sv:124 (bist_back_clock) and a proof that the mutant at rtl/mbist.sv:158 is equivalent at the outputs the design reads; and CI with the revision's stage and self-tests (a clean clone of commit f5248ed passed .ci/run with an empty environment in 27 minutes, alone on the machine; a clean clone of 951f61d took 29 minutes beside release run H). signoff/pending is empty.
 
 Open, none of them a sign-off check:
 - The spares could not buffer every net of revision 2.1: 16 inverters stand in for eight buffers, and three nets near the ring node are read 123 to 148 um from their drivers without a buffer, one at 0.95 ns of slew against the layout's bound of 1.0 ns. The next base layout needs two BUF2 a group and one more group near the ring node's address decode.
