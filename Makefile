@@ -139,5 +139,4 @@ include verify.mk
 include handoff.mk
 include timing_views.mk
 include functional_eco.mk
-include revision.mk
 include tools/mutant_proof.mk

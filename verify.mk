@@ -35,7 +35,7 @@ bench-ci:
 # the checks of every landing
 ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci final check-floorplan check-floorplan-selftest check-route check-route-selftest scan-sim scan-sim-selftest equiv equiv-selftest early \
     handoff handoff-check handoff-check-selftest handoff-timing-check handoff-timing-check-selftest \
-    bist-faults-sim bist-faults-selftest revision-ci mutant-proof mutant-proof-selftest
+    bist-faults-sim bist-faults-selftest merge-map-selftest mutant-proof mutant-proof-selftest
 
 test: ci
 
@@ -44,7 +44,6 @@ signoff: final merge-map scan-sim scan-sim-selftest bist-faults-sim bist-faults-
          handoff handoff-check handoff-check-selftest handoff-timing-check handoff-timing-check-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
 	$(MAKE) power-grid power-pictures power-grid-selftest POWER_SIGNOFF_DIR=$(BUILD)/signoff-full
-	$(MAKE) revision-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # Layout picture of the README, scaled down from the latest layout's picture
 LAYOUT_PICTURE ?= $(ROUTE_DIR)/$(DESIGN).png

@@ -18,6 +18,8 @@ ADDR_GAIN = 0x14
 ADDR_VAR_FLOOR = 0x15
 ADDR_THRESHOLD = 0x16
 
+ID_VALUE = 0x4E43_0102
+
 RESET_VALUES = {
     ADDR_FRAME_SIZE: 0x0200_0200,
     ADDR_TEMPLATE_LO: 0,
@@ -282,12 +284,20 @@ def peak_record(frame_number, peak):
     )
 
 
+def loss_of(dropped, frames):
+    return dropped != 0 or frames > 1
+
+
 def end_record(frame_number, entered, dropped, frames, frame_error, line_error):
+    entered = min(entered, 0xFFFF)
+    dropped = min(dropped, 0xFFFF)
+    frames = min(frames, 0xFF)
     return (
         ((frame_number & 0xFFFF) << 48)
-        | (min(entered, 0xFFFF) << 32)
-        | (min(dropped, 0xFFFF) << 16)
-        | (min(frames, 0xFF) << 8)
+        | (entered << 32)
+        | (dropped << 16)
+        | (frames << 8)
+        | (int(loss_of(dropped, frames)) << 2)
         | (int(frame_error) << 1)
         | int(line_error)
     )
@@ -299,6 +309,7 @@ def split_end_record(word):
         "entered": (word >> 32) & 0xFFFF,
         "dropped": (word >> 16) & 0xFFFF,
         "frames": (word >> 8) & 0xFF,
+        "loss": bool(word & 4),
         "frame_error": bool(word & 2),
         "line_error": bool(word & 1),
     }

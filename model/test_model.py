@@ -149,7 +149,14 @@ def test_records():
     word = model.peak_record(0x1_0003, model.Peak(x=100, y=20, score=-5, dx=-3, dy=7))
     check("peak record fields", word == (3 << 48) | (6397 << 32) | (1287 << 16) | 0xFFFB, hex(word))
     word = model.end_record(7, 70000, 12, 300, True, False)
-    check("end record saturates", word == (7 << 48) | (0xFFFF << 32) | (12 << 16) | (0xFF << 8) | 2, hex(word))
+    check("end record saturates", word == (7 << 48) | (0xFFFF << 32) | (12 << 16) | (0xFF << 8) | 4 | 2, hex(word))
+
+    # LOSS from dropped peaks or merged frames
+    cases = [((5, 0, 1), 0), ((15, 1, 1), 1), ((0, 0, 2), 1), ((15, 70000, 1), 1), ((0, 0, 300), 1), ((0, 0, 0), 0)]
+    words = [model.end_record(9, *fields, False, True) for fields, _ in cases]
+    check("LOSS follows dropped and frames", [(word >> 2) & 1 for word in words] == [loss for _, loss in cases],
+          str([hex(word) for word in words]))
+    check("bits 7 to 3 of an end record stay 0", all(word & 0xF8 == 0 for word in words))
 
     config = model.disk_config(96, 40, 5, threshold=-1234, gain=3000, var_floor=123456)
     check("registers round trip", model.Config.from_registers(config.registers()) == config)
@@ -233,8 +240,15 @@ def test_fifo(rng):
     end = model.split_end_record(held[-1][1])
     check("held low keeps 15 peaks and one end record", not taken and len(held) == 16
           and [tlast for tlast, _ in held] == [0] * 15 + [1])
-    check("merged end record", (end["frame"], end["entered"], end["dropped"], end["frames"], end["line_error"])
-          == (2, 15, 17, 3, True), str(end))
+    check("merged end record", (end["frame"], end["entered"], end["dropped"], end["frames"], end["loss"], end["line_error"])
+          == (2, 15, 17, 3, True, True), str(end))
+
+    # merge frames without peaks, so that only the frame count sets LOSS
+    events, cycles = fifo_events([0] * 20, 1, 2)
+    _, held = model.peak_fifo(events, lambda cycle: False, cycles)
+    ends = [model.split_end_record(word) for _, word in held]
+    check("merged records without drops", [(end["dropped"], end["frames"], end["loss"]) for end in ends]
+          == [(0, 1, False)] * 15 + [(0, 5, True)], str(ends[-1]))
 
     events, cycles = fifo_events([0] * 300, 1, 2)
     _, held = model.peak_fifo(events, lambda cycle: False, cycles)
@@ -242,6 +256,7 @@ def test_fifo(rng):
 
     conserved = True
     ordered = True
+    flagged = True
     drops = 0
     merges = 0
     for trial in range(40):
@@ -255,12 +270,14 @@ def test_fifo(rng):
         conserved &= sum(e["entered"] + e["dropped"] for e in ends) == sum(counts)
         conserved &= sum(e["entered"] for e in ends) == len(peaks)
         conserved &= sum(e["frames"] for e in ends) == len(counts)
+        flagged &= all(e["loss"] == (e["dropped"] > 0 or e["frames"] > 1) for e in ends)
         ordered &= peaks == sorted(peaks)
         drops += sum(e["dropped"] for e in ends)
         merges += sum(e["frames"] > 1 for e in ends)
     check("random stalls drop peaks and merge end records", drops > 0 and merges > 0, f"{drops} drops, {merges} merges")
     check("random stalls conserve counts and frames", conserved)
     check("random stalls keep the order", ordered)
+    check("random stalls set LOSS exactly on drops and merges", flagged)
 
 
 def run_fault():

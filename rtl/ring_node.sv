@@ -44,7 +44,7 @@ module ring_node
   localparam logic [7:0] ADDR_VAR_FLOOR     = 8'h15;
   localparam logic [7:0] ADDR_THRESHOLD     = 8'h16;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E43_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4E43_0102;
 
   logic [2:0]  byte_index;
   logic        served;

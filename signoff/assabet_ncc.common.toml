@@ -1,16 +1,5 @@
-# Modes, macros, scan, power sources and crossings
-
-[[mode]]
-name = "func"
-sdc = ["constraints/assabet_ncc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/assabet_ncc.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/assabet_ncc.sdc"]
+# Macros, scan, power sources and crossings. Each grade's configuration
+# names the modes, since the modes carry the grade's core period.
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -11,6 +11,23 @@ synth = "$synthesis/assabet_ncc.v"
 def = "$layout/assabet_ncc.def"
 gds = "$layout/assabet_ncc.gds"
 
+# Modes under the specification's 160 MHz limits: the constraints take the
+# core period from CORE_PERIOD.
+[[mode]]
+name = "func"
+sdc = ["constraints/assabet_ncc.sdc"]
+vars = { CORE_PERIOD = "6.25" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/assabet_ncc.sdc"]
+vars = { CORE_PERIOD = "6.25" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/assabet_ncc.sdc"]
+vars = { CORE_PERIOD = "6.25" }
+
 # Goals of release 2.0 beside the specification's limits: 3% less cell area
 # than release 1.1 (2,022,909 um2) with the spare cells, a smaller die, and
 # no more power than release 1.1 at the workload (449.7 mW).
@@ -26,14 +43,21 @@ max = 4900000
 figure = "power_mw"
 max = 449.7
 
-# The memory fault run plants faults in the macros' read data from the
-# testbench, which the design's own runs may not reach into, so it is an
-# extra bench of its own.
+# The design's bench holds the specification's limit of 12 runs, so the run
+# of the peak record's loss flag is an extra bench.
+[[extra_bench]]
+top = "assabet_ncc_tb"
+files = ["tb/assabet_tb_pkg.sv", "tb/assabet_ncc_tb.sv"]
+plusargs = ["+test=loss_flag"]
+
+# The memory fault runs plant faults in the macros' read data from the
+# testbench, which the design's own runs may not reach into, so they are
+# extra benches of their own.
 [[extra_bench]]
 top = "assabet_ncc_tb"
 files = ["tb/assabet_tb_pkg.sv", "tb/assabet_ncc_tb.sv"]
 defines = ["ASSABET_BIST_FAULTS"]
-plusargs = ["+test=bist_faults +seed=10"]
+plusargs = ["+test=bist_faults +seed=10", "+test=bist_back_clock +seed=11"]
 
 # Hand-off views, rebuilt from the final layout by make handoff
 [[rebuilt]]

@@ -19,7 +19,7 @@ module xcheck_tb;
   localparam int PACKET_DELAY = 10;
   localparam int REPORT_LIMIT = 10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E43_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4E43_0102;
 
   // ports
   logic        core_clk;

@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0945
-        set ring_clk_arrival 1.2381
+        set core_clk_arrival 2.0046
+        set ring_clk_arrival 1.2011
     }
     typ - typical {
-        set core_clk_arrival 1.3564
-        set ring_clk_arrival 0.7869
+        set core_clk_arrival 1.2908
+        set ring_clk_arrival 0.7704
     }
     fast {
-        set core_clk_arrival 0.9338
-        set ring_clk_arrival 0.5332
+        set core_clk_arrival 0.8855
+        set ring_clk_arrival 0.5266
     }
     default {
         error "unknown corner $corner"
@@ -98,8 +98,8 @@ set_output_delay -clock core_clk -min [expr {0.0 - $core_clk_arrival}] [get_port
 
 # crossings
 # The core and ring clocks are asynchronous. Every crossing goes through a
-# synchronizer or a held word, so it is bounded to one core period and has no
-# hold relation.
+# synchronizer or a held word, so it is bounded to one core period of the
+# function clock and has no hold relation.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0952
+        set core_clk_arrival 2.0044
     }
     typ - typical {
-        set core_clk_arrival 1.3570
+        set core_clk_arrival 1.2907
     }
     fast {
-        set core_clk_arrival 0.9344
+        set core_clk_arrival 0.8854
     }
     default {
         error "unknown corner $corner"

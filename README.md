@@ -2,7 +2,7 @@
 
 Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-STEM detector processor, built as one flat block in IHP SG13G2 at 160 MHz at the slow corner. Frames of 12-bit pixels arrive two a cycle on an AXI4-Stream port. Fifteen line buffers hold the window rows, each row keeps a running prefix sum, and a masked, widening adder tree forms the disk sum at every position from the chord differences of those prefixes. Column sums give the mean and energy of the 15 x 15 box, a pipelined divider forms the signed, normalized score without a square root, and 3 x 3 suppression with a threshold and a parabolic subpixel fit turns the local maxima into 64-bit peak records on a second AXI4-Stream port. Configuration comes over a daisy-chained register ring. The block holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains, a memory BIST of all 20 macros and 80 groups of spare cells.
 
-Release 2.0 is the current base layout. It has revision 1.2's function (an inclusive peak threshold, ID 0x4E43_0101) in a new base layout with fewer registers, less area in tie, hold and clock tree cells, spare cells for metal-only changes, and a smaller outline. Revision 2.1 adds a loss flag to the end-of-frame record and ID 0x4E43_0102 as a metal-only change of release 2.0, made in its spare cells. Both were signed off by release run H (commit 951f61d). Releases 1.1 and 1.2 are kept at commit 5c295f9.
+Release 2.0 is the last signed-off base layout, and revision 2.1 its metal-only change (a loss flag in the end-of-frame record, ID 0x4E43_0102). Both stay buildable and signed off from a clean checkout of commit 5e090f6: `git checkout 5e090f6` and then `make signoff SIGNOFF_FLAGS=--release` rebuild and sign off both, as release run H did. Revision 2.1 is now folded into the sources (rtl/, model/ and tb/ hold its loss flag and ID), and release 3.0, a 180 MHz grade signed off at 180 MHz and at 160 MHz on one layout, is in work; the sections on releases 2.0 and 2.1 below give the figures of release run H at commit 951f61d, which the layout that this checkout builds does not carry.
 
 ![Routed layout](doc/layout.png)
 
@@ -68,7 +68,7 @@ Release 2.0 against release 1.1, both from whole sign-off runs (release 1.1: rel
 
 Revision 2.1 sets bit 2 of the end-of-frame record, LOSS, when the record counts dropped peaks or stands for more than one frame, so that every merged record has LOSS = 1, and ID reads 0x4E43_0102 ("Assabet-NCC interface", sections "Records" and "Registers"). Everything else is release 2.0's. It is a metal-only ECO on release 2.0's routed database, made in release 2.0's spare cells: every cell, fill cell and tie cell stays in its place with its master, and every base-layer mask of release 2.0 is used again. rtl/, model/ and tb/ stay release 2.0's; the revision's changes are the patches in eco/r21/, which the build applies to a copy of them, and its testbench adds the loss_flag run and the bist_back_clock run.
 
-`make revision` builds it ("Assabet-NCC plan", section "Revision 2.1 ECO"; run record "ECO 2"). The ECO stage compares the two elaborated RTL versions (15 changed register inputs), finds by simulation of the layout's netlist against the patched synthesis the four layout nets whose new function puts every changed input right, maps those functions onto the spare types by synthesis, binds each gate to a free spare within 350 um of its unit, checks the patched netlist against the patched synthesis on fresh random states, and routes only the nets whose pins changed. The stage stops with an error that names the type and the unit when a change needs more spares than the groups within reach hold, and stops when a change would split a register that synthesis merged (the merge map, views/assabet_ncc_merge_map.tsv, goes with the hand-off).
+At commit 5e090f6, `make revision` builds it ("Assabet-NCC plan", section "Revision 2.1 ECO"; run record "ECO 2"). The ECO stage compares the two elaborated RTL versions (15 changed register inputs), finds by simulation of the layout's netlist against the patched synthesis the four layout nets whose new function puts every changed input right, maps those functions onto the spare types by synthesis, binds each gate to a free spare within 350 um of its unit, checks the patched netlist against the patched synthesis on fresh random states, and routes only the nets whose pins changed. The stage stops with an error that names the type and the unit when a change needs more spares than the groups within reach hold, and stops when a change would split a register that synthesis merged (the merge map, views/assabet_ncc_merge_map.tsv, goes with the hand-off).
 
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 951f61d, made beside the locked files, signed off release 2.0 and then revision 2.1 in one run (80 minutes, release run H). Release 2.0 ended with **SIGNOFF PASS** (31 passed; frozen, levels and faults not applicable) and its final DEF was the same file as in release run G. Revision 2.1 ended with **SIGNOFF PASS** (32 passed; levels and faults not applicable), its frozen-layout check (base layers, ports, pins, pin order, outline and clock tree of release 2.0) and its goals included. The project's own checks passed on the revision's layout in the same run, each with its self-test: the base's digest, the binding's simulation check, the mask comparison, the spare count, the stops on exhausted spares and on a split register, scan shift, the memory fault run, the reset check, the equivalence proof of the final netlist against the patched RTL, the hand-off views' checks and the power-grid checks. Every figure below is from release run H unless its row names another run.
 
@@ -181,7 +181,9 @@ Flat timing across a hierarchy does not apply: the block is a single level with 
 
 ## Status
 
-Closed: release 2.0, signed off again by release run H (commit 951f61d) with the same final DEF as release run G and all three of its goals met; revision 2.1, signed off in the same run with its frozen-layout check and its goals (no cell added, removed, moved or resized, 138 nets routed again against at most 244); the metal-only mode of the ECO stage with its self-tests (a binding with a wrong input, a patch too large for the spares, a moved cell in the mask comparison, the spare count, the base's digest); the merge map of release 2.0's synthesis, kept with the hand-off, and the stop on a change that splits a merged register, with its self-test; the mask comparison; the count of used, free and released spares; the review of the plan's section "Revision 2.1 ECO" (findings R21-1 to R21-15); a test that kills the mutant at rtl/assabet_ncc.sv:124 (bist_back_clock) and a proof that the mutant at rtl/mbist.sv:158 is equivalent at the outputs the design reads; and CI with the revision's stage and self-tests (a clean clone of commit f5248ed passed .ci/run with an empty environment in 27 minutes, alone on the machine; a clean clone of 951f61d took 29 minutes beside release run H). signoff/pending is empty.
+Closed: release 2.0 and revision 2.1, signed off by release run H (commit 951f61d; buildable from commit 5e090f6). Revision 2.1 is folded into the sources: the testbench equals the locked one and the lock check passes.
+
+In work: release 3.0 at 180 MHz (5.555 ns) under signoff/assabet_ncc_180.toml, with the same layout judged under the 160 MHz limits by signoff/assabet_ncc.toml. The layout that this checkout builds is release 2.0's flow on the folded RTL at 6.25 ns and is not signed off. The metal-only ECO stage's run and its self-tests (base digest, binding, masks, spare count, exhausted spares) ran on release 2.0's layout with revision 2.1's patches and are out of the CI run until they have a patch and a base of release 3.0; the merge map's self-test stays in it.
 
 Open, none of them a sign-off check:
 - The spares could not buffer every net of revision 2.1: 16 inverters stand in for eight buffers, and three nets near the ring node are read 123 to 148 um from their drivers without a buffer, one at 0.95 ns of slew against the layout's bound of 1.0 ns. The next base layout needs two BUF2 a group and one more group near the ring node's address decode.
@@ -209,7 +211,6 @@ You need the installed `signoff` command (the project's sign-off), the IHP SG13G
 | `make functional-eco FUNCTIONAL_ECO_PATCHES="PATCH ..."` | a functional ECO on this checkout's final layout: the patched copy, its synthesis, the elaboration and comparison of both RTL versions, the patch and its simulation check, and the ECO on the routed database, to build/functional_eco/final/ (`FUNCTIONAL_ECO_BASE` and `FUNCTIONAL_ECO_BASE_RTL` name another base) |
 | `make functional-eco-selftest`, `functional-eco-checks`, `functional-eco-signoff` | the patch check's self-test, the project's checks and the whole sign-off of the ECO, with its own configuration in `FUNCTIONAL_ECO_CONFIG` |
 | `make functional-eco FUNCTIONAL_ECO_MODE=metal ...` | the same change made in the spare cells and the metal layers alone |
-| `make revision`, `revision-checks`, `revision-signoff`, `revision-views` | revision 2.1 on this checkout's final layout, to build/r21/, with the project's checks, its whole sign-off (signoff/assabet_ncc_r21.toml) and its hand-off views (views/r21) |
 | `make merge-map`, `merge-map-selftest` | the merge map of the synthesis and its check's self-test |
 | `make mutant-proof`, `mutant-proof-selftest` | the proof that the mutant at rtl/mbist.sv:158 is equivalent at the outputs the design reads |
 
