@@ -15,11 +15,25 @@ if {$mode ni {func shift bist}} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# Core clock period in function and memory BIST, in ns: the mode variable
+# CORE_PERIOD (5.555 for the 180 MHz grade, 6.25 for the 160 MHz limits),
+# as a Tcl or an environment variable.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 6.25
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_PERIOD is not a period in ns: $core_period"
+}
+
 # core clock
 if {$shift} {
     create_clock -name core_clk -period 40.0 [get_ports core_clk]
 } else {
-    create_clock -name core_clk -period 6.25 [get_ports core_clk]
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
 }
 
 # Ring clock. In shift mode the test clock multiplexer puts the ring domain on
@@ -112,16 +126,16 @@ set_output_delay {*}$core -min 0.0 $test_outputs
 
 # crossings
 # The core and ring clocks are asynchronous. Every crossing goes through a
-# synchronizer or a held word, so it is bounded to one core period and has no
-# hold relation.
+# synchronizer or a held word, so it is bounded to one core period of the
+# function clock and has no hold relation.
 if {!$shift} {
-    set_max_delay 6.25 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-    set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 }
 
 # The resets are asserted asynchronously and released through their
 # synchronizers (in shift straight from the pins), so they get the same bound.
-set_max_delay 6.25 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
