@@ -13,6 +13,10 @@ FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d+$")
 TWINS = {
     "sg13g2_inv_1": ("sg13g2_buf_1", "Y", "X"),
     "sg13g2_buf_1": ("sg13g2_inv_1", "X", "Y"),
+    "sg13g2_inv_2": ("sg13g2_buf_2", "Y", "X"),
+    "sg13g2_buf_2": ("sg13g2_inv_2", "X", "Y"),
+    "sg13g2_inv_4": ("sg13g2_buf_4", "Y", "X"),
+    "sg13g2_buf_4": ("sg13g2_inv_4", "X", "Y"),
     "sg13g2_and2_1": ("sg13g2_or2_1", "X", "X"),
     "sg13g2_or2_1": ("sg13g2_and2_1", "X", "X"),
     "sg13g2_nand2_1": ("sg13g2_nor2_1", "Y", "Y"),
