@@ -224,6 +224,8 @@ The first frame after a core reset is frame 0, and each later frame adds one, mo
 
 The peak FIFO has 16 entries, one of which is kept for end-of-frame records. A peak enters the FIFO when fewer than 15 entries are in use, and is otherwise dropped and counted. An end-of-frame record enters when fewer than 16 entries are in use. Entries are counted at the start of a cycle, and an entry whose record peak_tready takes is free again two cycles later. When all 16 are in use, the newest entry is always an end-of-frame record, and the new end-of-frame record is merged into it: the frame number becomes the new one, the counts add and the flags are ORed. The record at the output of the FIFO (peak_tvalid high) never changes before peak_tready takes it. peak_tdata and peak_tlast are stable while peak_tvalid is high and peak_tready is low, as AXI4-Stream requires.
 
+In release 3.0 the last three entries of the FIFO form a register slice at the peak port: a port register that drives peak_tdata, peak_tvalid and peak_tlast, and two skid entries behind it. peak_tready goes only to the port register and to the control of the slice. The slice keeps the protocol and the timing of release 2.0. A record can be taken in every cycle while peak_tready stays high, peak_tvalid never waits for peak_tready, and the latency, the entry count above, the drops and the merges are unchanged. peak_tlast is 0 while peak_tvalid is low.
+
 Register ring
 -------------
 

@@ -25,11 +25,19 @@ module back_end
   localparam int DIVIDER_STAGES    = 20;
   localparam int SCORE_STAGES      = NORMALIZER_STAGES + DIVIDER_STAGES;
 
+  // stages of the beats that read a banked setting
+  localparam int FLOOR_STAGE = 3;
+  localparam int GAIN_STAGE  = NORMALIZER_STAGES + 15;
+
   // split the settings by bank
   logic [1:0][15:0] area_ratio;
   logic [1:0][31:0] var_floor;
   logic [1:0][15:0] gain;
   logic [1:0][15:0] threshold;
+
+  logic [15:0]      beat_area_ratio;
+  logic [31:0]      beat_var_floor;
+  logic [15:0]      beat_gain;
 
   for (genvar k = 0; k < 2; k++) begin : g_bank
     assign area_ratio[k] = cfg[k].area_ratio;
@@ -66,11 +74,16 @@ module back_end
     input_box_square_sum <= box.box_square_sum;
   end
 
+  // Select the area ratio by the bank of the arriving beat, a cycle before
+  // the normalizer's s1 products use it, to take the bank's mux off them.
+  always_ff @(posedge clk) begin
+    beat_area_ratio <= area_ratio[box.tag.bank];
+  end
+
   // score each lane
   logic [LANES-1:0][15:0] score;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic        bank;
     logic        negative;
     logic        blank;
     logic [39:0] square;
@@ -78,14 +91,12 @@ module back_end
 
     normalizer u_normalizer (
       .clk            (clk),
-      .area_ratio     (area_ratio),
-      .var_floor      (var_floor),
-      .bank           (input_tag.bank),
+      .area_ratio     (beat_area_ratio),
+      .var_floor      (beat_var_floor),
       .scored         (input_scored[l]),
       .disk_sum       (input_disk_sum[l]),
       .box_sum        (input_box_sum[l]),
       .box_square_sum (input_box_square_sum[l]),
-      .out_bank       (bank),
       .negative       (negative),
       .blank          (blank),
       .square         (square),
@@ -94,8 +105,7 @@ module back_end
 
     divider u_divider (
       .clk      (clk),
-      .gain     (gain),
-      .bank     (bank),
+      .gain     (beat_gain),
       .negative (negative),
       .blank    (blank),
       .square   (square),
@@ -115,6 +125,13 @@ module back_end
       beat_valid <= '0;
     end else begin
       beat_valid <= {beat_valid[SCORE_STAGES-2:0], input_valid};
+
+      assert (!input_valid || beat_area_ratio == area_ratio[input_tag.bank])
+        else $error("back_end: area ratio bank changed under a beat in flight");
+      assert (!beat_valid[FLOOR_STAGE] || beat_var_floor == var_floor[beat_tag[FLOOR_STAGE].bank])
+        else $error("back_end: variance floor bank changed under a beat in flight");
+      assert (!beat_valid[GAIN_STAGE] || beat_gain == gain[beat_tag[GAIN_STAGE].bank])
+        else $error("back_end: gain bank changed under a beat in flight");
     end
   end
 
@@ -130,6 +147,15 @@ module back_end
     end
   end
 
+  // Select the variance floor and the gain by bank one stage before the
+  // stage that uses them, to take the bank's mux off the compare and the
+  // multiply. A bank is never written while a beat that names it is in
+  // flight, so the early copy equals the live one.
+  always_ff @(posedge clk) begin
+    beat_var_floor <= var_floor[beat_tag[FLOOR_STAGE-1].bank];
+    beat_gain      <= gain[beat_tag[GAIN_STAGE-1].bank];
+  end
+
   // buffer the score rows
   logic             rows_valid;
   tag_t             rows_tag;
@@ -138,10 +164,12 @@ module back_end
   logic [1:0][15:0] rows_below;
   logic [1:0][15:0] rows_middle;
   logic [1:0][15:0] rows_above;
+  logic [15:0]      rows_threshold;
 
   score_rows u_score_rows (
     .clk       (clk),
     .rst_n     (rst_n),
+    .threshold (threshold),
     .in_valid  (beat_valid[SCORE_STAGES-1]),
     .in_tag    (beat_tag[SCORE_STAGES-1]),
     .in_pair   (beat_pair[SCORE_STAGES-1]),
@@ -154,6 +182,7 @@ module back_end
     .below     (rows_below),
     .middle    (rows_middle),
     .above     (rows_above),
+    .selected_threshold (rows_threshold),
     .bist      (bist),
     .bist_fail (bist_fail)
   );
@@ -175,7 +204,7 @@ module back_end
   nms u_nms (
     .clk          (clk),
     .rst_n        (rst_n),
-    .threshold    (threshold),
+    .threshold    (rows_threshold),
     .in_valid     (rows_valid),
     .in_tag       (rows_tag),
     .in_pair      (rows_pair),

@@ -137,10 +137,11 @@ module col_sum
 
   // update in the cycle after capture, so each word is written two edges after its read
   // Frame row 0 ignores the read, which rebuilds the sums whatever the memories held.
+  // The choice follows the adders, so first_row_step stays off the carry chains.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      column_new[l]        = (first_row_step[4] ? 16'd0 : column_old[l]) + delta[4][l];
-      column_square_new[l] = (first_row_step[4] ? 28'd0 : column_square_old[l]) + square_delta[l];
+      column_new[l]        = first_row_step[4] ? delta[4][l] : column_old[l] + delta[4][l];
+      column_square_new[l] = first_row_step[4] ? square_delta[l] : column_square_old[l] + square_delta[l];
     end
   end
 

@@ -2,8 +2,7 @@
 
 module divider (
   input  logic             clk,
-  input  logic [1:0][15:0] gain,
-  input  logic             bank,
+  input  logic [15:0]      gain,
   input  logic             negative,
   input  logic             blank,
   input  logic [39:0]      square,
@@ -21,7 +20,6 @@ module divider (
     logic        fits;
 
     logic        saturated;
-    logic        bank_q;
     logic        negative_q;
     logic        blank_q;
     logic [k:0]  quotient;
@@ -41,7 +39,6 @@ module divider (
     if (k == 0) begin : g_saturate
       always_ff @(posedge clk) begin
         saturated  <= square >= variance;
-        bank_q     <= bank;
         negative_q <= negative;
         blank_q    <= blank;
         quotient   <= fits;
@@ -49,33 +46,35 @@ module divider (
     end else begin : g_carry
       always_ff @(posedge clk) begin
         saturated  <= g_step[k-1].saturated;
-        bank_q     <= g_step[k-1].bank_q;
         negative_q <= g_step[k-1].negative_q;
         blank_q    <= g_step[k-1].blank_q;
         quotient   <= {g_step[k-1].quotient, fits};
       end
     end
 
-    // The last step needs no remainder, only the comparison.
+    // subtract the divisor
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [39:0] trial;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign {borrow, trial} = {1'b0, partial_remainder[38:0], 1'b0} - {1'b0, partial_divisor};
+
+    // The last step needs no remainder, only the borrow. It takes the borrow
+    // of the same subtract as the other steps, because synthesis built the
+    // bare compare as a slower chain.
     if (k < STEPS - 1) begin : g_remainder
-      logic [39:0] trial;
       logic [39:0] remainder;
       logic [39:0] divisor;
-
-      assign {borrow, trial} = {1'b0, partial_remainder[38:0], 1'b0} - {1'b0, partial_divisor};
 
       always_ff @(posedge clk) begin
         remainder <= fits ? trial : {partial_remainder[38:0], 1'b0};
         divisor   <= partial_divisor;
       end
-    end else begin : g_compare
-      assign borrow = {partial_remainder[38:0], 1'b0} < partial_divisor;
     end
   end
 
   // multiply by the gain
   logic [15:0] quotient;
-  logic [15:0] selected_gain;
 
   logic        m1_negative;
   logic        m1_blank;
@@ -84,16 +83,17 @@ module divider (
   logic [15:0] m1_high_low;
   logic [15:0] m1_high_high;
 
-  assign quotient      = g_step[STEPS-1].quotient | {16{g_step[STEPS-1].saturated}};
-  assign selected_gain = gain[g_step[STEPS-1].bank_q];
+  assign quotient = g_step[STEPS-1].quotient | {16{g_step[STEPS-1].saturated}};
 
+  // The back end selects the gain by the bank of the beat in the last step
+  // a cycle ahead, so that no bank mux sits in front of the products.
   always_ff @(posedge clk) begin
     m1_negative  <= g_step[STEPS-1].negative_q;
     m1_blank     <= g_step[STEPS-1].blank_q;
-    m1_low_low   <= 16'(selected_gain[7:0]) * 16'(quotient[7:0]);
-    m1_low_high  <= 16'(selected_gain[7:0]) * 16'(quotient[15:8]);
-    m1_high_low  <= 16'(selected_gain[15:8]) * 16'(quotient[7:0]);
-    m1_high_high <= 16'(selected_gain[15:8]) * 16'(quotient[15:8]);
+    m1_low_low   <= 16'(gain[7:0]) * 16'(quotient[7:0]);
+    m1_low_high  <= 16'(gain[7:0]) * 16'(quotient[15:8]);
+    m1_high_low  <= 16'(gain[15:8]) * 16'(quotient[7:0]);
+    m1_high_high <= 16'(gain[15:8]) * 16'(quotient[15:8]);
   end
 
   // add the gain products

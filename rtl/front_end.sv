@@ -42,6 +42,7 @@ module front_end
   tag_t                                     tag_step  [1:9];
   logic [7:0]                               pair_step [1:9];
   logic [10:0]                              row_step  [1:9];
+  logic [WINDOW_ROWS-1:0]                   row_enable_step;
 
   // box register
   logic                                     box_valid;
@@ -149,10 +150,18 @@ module front_end
     end
   end
 
+  // look up the row enables one edge early
+  // The bank select then leaves the masked adds of the chord tree. A bank
+  // does not change while any beat that uses it is in flight, so the enables
+  // of tag_step[4] still hold for the beat when it reaches tag_step[5].
+  always_ff @(posedge clk) begin
+    row_enable_step <= cfg[tag_step[4].bank].row_enable;
+  end
+
   chord_tree u_chord_tree (
     .clk        (clk),
     .chord      (chord),
-    .row_enable (cfg[tag_step[5].bank].row_enable),
+    .row_enable (row_enable_step),
     .disk_sum   (disk_sum)
   );
 
@@ -212,6 +221,14 @@ module front_end
                 && (!valid_step[2] || (g_lb[k].u_slice.u_sram.write_addr == pair_step[2])))
           else $error("front_end: LB%0d missed the write of pair %0d", k, pair_step[2]);
       end
+    end
+  end
+
+  // check that the early row enables match the bank of each beat in the chord tree
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!valid_step[5] || (row_enable_step == cfg[tag_step[5].bank].row_enable))
+        else $error("front_end: bank %0d changed under frame %0d", tag_step[5].bank, tag_step[5].frame);
     end
   end
 

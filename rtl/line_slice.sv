@@ -81,7 +81,8 @@ module line_slice
       .clk        (clk),
       .valid      (write_en),
       .row_start  (row_start_d2),
-      .pixel      ({read_data[27:16], read_data[11:0]}),
+      .pixel      (read_data[11:0]),
+      .pixel_pair ({1'b0, read_data[11:0]} + {1'b0, read_data[27:16]}),
       .half_width (half_width[bank_d2]),
       .chord      (chord)
     );

@@ -5,7 +5,7 @@ module nms
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [1:0][15:0] threshold,
+  input  logic [15:0]      threshold,
 
   input  logic             in_valid,
   // The start-of-frame bit is not needed after the front end.
@@ -59,11 +59,9 @@ module nms
   // x = 2 * pair - 8 and 2 * pair - 7 on the row above its own, and the
   // last beat of a frame is centred on (W - 8, H - 8), so x <= W - 9 and
   // y <= H - 9 always hold.
-  logic [15:0] selected_threshold;
   logic        in_range;
   logic [1:0]  peak;
 
-  assign selected_threshold = threshold[in_tag.bank];
   assign in_range           = (in_row >= 11'd16) && (in_pair >= 8'd8);
 
   for (genvar k = 0; k < 2; k++) begin : g_position
@@ -74,7 +72,8 @@ module nms
     assign c = window_middle[k+1];
 
     // revision 1.2: at or above the threshold; strictly above left and up
-    assign above_rule = (c >= $signed(selected_threshold))
+    // (the score rows select the threshold by this beat's bank)
+    assign above_rule = (c >= $signed(threshold))
                      && (c > $signed(window_above[k]))
                      && (c > $signed(window_above[k+1]))
                      && (c > $signed(window_above[k+2]))

@@ -2,14 +2,12 @@
 
 module normalizer (
   input  logic             clk,
-  input  logic [1:0][15:0] area_ratio,
-  input  logic [1:0][31:0] var_floor,
-  input  logic             bank,
+  input  logic [15:0]      area_ratio,
+  input  logic [31:0]      var_floor,
   input  logic             scored,
   input  logic [19:0]      disk_sum,
   input  logic [19:0]      box_sum,
   input  logic [31:0]      box_square_sum,
-  output logic             out_bank,
   output logic             negative,
   output logic             blank,
   output logic [39:0]      square,
@@ -17,7 +15,6 @@ module normalizer (
 );
 
   // form the byte products
-  logic        s1_bank;
   logic        s1_scored;
   logic [19:0] s1_disk_sum;
   logic [15:0] s1_area_low_box_low;
@@ -40,14 +37,15 @@ module normalizer (
   logic [7:0]  box_middle;
   logic [3:0]  box_high;
 
-  assign area_low   = area_ratio[bank][7:0];
-  assign area_high  = area_ratio[bank][15:8];
+  // The back end selects area_ratio by the beat's bank a cycle ahead, so
+  // that no bank mux sits in front of the area products.
+  assign area_low   = area_ratio[7:0];
+  assign area_high  = area_ratio[15:8];
   assign box_low    = box_sum[7:0];
   assign box_middle = box_sum[15:8];
   assign box_high   = box_sum[19:16];
 
   always_ff @(posedge clk) begin
-    s1_bank     <= bank;
     s1_scored   <= scored;
     s1_disk_sum <= disk_sum;
 
@@ -71,7 +69,6 @@ module normalizer (
   end
 
   // add the first partial sums
-  logic        s2_bank;
   logic        s2_scored;
   logic [19:0] s2_disk_sum;
   logic [27:0] s2_area_low_product;
@@ -81,7 +78,6 @@ module normalizer (
   logic [39:0] s2_square_sum_225;
 
   always_ff @(posedge clk) begin
-    s2_bank     <= s1_bank;
     s2_scored   <= s1_scored;
     s2_disk_sum <= s1_disk_sum;
 
@@ -100,7 +96,6 @@ module normalizer (
   end
 
   // round the mean term
-  logic        s3_bank;
   logic        s3_scored;
   logic [19:0] s3_disk_sum;
   logic [19:0] s3_mean_term;
@@ -108,7 +103,6 @@ module normalizer (
   logic [39:0] s3_square_sum_225;
 
   always_ff @(posedge clk) begin
-    s3_bank           <= s2_bank;
     s3_scored         <= s2_scored;
     s3_disk_sum       <= s2_disk_sum;
     s3_mean_term      <= 20'(({8'd0, s2_area_low_product} + {s2_area_high_product, 8'd0}) >> 16);
@@ -120,7 +114,6 @@ module normalizer (
   logic [20:0] difference;
   logic [19:0] negated_difference;
 
-  logic        s4_bank;
   logic        s4_scored;
   logic        s4_negative;
   logic [19:0] s4_magnitude;
@@ -130,7 +123,6 @@ module normalizer (
   assign negated_difference = s3_mean_term - s3_disk_sum;
 
   always_ff @(posedge clk) begin
-    s4_bank      <= s3_bank;
     s4_scored    <= s3_scored;
     s4_negative  <= difference[20];
     s4_magnitude <= difference[20] ? negated_difference : difference[19:0];
@@ -142,7 +134,6 @@ module normalizer (
   logic [7:0]  magnitude_middle;
   logic [3:0]  magnitude_high;
 
-  logic        s5_bank;
   logic        s5_negative;
   logic        s5_blank;
   logic [39:0] s5_variance;
@@ -158,9 +149,10 @@ module normalizer (
   assign magnitude_high   = s4_magnitude[19:16];
 
   always_ff @(posedge clk) begin
-    s5_bank     <= s4_bank;
     s5_negative <= s4_negative;
-    s5_blank    <= !s4_scored || (s4_variance <= {8'd0, var_floor[s4_bank]});
+    // The back end selects var_floor by the bank of the beat in s4 a cycle
+    // ahead, so that no bank mux sits in front of the compare.
+    s5_blank    <= !s4_scored || (s4_variance <= {8'd0, var_floor});
     s5_variance <= s4_variance;
 
     s5_low_low       <= 16'(magnitude_low) * 16'(magnitude_low);
@@ -172,7 +164,6 @@ module normalizer (
   end
 
   // add the first D^2 terms
-  logic        s6_bank;
   logic        s6_negative;
   logic        s6_blank;
   logic [39:0] s6_variance;
@@ -180,7 +171,6 @@ module normalizer (
   logic [11:0] s6_low_high;
 
   always_ff @(posedge clk) begin
-    s6_bank           <= s5_bank;
     s6_negative       <= s5_negative;
     s6_blank          <= s5_blank;
     s6_variance       <= s5_variance;
@@ -191,7 +181,6 @@ module normalizer (
 
   // finish D^2
   always_ff @(posedge clk) begin
-    out_bank <= s6_bank;
     negative <= s6_negative;
     blank    <= s6_blank;
     variance <= s6_variance;

@@ -225,52 +225,93 @@ module peak_out (
     hop_last <= store_last[read_pointer];
   end
 
-  // shift the output queue
-  logic [QUEUE_ENTRIES-1:0] queue_valid;
-  logic [QUEUE_ENTRIES-1:0] queue_last;
-  logic [63:0]              queue_data [QUEUE_ENTRIES];
-  logic                     take;
-  logic [1:0]               kept;
+  // Keep the oldest queued record in the port register and up to two more in
+  // skid entries behind it. The skid entries load on hop_valid alone, so
+  // peak_tready reaches only the port register, the skid pointers and taken.
+  logic        port_valid;
+  logic        port_last;
+  logic [63:0] port_data;
+  logic [63:0] skid_data [2];
+  logic        skid_last [2];
+  logic [1:0]  skid_count;
+  logic        skid_write_pointer;
+  logic        skid_read_pointer;
+  logic        take;
+  logic        port_free;
+  logic        skid_pop;
+  logic        skid_push;
+  logic        skid_not_empty;
+  logic        skid_push_free;
+  logic        next_valid;
+  logic        next_last;
+  logic [63:0] next_data;
+  logic [63:0] held_data;
 
-  assign take = queue_valid[0] && peak_tready;
-  assign kept = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(queue_valid[2]) - 2'(take);
+  assign take      = port_valid && peak_tready;
+  assign port_free = take || !port_valid;
+  assign skid_not_empty = (skid_count != 2'd0);
+  assign skid_push_free = hop_valid && skid_not_empty;
+  assign skid_pop       = port_free && skid_not_empty;
+  assign skid_push      = port_free ? skid_push_free : hop_valid;
+
+  // A hop is written into the skid entry under the write pointer even when
+  // it goes straight to the port, to keep peak_tready off the skid entries.
+  // That entry is free then, or is being moved to the port at the same edge.
+  always_ff @(posedge clk) begin
+    if (hop_valid) begin
+      skid_data[skid_write_pointer] <= hop_data;
+      skid_last[skid_write_pointer] <= hop_last;
+    end
+  end
+
+  assign next_valid = skid_not_empty || hop_valid;
+  assign next_last  = skid_not_empty ? skid_last[skid_read_pointer] : hop_last;
+  assign next_data  = skid_not_empty ? skid_data[skid_read_pointer] : hop_data;
+
+  // Load the port register whenever it is free, even with no record to
+  // load, so that peak_tready is the last select before its data pins.
+  assign held_data = port_valid ? port_data : next_data;
+
+  always_ff @(posedge clk) begin
+    port_data <= peak_tready ? next_data : held_data;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      queue_last  <= '0;
-      taken       <= 1'b0;
+      port_valid         <= 1'b0;
+      port_last          <= 1'b0;
+      skid_count         <= 2'd0;
+      skid_write_pointer <= 1'b0;
+      skid_read_pointer  <= 1'b0;
+      taken              <= 1'b0;
     end else begin
       taken <= take;
 
-      for (int i = 0; i < QUEUE_ENTRIES; i++) begin
-        if (hop_valid && kept == 2'(i)) begin
-          queue_valid[i] <= 1'b1;
-          queue_last[i]  <= hop_last;
-        end else if (take) begin
-          queue_valid[i] <= (i < QUEUE_ENTRIES - 1) ? queue_valid[i+1] : 1'b0;
-          queue_last[i]  <= (i < QUEUE_ENTRIES - 1) ? queue_last[i+1] : queue_last[i];
-        end
+      if (port_free) begin
+        port_valid <= next_valid;
+        port_last  <= next_valid && next_last;
       end
 
-      assert (!(hop_valid && kept == 2'(QUEUE_ENTRIES)))
+      // Work out both outcomes from registers and let peak_tready choose.
+      if (peak_tready || !port_valid) begin
+        skid_count         <= skid_count + 2'(skid_push_free) - 2'(skid_not_empty);
+        skid_write_pointer <= skid_write_pointer ^ skid_push_free;
+        skid_read_pointer  <= skid_read_pointer ^ skid_not_empty;
+      end else begin
+        skid_count         <= skid_count + 2'(hop_valid);
+        skid_write_pointer <= skid_write_pointer ^ hop_valid;
+      end
+
+      assert (!(skid_push && !skid_pop && skid_count == 2'd2))
         else $error("peak_out: record sent to a full queue");
+      assert (port_valid || skid_count == 2'd0)
+        else $error("peak_out: skid entry held behind an empty port register");
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
-      if (hop_valid && kept == 2'(i)) begin
-        queue_data[i] <= hop_data;
-      end else if (take && i < QUEUE_ENTRIES - 1) begin
-        queue_data[i] <= queue_data[i+1];
-      end
-    end
-  end
-
-  assign peak_tdata  = queue_data[0];
-  assign peak_tvalid = queue_valid[0];
-  assign peak_tlast  = queue_last[0];
+  assign peak_tdata  = port_data;
+  assign peak_tvalid = port_valid;
+  assign peak_tlast  = port_last;
 
   // report busy for the next cycle
   assign busy_next = in_peak

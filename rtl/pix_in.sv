@@ -48,6 +48,8 @@ module pix_in
   logic [7:0]  last_pair;
   logic [10:0] last_row;
   logic [15:0] frame_number;
+  logic [15:0] frame_number_plus;
+  logic [10:0] row_plus;
   logic        line_error;
   logic        frame_error;
   logic        unused_tdata;
@@ -110,7 +112,7 @@ module pix_in
     end else if (starting) begin
       frame_active <= 1'b1;
       frame_bank   <= start_bank;
-      frame_number <= frame_number + 16'd1;
+      frame_number <= frame_number_plus;
       pair         <= 8'd1;
       row          <= '0;
       last_pair    <= start_last_pair;
@@ -120,9 +122,23 @@ module pix_in
     end else if (continuing) begin
       frame_active <= !frame_end;
       pair         <= row_end ? 8'd0 : pair + 8'd1;
-      row          <= row_end ? row + 11'd1 : row;
+      row          <= row_end ? row_plus : row;
       line_error   <= line_error || line_mismatch;
       frame_error  <= frame_error || pix_tuser;
+    end
+  end
+
+  // count ahead of the frame and row numbers
+  // Load each sum in every cycle instead of under the port handshake, so that
+  // pix_tvalid selects a ready value and meets no carry chain. A row lasts at
+  // least 16 beats, so a sum is never one cycle stale when it is used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number_plus <= '0;
+      row_plus          <= 11'd1;
+    end else begin
+      frame_number_plus <= frame_number + 16'd1;
+      row_plus          <= row + 11'd1;
     end
   end
 
@@ -147,7 +163,7 @@ module pix_in
     end else begin
       beat_valid           <= starting || continuing;
       beat_tag.bank        <= starting ? start_bank : frame_bank;
-      beat_tag.frame       <= starting ? frame_number + 16'd1 : frame_number;
+      beat_tag.frame       <= starting ? frame_number_plus : frame_number;
       beat_tag.sof         <= starting;
       beat_tag.eof         <= continuing && frame_end;
       beat_tag.line_error  <= starting ? pix_tlast : line_error || line_mismatch;
@@ -169,5 +185,15 @@ module pix_in
     row:   beat_row,
     pixel: beat_pixel
   };
+
+  // check that the sums ahead are current whenever a beat uses them
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!starting || (frame_number_plus == frame_number + 16'd1))
+        else $error("pix_in: frame number %0d counted ahead too late", frame_number);
+      assert (!(continuing && row_end) || (row_plus == row + 11'd1))
+        else $error("pix_in: row %0d counted ahead too late", row);
+    end
+  end
 
 endmodule

@@ -26,6 +26,7 @@ module row0_prefix
   logic                             bank_d1;
   logic                             bank_d2;
   logic [LANES-1:0][PIXEL_BITS-1:0] pixel_d1;
+  logic [PIXEL_BITS:0]              pixel_pair;
 
   // delay the beat to the line buffer read data
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,11 +48,19 @@ module row0_prefix
     word         <= {4'd0, pixel_d1[1], 4'd0, pixel_d1[0]};
   end
 
+  // add the pair beside the word
+  // The sum is loaded at the same edge as the word, so the arriving pixels
+  // still enter the prefix three edges after acceptance.
+  always_ff @(posedge clk) begin
+    pixel_pair <= {1'b0, pixel_d1[0]} + {1'b0, pixel_d1[1]};
+  end
+
   row_chord u_row_chord (
     .clk        (clk),
     .valid      (valid_d2),
     .row_start  (row_start_d2),
-    .pixel      ({word[27:16], word[11:0]}),
+    .pixel      (word[11:0]),
+    .pixel_pair (pixel_pair),
     .half_width (half_width[bank_d2]),
     .chord      (chord)
   );

@@ -5,10 +5,11 @@ module row_chord
 (
   input  logic                              clk,
 
-  // pixel pair that enters the prefix at the next edge
+  // pixel pair that enters the prefix at the next edge, with the sum of the pair
   input  logic                              valid,
   input  logic                              row_start,
-  input  logic [LANES-1:0][PIXEL_BITS-1:0]  pixel,
+  input  logic [PIXEL_BITS-1:0]             pixel,
+  input  logic [PIXEL_BITS:0]               pixel_pair,
   input  logic [2:0]                        half_width,
 
   // chords two edges after the prefix
@@ -18,7 +19,9 @@ module row_chord
   // prefix[i] is P(2c - 15 + i) for the latest pair c, modulo 2^16
   logic [15:0]            prefix [17];
   logic [15:0]            base;
-  logic [2:0]             width;
+  logic [7:0]             width_select;
+  logic [LANES-1:0][15:0] upper_next;
+  logic [LANES-1:0][15:0] lower_next;
   logic [LANES-1:0][15:0] upper;
   logic [LANES-1:0][15:0] lower;
 
@@ -33,18 +36,35 @@ module row_chord
         prefix[i] <= prefix[i + 2];
       end
       prefix[14] <= base;
-      prefix[15] <= base + {4'd0, pixel[0]};
-      prefix[16] <= base + {4'd0, pixel[0]} + {4'd0, pixel[1]};
-      width      <= half_width;
+      prefix[15] <= base + {4'd0, pixel};
+      prefix[16] <= base + {3'd0, pixel_pair};
+    end
+  end
+
+  // decode the half-width
+  // The one-hot select takes the decode off the path from the width to the
+  // 64 multiplexer bits of the slice.
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      width_select <= 8'(1) << half_width;
     end
   end
 
   // select chord ends by half-width
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      upper[l] <= prefix[8 + l + int'(width)];
-      lower[l] <= prefix[7 + l - int'(width)];
+      upper_next[l] = '0;
+      lower_next[l] = '0;
+      for (int w = 0; w < 8; w++) begin
+        upper_next[l] = upper_next[l] | (prefix[8 + l + w] & {16{width_select[w]}});
+        lower_next[l] = lower_next[l] | (prefix[7 + l - w] & {16{width_select[w]}});
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    upper <= upper_next;
+    lower <= lower_next;
   end
 
   // take the difference

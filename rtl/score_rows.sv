@@ -5,6 +5,7 @@ module score_rows
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [1:0][15:0] threshold,
 
   input  logic             in_valid,
   input  tag_t             in_tag,
@@ -19,6 +20,7 @@ module score_rows
   output logic [1:0][15:0] below,
   output logic [1:0][15:0] middle,
   output logic [1:0][15:0] above,
+  output logic [15:0]      selected_threshold,
 
   input  bist_bus_t        bist,
   output logic [1:0]       bist_fail
@@ -42,6 +44,7 @@ module score_rows
   logic [7:0]       s2_pair;
   logic [10:0]      s2_row;
   logic [1:0][15:0] s2_score;
+  logic [15:0]      s2_threshold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,6 +73,10 @@ module score_rows
     s2_pair   <= s1_pair;
     s2_row    <= s1_row;
     s2_score  <= s1_score;
+
+    // Select the threshold by the bank of the beat in s1, a cycle before the
+    // peak test uses it, to keep the bank's mux off the compare.
+    s2_threshold <= threshold[s1_tag.bank];
   end
 
   // keep rows y - 1 and y - 2
@@ -112,6 +119,8 @@ module score_rows
   assign middle = sr1_read_data;
   assign above  = sr2_read_data;
 
+  assign selected_threshold = s2_threshold;
+
   // check the read and write of every beat
   logic [2:0] expect_valid;
   logic [7:0] expect_pair [3];
@@ -132,6 +141,8 @@ module score_rows
         else $error("score_rows: beat did not read its pair");
       assert (s2_valid == expect_valid[2] && (!s2_valid || s2_pair == expect_pair[2]))
         else $error("score_rows: beat did not write its pair two edges after the read");
+      assert (!s2_valid || s2_threshold == threshold[s2_tag.bank])
+        else $error("score_rows: threshold bank changed under a beat in flight");
     end
   end
 
