@@ -31,6 +31,11 @@ if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES)} {
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Clock the macros ahead of their capture flops by the layout's lead. Without
+# it the read paths miss the clock by about 0.6 ns at 5.555 ns, and synthesis
+# then aims every path of the clock at what is in reach (FLOW-042).
+set_clock_latency -$macro_clock_lead [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+
 # Synthesis keeps no margin of its own for what layout loses. The routed
 # layout missed the clock on adders and on the pixel input's carry chain (run
 # record "Routing 2"), so synthesis builds against a late cell derate 5%
