@@ -25,6 +25,10 @@ SCAN_SIM_DIR = $(BUILD)/scan_sim
 SCAN_BENCH := $(SIM_KIT_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb
 SCAN_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 SCAN_CUT_CHAIN := 5
+ALIGNMENT_DIR = $(BUILD)/alignment
+ALIGNMENT_BENCH := $(SIM_KIT_MODELS) tb/assabet_tb_pkg.sv tb/alignment_tb.sv --top alignment_tb
+RESET_MERGE_DIR = $(BUILD)/reset_merge
+RESET_MERGE_BENCH := $(SIM_KIT_MODELS) tb/assabet_tb_pkg.sv tb/reset_merge_tb.sv --top reset_merge_tb
 BIST_FAULTS_DIR = $(BUILD)/bist_faults
 BIST_FAULTS_BENCH := $(SIM_KIT_MODELS) tb/assabet_tb_pkg.sv tb/assabet_ncc_tb.sv --top assabet_ncc_tb \
                      +define+ASSABET_BIST_FAULTS +test=bist_faults +seed=10 +period_ns=6.25
@@ -37,7 +41,8 @@ define run_sim
 	@test "$$(cat $(2).status)" = 0
 endef
 
-.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest bist-faults-sim bist-faults-selftest
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest bist-faults-sim bist-faults-selftest \
+        alignment-sim-rtl alignment-sim-synth alignment-sim-final reset-merge-sim-rtl
 
 # four-state reset check
 xcheck: xcheck-rtl xcheck-synth
@@ -101,3 +106,29 @@ bist-faults-selftest: $(FINAL_DIR)/$(DESIGN).gds tb/assabet_ncc_tb.sv tb/assabet
 	else \
 	    echo "bist-faults-selftest: FAIL, the run passed with a wrong map bit expected"; exit 1; \
 	fi
+
+# column alignment latencies on the RTL and both netlists
+alignment-sim-rtl: $(SIM_RTL_FILES) tb/alignment_tb.sv tb/assabet_tb_pkg.sv
+	$(call run_sim,$(SIM_RTL_FILES) $(ALIGNMENT_BENCH),$(ALIGNMENT_DIR)/rtl.log)
+	@grep -q '^BENCH PASS$$' $(ALIGNMENT_DIR)/rtl.log
+
+alignment-sim-synth: $(SYNTH_DIR)/$(DESIGN).v tb/alignment_tb.sv tb/assabet_tb_pkg.sv
+	$(call run_sim,$< $(ALIGNMENT_BENCH) +define+ALIGNMENT_NETLIST,$(ALIGNMENT_DIR)/synth.log)
+	@grep -q '^BENCH PASS$$' $(ALIGNMENT_DIR)/synth.log
+
+alignment-sim-final: $(FINAL_DIR)/$(DESIGN).gds tb/alignment_tb.sv tb/assabet_tb_pkg.sv
+	$(call run_sim,$(FINAL_DIR)/$(DESIGN).v $(ALIGNMENT_BENCH) +define+ALIGNMENT_NETLIST,$(ALIGNMENT_DIR)/final.log)
+	@grep -q '^BENCH PASS$$' $(ALIGNMENT_DIR)/final.log
+
+# core reset during a merge of end-of-frame records, on the RTL
+reset-merge-sim-rtl: $(SIM_RTL_FILES) tb/reset_merge_tb.sv tb/assabet_tb_pkg.sv
+	$(call run_sim,$(SIM_RTL_FILES) $(RESET_MERGE_BENCH),$(RESET_MERGE_DIR)/rtl.log)
+	@grep -q '^BENCH PASS$$' $(RESET_MERGE_DIR)/rtl.log
+
+# The benches on a patched copy of the RTL, for the self-tests of verify.mk,
+# which judge the log. The run is expected to fail, so its exit code is ignored.
+$(ALIGNMENT_DIR)/selftest/%/run.log: $(ALIGNMENT_DIR)/selftest/%/patched tb/alignment_tb.sv tb/assabet_tb_pkg.sv FORCE
+	-$(SIMULATOR) $(addprefix $(@D)/,$(SIM_RTL_FILES)) $(ALIGNMENT_BENCH) > $@ 2>&1
+
+$(RESET_MERGE_DIR)/selftest/%/run.log: $(RESET_MERGE_DIR)/selftest/%/patched tb/reset_merge_tb.sv tb/assabet_tb_pkg.sv FORCE
+	-$(SIMULATOR) $(addprefix $(@D)/,$(SIM_RTL_FILES)) $(RESET_MERGE_BENCH) > $@ 2>&1
