@@ -139,4 +139,5 @@ include verify.mk
 include handoff.mk
 include timing_views.mk
 include functional_eco.mk
+include eco_check.mk
 include tools/mutant_proof.mk

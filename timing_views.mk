@@ -9,7 +9,7 @@ VIEW_MODES := func shift bist
 VIEWS_DIR := views
 
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc $(HANDOFF_DIR)/$(DESIGN)_160_$(mode).sdc)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TIMING_VIEWS_DIR)/parasitics/$(DESIGN)_$(corner).spef)
 MODEL_SDC := $(TIMING_VIEWS_DIR)/model_func.sdc
 TIMING_VIEW_SCRIPTS := flow/settings.tcl flow/open.tcl flow/timing_model_settings.tcl flow/timing_model_open.tcl
@@ -32,12 +32,19 @@ $(MODEL_SDC): $(SDC_FILE) scripts/integration_sdc.tcl
 	@mkdir -p $(@D)
 	$(INTEGRATION_SDC) --mode func --model --out $@
 
-# write each mode's integration constraints with every corner's arrivals
+# Write each mode's integration constraints with every corner's arrivals,
+# for the 180 MHz grade and, with the core period of the 160 MHz limits, for
+# the 160 MHz grade.
 define integration_sdc_rule
 $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(foreach corner,$(VIEW_CORNERS),$(TIMING_VIEWS_DIR)/arrivals/$(1)_$(corner).tsv) \
                                    $(SDC_FILE) scripts/integration_sdc.tcl
 	@mkdir -p $$(@D)
-	$(INTEGRATION_SDC) --mode $(1) $$(addprefix --arrivals ,$$(filter %.tsv,$$^)) --out $$@
+	CORE_PERIOD=5.555 $(INTEGRATION_SDC) --mode $(1) $$(addprefix --arrivals ,$$(filter %.tsv,$$^)) --out $$@
+
+$(HANDOFF_DIR)/$(DESIGN)_160_$(1).sdc: $(foreach corner,$(VIEW_CORNERS),$(TIMING_VIEWS_DIR)/arrivals/$(1)_$(corner).tsv) \
+                                       $(SDC_FILE) scripts/integration_sdc.tcl
+	@mkdir -p $$(@D)
+	CORE_PERIOD=6.25 $(INTEGRATION_SDC) --mode $(1) $$(addprefix --arrivals ,$$(filter %.tsv,$$^)) --out $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call integration_sdc_rule,$(mode))))
 

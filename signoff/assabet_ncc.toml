@@ -28,20 +28,17 @@ name = "bist"
 sdc = ["constraints/assabet_ncc.sdc"]
 vars = { CORE_PERIOD = "6.25" }
 
-# Goals of release 2.0 beside the specification's limits: 3% less cell area
-# than release 1.1 (2,022,909 um2) with the spare cells, a smaller die, and
-# no more power than release 1.1 at the workload (449.7 mW).
+# Goals of release 3.0 beside the specification's limits (plan, section
+# "Release 3.0"): the die class of the 180 MHz grade and a cell area 4% over
+# release 2.0's 1,958,157 um2. The power goal is judged at the 180 MHz
+# workload, in signoff/assabet_ncc_180.toml.
 [[goal]]
 figure = "cell_area_um2"
-max = 1960000
+max = 2040000
 
 [[goal]]
 figure = "die_area_um2"
-max = 4900000
-
-[[goal]]
-figure = "power_mw"
-max = 449.7
+max = 5000000
 
 # The design's bench holds the specification's limit of 12 runs, so the run
 # of the peak record's loss flag is an extra bench.
@@ -58,6 +55,13 @@ top = "assabet_ncc_tb"
 files = ["tb/assabet_tb_pkg.sv", "tb/assabet_ncc_tb.sv"]
 defines = ["ASSABET_BIST_FAULTS"]
 plusargs = ["+test=bist_faults +seed=10", "+test=bist_back_clock +seed=11"]
+
+# A core reset in the middle of a merge of end-of-frame records, which the
+# design's bench does not reach
+[[extra_bench]]
+top = "reset_merge_tb"
+files = ["tb/assabet_tb_pkg.sv", "tb/reset_merge_tb.sv"]
+plusargs = ["+test=reset_merge"]
 
 # Hand-off views, rebuilt from the final layout by make handoff
 [[rebuilt]]
