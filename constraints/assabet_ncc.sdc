@@ -17,13 +17,14 @@ set shift [expr {$mode eq "shift"}]
 
 # Core clock period in function and memory BIST, in ns: the mode variable
 # CORE_PERIOD (5.555 for the 180 MHz grade, 6.25 for the 160 MHz limits),
-# as a Tcl or an environment variable.
+# as a Tcl or an environment variable. The layout is built for the 180 MHz
+# grade.
 if {[info exists ::CORE_PERIOD]} {
     set core_period $::CORE_PERIOD
 } elseif {[info exists ::env(CORE_PERIOD)]} {
     set core_period $::env(CORE_PERIOD)
 } else {
-    set core_period 6.25
+    set core_period 5.555
 }
 if {![string is double -strict $core_period] || $core_period <= 0} {
     error "CORE_PERIOD is not a period in ns: $core_period"

@@ -12,6 +12,7 @@ lassign $core_box cx1 cy1 cx2 cy2
 # the cells beside it left too few vertical tracks there.
 set reach [expr {$macro_halo + $corner_blockage_size}]
 set corner_blockages 0
+set blocked_regions {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -53,9 +54,46 @@ foreach inst [$block getInsts] {
             }
             foreach region [list [list $bx1 $by1 $bx2 $by2] [list $sx1 $sy1 $sx2 $sy2]] {
                 create_blockage -region $region
+                lappend blocked_regions $region
                 incr corner_blockages
             }
         }
     }
 }
 puts "placement: $corner_blockages blockages at the macros' channel corners"
+
+# Take the rails' via stacks out of the blocked corners. The rails there
+# feed no cell, and where a TopMetal1 strap crossed a corner its stacks took
+# eight of the vertical tracks that the turning nets need, which overflowed
+# the gcell beside CS3 (run record "Release 3.0 layout").
+set stack_centres {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            if {[[[$box getBlockVia] getBottomLayer] getName] ne "Metal1"} continue
+            set x [expr {[$box xCenter] / double($dbu)}]
+            set y [expr {[$box yCenter] / double($dbu)}]
+            foreach region $blocked_regions {
+                lassign $region rx1 ry1 rx2 ry2
+                if {$x > $rx1 && $x < $rx2 && $y > $ry1 && $y < $ry2} {
+                    dict set stack_centres "[$box xCenter],[$box yCenter]" 1
+                    break
+                }
+            }
+        }
+    }
+}
+set removed_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            if {[dict exists $stack_centres "[$box xCenter],[$box yCenter]"]} {
+                odb::dbSBox_destroy $box
+                incr removed_vias
+            }
+        }
+    }
+}
+puts "placement: [dict size $stack_centres] via stacks, $removed_vias vias, taken out of the blocked corners"

@@ -10,9 +10,13 @@ load_constraints
 # size the core
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set core_width [expr {sqrt($core_area_um2 / $core_aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / (2 * $row_height)) * 2 * $row_height}]
+if {[info exists core_width_um]} {
+    set core_width $core_width_um
+} else {
+    set core_width [expr {sqrt($core_area_um2 / $core_aspect)}]
+    set core_width [expr {round($core_width / $site_width) * $site_width}]
+}
+set core_height [expr {round($core_area_um2 / $core_width / (2 * $row_height)) * 2 * $row_height}]
 set core_x [expr {round($side_space / $site_width) * $site_width}]
 set core_y [expr {round($south_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]

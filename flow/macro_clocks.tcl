@@ -128,20 +128,42 @@ dict for {role macro} $macro_clocks {
     $buffer setPlacementStatus PLACED
     puts [format "macro clocks: %s hangs on %s, %.0f um away, for %.3f ns of lead" $role [$source getName] \
         [expr {double($distance) / $dbu}] $lead]
+
+    # Repeat a long wire next to the macro. The macro's clock to output
+    # grows with its clock slew, which a buffer at a far tap leaves at 0.5
+    # to 0.7 ns.
+    if {$distance > $macro_clock_repeat_distance * $dbu} {
+        set repeater [odb::dbInst_create $block $buffer_master "macro_clock_repeater_$role"]
+        set far [odb::dbNet_create $block "macro_clock_far_$role"]
+        $far setSigType CLOCK
+        [$buffer findITerm X] disconnect
+        [$buffer findITerm X] connect $far
+        [$repeater findITerm A] connect $far
+        [$repeater findITerm X] connect $net
+        $repeater setLocation $pin_x $pin_y
+        $repeater setPlacementStatus PLACED
+    }
 }
 
 # A macro whose lead came out below macro_clock_least_lead moves its
-# buffer's input up the tree, one branch at a time while the branch above
-# has room. The long wire to a high branch slows the buffer more than
-# macro_clock_delay allows for.
+# buffer's input up the tree, to the next branch above that has room. The
+# long wire to a high branch slows the buffer more than macro_clock_delay
+# allows for.
 estimate_parasitics -placement
 dict for {role macro} $macro_clocks {
     set input [[$block findInst "macro_clock_buffer_$role"] findITerm A]
     while {[set lead [macro_lead $macro]] < $macro_clock_least_lead} {
-        set driver [driver_of [$input getNet]]
-        if {![is_tree_buffer $driver]} break
-        set above [[$driver findITerm A] getNet]
-        if {[load_count $above] >= $max_fanout} break
+        set above [$input getNet]
+        while {1} {
+            set driver [driver_of $above]
+            if {![is_tree_buffer $driver]} {
+                set above ""
+                break
+            }
+            set above [[$driver findITerm A] getNet]
+            if {[load_count $above] < $max_fanout} break
+        }
+        if {$above eq ""} break
         $input disconnect
         $input connect $above
         puts [format "macro clocks: %s had %.3f ns of lead, now hangs on %s" $role $lead [$above getName]]

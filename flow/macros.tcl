@@ -109,4 +109,6 @@ foreach role [lsort [array names macro_of_role]] {
     $inst setPlacementStatus FIRM
     puts "macro $role: $macro_orient($role) at [lrange $macro_box($role) 0 1] ([$inst getName])"
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# The rows stop macro_side_halo short of a macro's west and east edges,
+# where nets between the bands above and below it run past.
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_halo

@@ -5,6 +5,11 @@ set out $::env(PLACE_DIR)
 
 read_db $::env(FLOORPLAN_DIR)/$design.odb
 load_constraints
+
+# Clock the macros ahead of their capture flops by the lead that the clock
+# tree stage gives them, so that the repairs under ideal clocks see the read
+# paths and the paths into the macros as the tree will make them.
+set_clock_latency -$macro_clock_lead [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_routing_layers -signal $signal_layers

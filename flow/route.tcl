@@ -26,6 +26,11 @@ global_route -start_incremental
 set_max_transition $max_signal_slew [current_design]
 repair_design -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Take back the setup that the hold cells cost. A delay cell on a port's
+# path holds the gated registers behind it, and the input budgets leave
+# little time after it.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file [fresh_report $out/congestion.rpt]
 puts "routing: global route overflow after hold repair [congestion_overflow $out/congestion.rpt] tracks"

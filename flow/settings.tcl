@@ -20,14 +20,17 @@ set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
-# Outline of release 2.0 (plan, section "Release 2.0"). With the registers
-# that synthesis merges, the placed standard cells of the frozen RTL, spares
-# included, cover 1,890,022 um2 at the first outline of release 2.0 (core
-# 4,847,991 um2); at 66% of the core area outside the macros they need
-# 2,863,670 um2, and the 20 macros take 1,925,333 um2, so the core is
-# 4,789,003 um2 at 4:3 (run record "Recovery 3").
-set core_area_um2 4789003
+# Outline of release 3.0 (plan, section "Release 3.0"). The placed standard
+# cells of the frozen RTL, spares included, cover 1,916,899 um2 at release
+# 2.0's outline; at 66% of the core area outside the macros they need
+# 2,904,392 um2, and the 20 macros take 1,925,333 um2, so the core is
+# 4,829,725 um2. The core keeps release 2.0's width, so that the straps, the
+# macro columns and the taps keep their x positions, and takes the area in
+# its height (aspect 0.757). At a width of 4:3 the straps' via stacks under
+# the north bar came out a single cut wide.
+set core_area_um2 4829725
 set core_aspect 0.75
+set core_width_um 2526.72
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -46,6 +49,11 @@ set layer_adjustment 0.3
 
 # macros
 set macro_halo 10.0
+# Beside a macro's west and east edges the nets between the bands above and
+# below it run past in the halo. At 10 um the global route kept one gcell
+# over its Metal2 tracks beside CS3 in every trial, and at 14 um none
+# (run record "Release 3.0 layout").
+set macro_side_halo 14.0
 set channel_height 180.0
 set back_gap 10.0
 set macro_edge_margin 5.0
@@ -140,12 +148,16 @@ set place_density 0.70
 set tie_masters {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout 8
 # Spare cells for metal-only changes, one group of this content for about
-# every 1,200 placed cells (plan, section "Spare cells").
+# every 1,200 placed cells (plan, section "Spare cells"). Revision 2.1 ran
+# short of buffers, so each group holds two, and one group stands at the
+# ring node's address decode, whose nets reach far (plan, section "Release
+# 3.0").
 set spare_group {
     sg13g2_xnor2_1 6 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 2
-    sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1
+    sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 2 sg13g2_sdfrbpq_1 1
 }
-set spare_groups 80
+set spare_groups 81
+set spare_anchors {u_ring_node.address*}
 set spare_tile 150.0
 # every area of this side with at least spare_least_logic cells holds a
 # group
@@ -161,7 +173,10 @@ set spare_clock core_clk
 # side of the placement blockages at the macros' channel corners, beyond the
 # halo, in um
 set corner_blockage_size 20.0
-set setup_margin 0.0
+# Placement, the tree and routing repair setup to 0.05 ns. At 0 the hold
+# cells of the route stage left the peak port's paths 0.07 ns short at the
+# ECO (run record "Release 3.0 layout").
+set setup_margin 0.05
 # The repairs' ceiling counts the macros' halos and the tap cells as taken, so
 # at the outline's 66% of the free core the placed design reads about 78%;
 # the ceiling leaves the repairs room above that.
@@ -180,16 +195,20 @@ set cts_root_buffer sg13g2_buf_16
 # 1.4 mW less in the tree, and 299 fewer hold cells (run record "Recovery 2").
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_buffer sg13g2_buf_8
-# Each macro's clock leads its capture flops by 0.55 to 0.80 ns. The
-# macros hold write data 0.96 to 1.03 ns after their clock at the slow
-# corner, and a flop's fastest clock to output is about 0.37 ns, so at this
-# lead a direct path needs at most one delay cell, while the read path,
-# whose clock to output takes 5.3 to 5.6 ns, gains the whole lead. The
-# buffer and its wire to the macro take about macro_clock_delay.
-set macro_clock_lead 0.55
-set macro_clock_lead_range 0.25
-set macro_clock_least_lead 0.4
-set macro_clock_delay 0.3
+# Each macro's clock leads its capture flops by 0.90 to 1.20 ns, and by no
+# less than 0.70 ns where the tree has no free branch high enough (the score
+# rows' macros sit behind their clock gate). The read path's clock to output
+# takes 5.3 to 5.6 ns at the slow corner, so at 5.555 ns it needs more than
+# 0.55 ns (plan, section "Release 3.0"). The macros hold write data 0.96 to
+# 1.03 ns after their clock, and the lead takes that off the paths into
+# them. The buffer, a repeater beside the macro where the tap is more than
+# macro_clock_repeat_distance away, and their wires take about
+# macro_clock_delay.
+set macro_clock_lead 0.90
+set macro_clock_lead_range 0.30
+set macro_clock_least_lead 0.70
+set macro_clock_delay 0.65
+set macro_clock_repeat_distance 250.0
 # The SRAM inputs hold data for up to 1.03 ns after their clock at the slow
 # corner, and estimated wires read that hold too well.
 set hold_margin 0.1
