@@ -14,8 +14,8 @@ reason = "scan flops are swapped after the floorplan and stitched into sixteen c
 # The chip's TopMetal2 straps land on five taps a rail, three north and two south.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 425.76, 1889.68], ["TopMetal1", 1277.28, 1889.68], ["TopMetal1", 2128.80, 1889.68], ["TopMetal1", 638.88, 95.00], ["TopMetal1", 1916.16, 95.00]]
-sources.VSS = [["TopMetal1", 425.76, 1841.68], ["TopMetal1", 1277.28, 1841.68], ["TopMetal1", 2128.80, 1841.68], ["TopMetal1", 638.88, 31.00], ["TopMetal1", 1916.16, 31.00]]
+sources.VDD = [["TopMetal1", 425.76, 1904.80], ["TopMetal1", 1277.28, 1904.80], ["TopMetal1", 2128.80, 1904.80], ["TopMetal1", 638.88, 95.00], ["TopMetal1", 1916.16, 95.00]]
+sources.VSS = [["TopMetal1", 425.76, 1856.80], ["TopMetal1", 1277.28, 1856.80], ["TopMetal1", 2128.80, 1856.80], ["TopMetal1", 638.88, 31.00], ["TopMetal1", 1916.16, 31.00]]
 
 # The pixel word carries twelve bits a lane in [11:0] and [27:16].
 [[allow]]

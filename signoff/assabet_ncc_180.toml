@@ -12,6 +12,11 @@ synth = "$synthesis/assabet_ncc.v"
 def = "$layout/assabet_ncc.def"
 gds = "$layout/assabet_ncc.gds"
 
+# The workload's power is taken at the grade's own period: the bench runs
+# core_clk at design.json's 6.25 ns unless told otherwise.
+[power]
+workload = "test=workload +period_ns=5.555"
+
 # Modes of the 180 MHz grade: the constraints take the core period from
 # CORE_PERIOD.
 [[mode]]

@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0046
-        set ring_clk_arrival 1.2011
+        set core_clk_arrival 2.2593
+        set ring_clk_arrival 1.3308
     }
     typ - typical {
-        set core_clk_arrival 1.2908
-        set ring_clk_arrival 0.7704
+        set core_clk_arrival 1.4329
+        set ring_clk_arrival 0.8531
     }
     fast {
-        set core_clk_arrival 0.8855
-        set ring_clk_arrival 0.5266
+        set core_clk_arrival 0.9566
+        set ring_clk_arrival 0.5856
     }
     default {
         error "unknown corner $corner"
@@ -35,7 +35,7 @@ switch -- $corner {
 }
 
 # core clock
-create_clock -name core_clk -period 6.25 [get_ports core_clk]
+create_clock -name core_clk -period 5.555 [get_ports core_clk]
 
 # Ring clock. In shift mode the test clock multiplexer puts the ring domain on
 # core_clk, so ring_clk has no clock there.
@@ -95,12 +95,12 @@ set_output_delay -clock core_clk -min [expr {0.0 - $core_clk_arrival}] [get_port
 # The core and ring clocks are asynchronous. Every crossing goes through a
 # synchronizer or a held word, so it is bounded to one core period of the
 # function clock and has no hold relation.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 5.555 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 5.555 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # The resets are asserted asynchronously and released through their
 # synchronizers (in shift straight from the pins), so they get the same bound.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 5.555 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

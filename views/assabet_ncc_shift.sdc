@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.0044
+        set core_clk_arrival 2.2528
     }
     typ - typical {
-        set core_clk_arrival 1.2907
+        set core_clk_arrival 1.4295
     }
     fast {
-        set core_clk_arrival 0.8854
+        set core_clk_arrival 0.9552
     }
     default {
         error "unknown corner $corner"
@@ -89,5 +89,5 @@ set_output_delay -clock core_clk -min [expr {0.0 - $core_clk_arrival}] [get_port
 
 # The resets are asserted asynchronously and released through their
 # synchronizers (in shift straight from the pins), so they get the same bound.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 5.555 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
