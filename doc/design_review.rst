@@ -402,8 +402,8 @@ The plan's section "Release 2.0" was reviewed against the requirements alone, by
    * - R20-16
      - The cell-area goal is met by 1,843 um2, inside the spread between layouts, and the estimate does not explain the measured figure.
      - medium
-     - The flow repeats exactly at a fixed thread count: the record run of the working tree and release run G, a clean rebuild, wrote the same final DEF. The difference from the estimate is in the hold cells (1,072 against 1,922) and the smaller core, as the class table of the README shows.
-     - sign-off goals and record (release run G); README, release 2.0 table
+     - The flow repeats exactly at a fixed thread count: the record run of the working tree and release run G, a clean rebuild, wrote the same final DEF. The difference from the estimate is in the hold cells (1,072 against 1,922) and the smaller core, as the class table of "Assabet-NCC releases", section "Release 2.0", shows.
+     - sign-off goals and record (release run G); "Assabet-NCC releases", section "Release 2.0"
    * - R20-17
      - The equivalence checks may pass a wrong merge of two registers.
      - high
@@ -549,3 +549,83 @@ The plan's section "Revision 2.1 ECO" was reviewed against the requirements alon
      - low
      - The revision's Liberty models and integration constraints are rebuilt under views/r21 and checked by sign-off's rebuilt check; the LEF abstract is release 2.0's and is compared too. The power hand-off gives the revision's power, drop and tap currents.
      - sign-off rebuilt; "Assabet-NCC power hand-off"
+
+Release 3.0
+-----------
+
+The plan's section "Release 3.0" was reviewed against the requirements alone, by a reviewer who did not see the scripts, the layouts or the reports. Findings R30-1 to R30-13 and their answers are below. Where a finding is answered by a run, the run is named; release run I is the run that signed off release 3.0 under both configurations from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 31 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - R30-1
+     - The 0.70 ns floor of the macro lead leaves about 0.10 ns once release 2.0's gap between model and layout is counted, and the worst of the table needs 0.84 ns.
+     - high
+     - Sign-off times every read path with its own lead, clock slew and derate at every corner, so the model only sizes the target. The final tree gives leads of 0.73 to 1.61 ns and clock slews of 0.047 to 0.085 ns at the macros (the flow's report cts/macro_clocks.rpt), and sign-off's slack check passes in func and bist at 5.555 ns.
+     - sign-off slack and clocks under signoff/assabet_ncc_180.toml (release run I)
+   * - R30-2
+     - The macro's minimum cycle and pulse width at 5.555 ns are not checked.
+     - high
+     - Sign-off's slack check includes pulse width at every corner and mode; the macros' Liberty gives the limits it judges. The memory BIST runs on the final netlist in sign-off's gatesim and in the memory fault run, without delays.
+     - sign-off slack (pulse width items); ``make bist-faults-sim``. Not run: BIST simulation with slow-corner delays
+   * - R30-3
+     - Paths into the macros lose up to 0.71 ns of lead, the BIST bus class would start at -0.63 to -0.94 ns, and the write-back paths are not charged.
+     - high
+     - Every macro input is a timed endpoint in func and bist, so sign-off charges each path its own macro's lead. The routed layout was timed before the wrapper stage was dropped: the trial of release 2.0's RTL with the new leads signed off at +0.105 ns of setup, and the final layout passes sign-off's slack check in both modes.
+     - sign-off slack in func and bist (release run I); run record "Release 3.0 layout"
+   * - R30-4
+     - The wrapper stage's 500 registers (30,500 um2) would fit the cell-area goal and the die class, so area alone does not refuse it.
+     - medium
+     - Agreed, and the plan now gives timing as the reason: no path of the routed layout needs the stage. The area figure refuses only the back end's extra stages, together with the first front-end fixes (2,021,409 um2 placed).
+     - plan, section "Release 3.0"; run record "Release 3.0 layout"
+   * - R30-5
+     - Timing at the freeze rests on placement's estimate.
+     - high
+     - The frozen RTL was routed and signed off. The plan calls the placement figure an estimate and points to the routed results.
+     - sign-off slack (release run I); run record "Release 3.0 layout"
+   * - R30-6
+     - The row-start controls and the one-cycle loops have no fix and no budget of their own.
+     - high
+     - The controls are left to repair, and the loops to the layout; both are timed endpoints at 5.555 ns in sign-off. Keeping one control register a slice was tried only as part of a global keep of every equal register, which cost area; no per-slice trial was made.
+     - sign-off slack (release run I). Open: no trial with one kept control register a slice
+   * - R30-7
+     - The port budgets hold only if the delays count from the mean clock arrival.
+     - medium
+     - The constraints take every port delay from the mean clock arrival at the port registers after the tree (section "Ports and recurrences" of the plan and "Assabet-NCC integration notes", section "Port timing"), and sign-off's clocks check holds the port registers' skew. The integration constraints and the Liberty models carry release 3.0's insertion.
+     - sign-off sdc and clocks; ``make handoff-timing-check``
+   * - R30-8
+     - The peak port's slice and the divider's last step are not shown to keep revision 2.1's function.
+     - medium
+     - The locked testbench is revision 2.1's, and all its runs and the extra runs pass on the RTL and on the synthesized and final netlists; the equivalence checker proves the final netlist equal to the RTL. The slice keeps the credit count of the store, so drops and merges are unchanged. No run compares the RTL with revision 2.1's RTL cycle by cycle, and the divider's last step was not swept.
+     - sign-off bench and gatesim; ``make equiv``; reset_merge extra bench. Open: no equivalence proof against revision 2.1
+   * - R30-9
+     - Hold out of the macros and in scan shift at the fast corner is not assessed.
+     - high
+     - Sign-off times hold at the fast corner in func, bist and shift, paths out of the macros included. The alignment bench runs without delays, so a hold miss would show in the hold check, not in that bench.
+     - sign-off slack, hold items at the fast corner (release run I)
+   * - R30-10
+     - The core is 8,018 um2 short of the 66% rule.
+     - medium
+     - The core was sized again from the frozen RTL's placed area at release 2.0's outline (1,916,899 um2), to 4,829,725 um2, built as 253 row pairs (1,912.68 um, the placed cells at 65.9%). The north taps move up by 15.12 um, which the integration notes give.
+     - plan, section "Release 3.0"; ``make check-floorplan``
+   * - R30-11
+     - The current-density margin depends on the basis of the 77.7% figure.
+     - high
+     - 77.7% was measured at 1.25 times the 160 MHz workload power. The project's check is run on release 3.0's layout at 1.25 times the 180 MHz workload power measured by sign-off, with each tap's current.
+     - ``make power-grid`` on the 180 MHz sign-off run (release run I); "Assabet-NCC power hand-off"
+   * - R30-12
+     - The static drop is not judged at 1.25 times the 180 MHz power.
+     - high
+     - The limit of 1.6% at the workload power is the requirement's 2% at 1.25 times, because a static drop scales with the current. Sign-off judges it under the 180 MHz configuration, and the power hand-off gives the drop at both powers.
+     - sign-off ir under signoff/assabet_ncc_180.toml; "Assabet-NCC power hand-off"
+   * - R30-13
+     - The 160 MHz configuration would fail on a frozen outline target.
+     - medium
+     - The 160 MHz limits hold the die class of 5,000,000 um2, not release 2.0's outline, and the project's configuration sets release 3.0's cell-area and die goals; the power goal at 180 MHz is judged in the 180 MHz configuration. Both configurations judge the same layout in the same release run.
+     - release run I, both configurations

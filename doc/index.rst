@@ -11,3 +11,4 @@ Assabet-NCC is a normalized disk-template correlator and peak finder for 4D-STEM
    design_review
    verification
    integration
+   releases

@@ -371,7 +371,7 @@ An underpass carries its end's share of the outer net's current, about 234 mA, f
 
 Below TopMetal1 a stack of 4 cuts a level has about 4 x 20 / 4 + 4 / 4 = 21 ohm. The worst stack in release run B of the run record "Sign-off 3" carried 0.032 mA a cut in Via1 to Via3 at 1.25 times the power, 0.13 mA a stack, which drops 2.7 mV. A rail segment of 0.44 um between stacks of its net 53 um apart drops about 0.2 mV. Each macro draws about 9.9 mA at 1.25 times the power, divided among its stubs or pads. The rest of this share is held as margin, because the load is not even.
 
-Release run B of the run record "Sign-off 3" measured 0.61% on each rail at the workload power (7.3 mV), 0.76% at 1.25 times, below this budget because the Metal5 straps and the rails share the load between straps. Release run C of the run record "Sign-off 4", whose figures are those of the README, measured 0.58% on VDD and 0.61% on VSS, 0.72% and 0.76% at 1.25 times.
+Release run B of the run record "Sign-off 3" measured 0.61% on each rail at the workload power (7.3 mV), 0.76% at 1.25 times, below this budget because the Metal5 straps and the rails share the load between straps. Release run C of the run record "Sign-off 4", whose figures are those of release 1.1 in "Assabet-NCC releases", measured 0.58% on VDD and 0.61% on VSS, 0.72% and 0.76% at 1.25 times.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -968,3 +968,211 @@ Findings
 * The ring node's read path is sparse in spares. Three nets there are read 123 to 148 um from their drivers because no spare lies closer, and one of them ends at 0.95 ns against the bound of 1.0 ns. The next base layout should place one more group within 100 um of the ring node's address decode.
 * The NOR2 and NAND2 of a group serve OR trees. peak_out's count being 0 took 14 NOR2, a third of those within reach.
 * Synthesis merges logic that a later change needs apart, as entry 1's merge write shows. The rectification finds such nets, but each costs a further cone.
+
+Release 3.0
+-----------
+
+Release 3.0 is the block's 180 MHz grade. It is one new base layout that is signed off at 5.555 ns in func and bist at the slow corner, and on the same layout under the specification's 160 MHz limits. Its function is revision 2.1's (loss flag, ID 0x4E43_0102), folded into the sources. Everything else of the specification stays: the ports, pins and edges, the 20 macros, two lanes at 2,000 pixels per 1,000 cycles, scan shift at 25 MHz, the ring at 20 MHz, the uncertainties and derates, the port budgets in ns, both column-alignment rules, the clock gates, the memory BIST, the five taps a rail and the grid rules, now at the 180 MHz workload.
+
+Probe
+~~~~~
+
+Release 2.0's final layout was timed unchanged at 5.555 ns with sign-off's parasitics (``scripts/endpoint_slack.tcl`` on the layout of release run H, sign-off's own run with ``signoff/assabet_ncc_180.toml --only slack``, and ``scripts/timing_classes.py``). Sign-off's worst setup slack is -0.549 ns, and 523 endpoints fail in func, 510 in bist. The same layout at 6.25 ns has 543 func endpoints under 0.70 ns of slack, the margin that the shorter period takes away. Hold stays at +0.108 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Class
+     - 6.25 ns, under 0.70 ns
+     - worst
+     - 5.555 ns func, failing
+     - worst
+     - 5.555 ns bist, failing
+     - worst
+   * - macro read data
+     - 89
+     - +0.592
+     - 76
+     - -0.103
+     - 76
+     - -0.103
+   * - BIST bus into the macros
+     - 14
+     - +0.466
+     - 13
+     - -0.229
+     - 4
+     - -0.229
+   * - peak_tready into the peak store
+     - 52
+     - +0.468
+     - 51
+     - -0.227
+     - 51
+     - -0.227
+   * - pixel port into the input unit
+     - 13
+     - +0.483
+     - 13
+     - -0.212
+     - 13
+     - -0.212
+   * - row-start and valid controls of the row prefixes
+     - 98
+     - +0.396
+     - 95
+     - -0.299
+     - 91
+     - -0.299
+   * - normalizer
+     - 106
+     - +0.146
+     - 106
+     - -0.549
+     - 106
+     - -0.549
+   * - divider and subpixel fit
+     - 70
+     - +0.204
+     - 70
+     - -0.491
+     - 70
+     - -0.491
+   * - chord tree
+     - 54
+     - +0.195
+     - 54
+     - -0.500
+     - 54
+     - -0.500
+   * - row chords
+     - 29
+     - +0.298
+     - 28
+     - -0.397
+     - 28
+     - -0.397
+   * - column sums
+     - 16
+     - +0.403
+     - 15
+     - -0.292
+     - 15
+     - -0.292
+   * - peak decision
+     - 2
+     - +0.296
+     - 2
+     - -0.399
+     - 2
+     - -0.399
+   * - total
+     - 543
+     - 
+     - 523
+     - 
+     - 510
+     - 
+
+Every class but the macro read data comes down to the same cause at a shorter period: logic that release 2.0 left at one cycle with 0.1 to 0.6 ns to spare. The table below gives each class its cause and the fix that release 3.0 makes. The fixes add no pipeline stage. The front end has no cycle to give, because a pixel enters its prefix exactly three cycles after acceptance. In the back end a trial with two more normalizer stages and a divider stage took 900 more registers, and together with the front end's first fixes it placed 2,021,409 um2 of cells, against 1,886,838 um2 without any fix; at 66% that needs a die of about 5,080,000 um2, over the class. The fixes below take 212 registers and place 1,916,899 um2 at release 2.0's outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Class
+     - Cause
+     - Fix in release 3.0
+   * - macro read data
+     - 5.29 ns of clock to output (5.56 ns with the derate), 0.35 ns of setup and 0.19 ns of uncertainty need 6.10 ns; release 2.0's leads of 0.49 to 0.90 ns were sized for 6.25 ns
+     - each macro's clock leads its capture flops by 0.90 to 1.20 ns (at least 0.70), through a buffer at a tap of the tree and a repeater beside the macro where the tap is far, which keeps the macro's clock slew under 0.1 ns; synthesis and placement time the read path with that lead (the final tree gives 0.73 to 1.61 ns at clock slews of 0.05 to 0.09 ns)
+   * - BIST bus into the macros
+     - the controller's bus runs to all 20 wrappers, and the longer lead takes 0.4 ns more off the paths into the macros
+     - placement and repair at 5.555 ns; the register stage in each wrapper that release 2.0 did not build is not built either. A trial of it took 500 registers (30,500 um2 at synthesis), and no path of the routed layout needs it (run record "Release 3.0 layout")
+   * - peak_tready into the peak store
+     - after the 3.1 ns input delay, peak_tready chose the data of the three-entry queue at the port, 199 loads
+     - a register slice at the port: a port register and two skid entries (71 loads, every choice precomputed from registers)
+   * - pixel port into the input unit
+     - pix_tvalid gated the frame and row counters' carry chains
+     - the next frame number and row are counted ahead every cycle, so pix_tvalid only selects
+   * - row-start and valid controls
+     - synthesis merges the fifteen slices' equal copies, and one register drives every prefix across the die
+     - with the other fixes and the longer macro lead, the repair buffers the merged registers; no copy is kept
+   * - normalizer
+     - the bank's area-ratio mux sat before the s1 products, and the variance floor's before the blank compare
+     - each banked setting is selected one cycle before its stage (area ratio, variance floor); a bank is never written while a beat that names it is in flight, which cfg_core asserts and the new assertions check at each use
+   * - divider and subpixel fit
+     - the gain's bank mux before the m1 products, and a last remainder step with a compare of its own
+     - the gain is selected one cycle early; the last step takes the borrow of the same subtract as the others
+   * - chord tree
+     - the row enables were looked up by the bank of tag_step[5] in front of the masked adds
+     - the enables are looked up one edge early from tag_step[4]
+   * - row chords
+     - the three-bit half-width was decoded in front of the 64 chord multiplexer bits of each slice
+     - a one-hot select register, loaded with the prefix
+   * - column sums
+     - the first-row choice sat in front of the column adders
+     - the choice follows the adders
+   * - peak decision
+     - the threshold's bank mux in front of the peak compare
+     - the threshold is selected one cycle early in the score rows
+
+Budgets at 5.555 ns
+~~~~~~~~~~~~~~~~~~~
+
+The budgets of section "Budgets" are taken again at 5.555 ns, with the same 5% derates and 0.19 ns of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - SRAM read path
+     - Slow corner
+     - Worst of table
+   * - clock to read data, with the 5% derate
+     - 5.56 ns
+     - 5.85 ns
+   * - setup of the capture flop and setup uncertainty
+     - 0.54 ns
+     - 0.54 ns
+   * - slack in 5.555 ns with the macro on the common clock
+     - -0.55 ns
+     - -0.84 ns
+   * - slack with the macro clock 0.70 ns ahead of its capture flops
+     - +0.15 ns
+     - -0.14 ns
+   * - slack with the macro clock 0.90 ns ahead
+     - +0.35 ns
+     - +0.06 ns
+
+Every macro therefore needs more than 0.55 ns of clock lead, and the layout aims at 0.90 to 1.20 ns with 0.70 ns as the floor. The macro's clock slew must stay under about 0.1 ns, because the clock to output grows with it. The paths into the macros lose the same lead: an address or write-data flop on the later clock has 5.555 ns less the lead, the macro's setup and 0.19 ns, about 3.9 ns at a lead of 1.2 ns, which a flop next to the macro meets with a few gates. Hold into the macros gains the lead: the 1.03 ns of data hold at the slow corner falls to about 0.1 ns at a lead of 0.9 ns, so far fewer delay cells are needed than in release 2.0.
+
+On the west edge the 2.5 ns input delay leaves 2.87 ns of the cycle after the uncertainty, and on the east edge the 3.1 ns input delay of peak_tready leaves 2.27 ns for its input buffer, its fan-out and the port register's choice, which is why the peak port's register slice holds every other term in registers. The port budgets count from the mean clock arrival, so the clock insertion delay cancels. The row prefixes and box sums stay one-cycle recurrences at two pixels a cycle, and must close in 5.555 ns with placed wires.
+
+RTL freeze
+~~~~~~~~~~
+
+With the fixes above, placed timing at 5.555 ns at the slow corner, with the scan flops, the clock gates, the derates, the uncertainty and the macro lead that placement now models, has no failing endpoint: the flow's placement stage reads +0.35 ns at the final outline. The figure is an estimate. The routed layout's own class table, from sign-off's parasitics, is in run record "Release 3.0 layout". Synthesis counts 19,123 registers (18,911 before) and meets 5.555 ns by its own estimate with 0.10 ns to spare. Release 3.0's RTL froze at commit 923ccd1. Both column-alignment rules hold unchanged. A pixel still enters its prefix three cycles after acceptance, and a line-buffer pixel three cycles after its read address. A bench of its own measures both on the RTL and on the synthesized and final netlists (``make alignment-sim``), and fails on copies with a stage more.
+
+Outline
+~~~~~~~
+
+The outline is sized by the rule of section "Floorplan". At the freeze the placed standard cells with the spares took 1,916,899 um2 at release 2.0's outline, so at 66% of the core outside the macros they need 2,904,392 um2, and with the macros' 1,925,333 um2 the core is 4,829,725 um2. The core keeps release 2.0's width of 2,526.72 um and takes the area in its height, 1,912.68 um on the grid of two rows (4,832,807 um2, aspect 0.757, the placed cells at 65.9%). At the 4:3 width of 2,535.36 um the straps moved against the macros, and the via stacks of one strap under the north bar came out one cut wide, which the router's checker flagged. The die is 2,554.56 x 1,927.80 um (4,924,681 um2), within the class of 5,000,000 um2. The west and east pins keep release 2.0's order on their edges, and the south pins keep their places. The north taps move up by 15.12 um with the core's top edge, the south taps stay, and every tap keeps its x position.
+
+Rows stop 14 um short of each macro's west and east edges, 4 um more than the halo above and below. Nets between the bands of cells above and below a macro run past it there, and at 10 um the global route kept one gcell beside CS3 one track over in every trial. The rails' via stacks are also taken out of the blocked macro corners, where they fed no cell.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision 2.1 ran short of buffers, and three nets near the ring node's address decode were read 123 to 148 um from their drivers. Each of the 81 groups now holds two BUF2, and one group stands at the centre of the ring node's address registers, four rows above them. Each group's tie cells stand one row above the middle of the inputs they tie, where at the end of the row their nets had spanned the group. ``make eco-check`` runs the metal-only ECO stage on release 3.0's layout with a check change (a FULL bit in the end-of-frame record and ID 0x4E43_0301) and all its self-tests.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 2.0's pitches, widths and taps. The workload's power rises with the clock, by about an eighth, and the grid is judged at the 180 MHz workload: sign-off's static drop under the 180 MHz configuration and the project's current-density check at 1.25 times that power. Release 2.0's worst layer, Metal4 under the north VSS bar, stood at 77.7% of the allowance at 160 MHz, which scales to about 87% at 180 MHz.
+
+Goals
+~~~~~
+
+The project's configuration judges release 3.0 by the die class of at most 5,000,000 um2 and a cell area of at most 2,040,000 um2 (release 2.0's 1,958,157 um2 and 4%, for the longer macro leads' repeaters, the tighter repair and the registers of the fixes). The 180 MHz configuration adds the workload's power at 180 MHz, at most 515 mW: release 2.0's 443.5 mW scaled to 180 MHz is 499 mW, and the goal leaves 16 mW for the added cells. Under the 160 MHz configuration the workload runs at 6.25 ns, so its power is not held to this goal.
