@@ -3,6 +3,20 @@ Assabet-NCC integration notes
 
 Assabet-NCC is delivered as one hard block in IHP SG13G2 that sits behind the chip's frame buffer. Pixels come in on the west edge from the adjacent neighbour, peak records leave on the east edge, and the register ring, test, clock and reset ports are on the south edge. The block's behaviour is specified in "Assabet-NCC interface" and its construction in "Assabet-NCC plan". These notes give what you need to place, supply, time and test it in the chip.
 
+Changes in release 3.0
+----------------------
+
+Release 3.0 is the block's 180 MHz grade. It replaces release 2.0 and revision 2.1 in the chip, and one layout serves both grades: it is signed off with core_clk at 5.555 ns (180 MHz) and under the 160 MHz limits at 6.25 ns. Its function is revision 2.1's, so the end-of-frame record has the LOSS bit and ID reads 0x4E43_0102. For the chip, the following changed:
+
+* The die is 15.12 um taller (2,554.56 x 1,927.80 um against 2,554.56 x 1,912.68 um, 4,924,681 um2). The core runs from 13.92 um to 2,540.64 um in x and from 7.56 um to 1,920.24 um in y.
+* The north taps stand 15.12 um higher (VDD at y = 1,904.80 um, VSS at 1,856.80 um) at the same x positions, and the south taps are unchanged (section "Supply taps").
+* The pins keep their edges and their order along each edge. The west pins stand 0.84 um apart as before, 2.94 to 12.18 um higher than in release 2.0 (944.90 to 983.54 um). The east pins stand 3.36 um apart again, between 1,033.94 and 1,437.14 um, because the gap in the east macro column is taller. The south pins are unchanged.
+* The workload's power at 180 MHz is about an eighth above release 2.0's, and the tap currents rise with it ("Assabet-NCC power hand-off" gives both grades).
+* The integration constraints come in two sets: views/assabet_ncc_func.sdc, _shift.sdc and _bist.sdc for the 180 MHz grade, and views/assabet_ncc_160_func.sdc, _160_shift.sdc and _160_bist.sdc for the 160 MHz limits. The Liberty models and the LEF abstract serve both.
+* The scan chains are 16, of 1,180 to 1,195 flops, and the chain list is rebuilt from the new layout.
+
+Unchanged are the ports, the port budgets in ns (west 2.5, east 3.1, south 20), the drivers and loads, the latency of both streams, the AXI4-Stream behaviour of both ports, the clocks and resets, the supply nets and layers with five taps a rail, the memory BIST and the register map. The peak port now has a register slice behind peak_tready ("Assabet-NCC interface", section "Records"), with the same latency and protocol, and peak_tlast is 0 while peak_tvalid is low. The 81 groups of spare cells have no port. As in release 2.0, the block is delivered without metal fill.
+
 Changes in release 2.0
 ----------------------
 
@@ -31,7 +45,7 @@ The block is delivered without metal fill, and the kit's density rules and extra
 Outline and pins
 ----------------
 
-The die of release 2.0 is 2,554.56 x 1,912.68 um (4,886,056 um2, an aspect ratio of 1.336). The core runs from 13.92 um to 2,540.64 um in x and from 7.56 um to 1,905.12 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
+The die of release 3.0 is 2,554.56 x 1,927.80 um (4,924,681 um2, an aspect ratio of 1.325). The core runs from 13.92 um to 2,540.64 um in x and from 7.56 um to 1,920.24 um in y, so the die is the core with a pin margin of 13.92 um at the east and west edges and 7.56 um at the north and south edges. The block routes its signals on Metal2 to Metal5 and uses Metal1 to TopMetal1 for its power grid, so you must not route on Metal1 to TopMetal1 over the block. TopMetal2 belongs to the chip and is free over the block.
 
 .. list-table::
    :header-rows: 1
@@ -76,11 +90,11 @@ VDD and VSS each enter the block through five taps on TopMetal1, three on the no
    * - VDD
      - north
      - 425.76, 1,277.28 and 2,128.80
-     - 1,867.68 to 1,911.68
+     - 1,882.80 to 1,926.80
    * - VSS
      - north
      - 425.76, 1,277.28 and 2,128.80
-     - 1,819.68 to 1,863.68
+     - 1,834.80 to 1,878.80
    * - VDD
      - south
      - 638.88 and 1,916.16
@@ -148,21 +162,21 @@ The block's constraints assume the following drivers and loads at its ports. You
 Clocks and resets
 -----------------
 
-core_clk runs at 160 MHz in function and memory BIST, and at 25 MHz in scan shift. ring_clk runs at 20 MHz and is asynchronous to core_clk, so no phase relation between them is needed. Both resets (core_rst_n and ring_rst_n) are active low. They may be asserted and released asynchronously, in either order, because the block synchronizes each release itself. Each reset must stay low for at least 4 ring_clk and 8 core_clk cycles (200 ns at the specified clocks), and both clocks must run while it is low, so that the other domain sees it and both ends of each crossing are cleared.
+core_clk runs at 180 MHz (5.555 ns) in function and memory BIST in the 180 MHz grade, or at 160 MHz (6.25 ns) under the 160 MHz limits, and at 25 MHz in scan shift. ring_clk runs at 20 MHz and is asynchronous to core_clk, so no phase relation between them is needed. Both resets (core_rst_n and ring_rst_n) are active low. They may be asserted and released asynchronously, in either order, because the block synchronizes each release itself. Each reset must stay low for at least 4 ring_clk and 8 core_clk cycles (200 ns at the specified clocks), and both clocks must run while it is low, so that the other domain sees it and both ends of each crossing are cleared.
 
 After core_rst_n rises, the core loads the committed configuration from the ring domain, and pix_tready rises at most 12 core_clk and 6 ring_clk cycles later if ring_rst_n is high. After ring_rst_n rises, the first ring byte may be sampled at the fourth rising edge of ring_clk.
 
 Scan and BIST
 -------------
 
-Scan uses 16 chains of 1,178 to 1,181 flops, from scan_in[n] to scan_out[n]. Set test_mode to 1 and run core_clk at 25 MHz. In test mode the ring domain runs on core_clk, every clock gate is open and both resets act directly from their pins. scan_en selects shift (1) or capture (0). The chain list, with the order of the flops from scan_in to scan_out and the inversions, is a hand-off file. test_mode must be held at 0 in function and BIST.
+Scan uses 16 chains of 1,180 to 1,195 flops, from scan_in[n] to scan_out[n]. Set test_mode to 1 and run core_clk at 25 MHz. In test mode the ring domain runs on core_clk, every clock gate is open and both resets act directly from their pins. scan_en selects shift (1) or capture (0). The chain list, with the order of the flops from scan_in to scan_out and the inversions, is a hand-off file. test_mode must be held at 0 in function and BIST.
 
 Memory BIST tests both ports of all 20 SRAMs with March C- and solid and checkerboard data. You start it through the ring registers with BIST_START while no frame is in progress, and it takes at most 4,000 core_clk cycles. STATUS then shows BIST_DONE and BIST_FAIL, and BIST_FAIL_MAP has one bit for each macro whose read data ever differed. The register map and the rules for a start that meets a frame are in "Assabet-NCC interface", section "Memory BIST".
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout into build/handoff/. The LEF abstract, the Liberty models and the integration constraints of release 2.0 are also committed in views/, and sign-off checks that they equal the ones that it rebuilds. The views of release 1.1 and revision 1.2 are those of commit 5c295f9.
+``make handoff`` builds every view from the final layout into build/handoff/. The LEF abstract, the Liberty models and the integration constraints of release 3.0 are also committed in views/, and sign-off checks that they equal the ones that it rebuilds. The views of release 1.1 and revision 1.2 are those of commit 5c295f9.
 
 .. list-table::
    :header-rows: 1
