@@ -1,7 +1,7 @@
 Assabet-NCC interface
 =====================
 
-Assabet-NCC takes frames of 12-bit pixels on an AXI4-Stream port, scores every position of the frame by the normalized correlation of a disk template with its 15 x 15 surroundings, and sends the local maxima that pass a threshold as 64-bit peak records on a second AXI4-Stream port. Software configures it over a daisy-chained register ring. This document specifies what is seen at the ports and in the registers, exactly enough to verify the block from it. It covers release 1.1, revision 1.2, release 2.0 and revision 2.1. Revision 1.2 changes the threshold rule of section "Peaks" and the value of the ID register, release 2.0 has revision 1.2's function, and revision 2.1 adds the LOSS bit of the end-of-frame record (section "Records") and changes the ID register again.
+Assabet-NCC takes frames of 12-bit pixels on an AXI4-Stream port, scores every position of the frame by the normalized correlation of a disk template with its 15 x 15 surroundings, and sends the local maxima that pass a threshold as 64-bit peak records on a second AXI4-Stream port. Software configures it over a daisy-chained register ring. This document specifies what is seen at the ports and in the registers, exactly enough to verify the block from it. It covers release 1.1, revision 1.2, release 2.0, revision 2.1 and release 3.0. Revision 1.2 changes the threshold rule of section "Peaks" and the value of the ID register, release 2.0 has revision 1.2's function, and revision 2.1 adds the LOSS bit of the end-of-frame record (section "Records") and changes the ID register again. Release 3.0, the 180 MHz grade, has revision 2.1's function and ID, with a register slice at the peak port (section "Records").
 
 Ports
 -----
