@@ -31,7 +31,7 @@ Each trial placed the RTL at 5.555 ns with ideal clocks and the macro lead model
      - 18,911
      - 1,886,838
      - routed and signed off at +0.105 ns setup, +0.106 ns hold (sign-off slack only); placed worst -0.32 ns on the pixel port
-   * - front-end fixes with every equal register kept, two more normalizer stages and one more divider stage
+   * - the first front-end fixes (one-hot selects for each lane and end), two more normalizer stages and one more divider stage
      - 20,488
      - 2,021,409
      - placed worst +0.34 ns; the area needs a die of about 5,080,000 um2 at 66%

@@ -65,3 +65,8 @@ eco_2,nearest spares without buffers (stage; trial; worst rerouted slew 2.23 ns)
 eco_2,fanout and inverter-pair buffers (stage; worst rerouted slew 0.95 ns),0.114,0.000,0.089,0,0,1958157
 eco_2,revision sign-off before the fanout fix: SIGNOFF FAIL on electrical (fanout 9) and record,0.146,0.000,0.108,0,0,1958157
 eco_2,release run H: SIGNOFF PASS --release for release 2.0 and revision 2.1 (commit 951f61d),0.146,0.000,0.108,0,0,1958157
+release_3_layout,probe: release 2.0's final layout timed at 5.555 ns by sign-off (func and bist; 523 and 510 failing endpoints),-0.549,,0.108,0,0,1958157
+release_3_layout,release 2.0's RTL with macro leads of 0.9 to 1.6 ns and repeaters at 5.555 ns (sign-off slack only),0.105,0.000,0.106,0,0,1973800
+release_3_layout,first front-end fixes with two more normalizer stages and one more divider stage (placement only),0.343,0.000,,,,2021409
+release_3_layout,frozen RTL at release 2.0's width with rows 10 um from the macros' sides (flow ECO; one gcell beside CS3 over),0.076,0.000,0.111,1,0,2000438
+release_3_layout,commit 9031e52: frozen RTL at the new outline with rows 14 um from the macros' sides (flow ECO),0.092,0.000,0.112,0,0,1996646
