@@ -3,11 +3,11 @@
 ECO_CHECK_DIR := $(BUILD)/eco_check
 ECO_CHECK_PATCHES := eco/check/rtl.patch
 
-# The check change (eco/check/rtl.patch: a FULL bit in the end-of-frame
-# record and ID 0x4E43_0301) runs through the functional ECO stage in
-# metal-only mode, in a build folder of its own, on this checkout's final
-# layout. No configuration signs it off; the stage's own checks and
-# self-tests judge it.
+# The check change (eco/check/rtl.patch: LOSS set also on a frame that
+# ends with an error flag, and ID 0x4E43_0301) runs through the functional
+# ECO stage in metal-only mode, in a build folder of its own, on this
+# checkout's final layout. No configuration signs it off; the stage's own
+# checks and self-tests judge it.
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory FUNCTIONAL_ECO_MODE=metal FUNCTIONAL_ECO_DIR=$(ECO_CHECK_DIR) \
     FUNCTIONAL_ECO_PATCHES="$(ECO_CHECK_PATCHES)" FUNCTIONAL_ECO_RUNS= FUNCTIONAL_ECO_PREFIX=ecochk_ \
     FUNCTIONAL_ECO_BASE_DIGEST=eco/check/base.sha256

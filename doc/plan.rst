@@ -1165,7 +1165,7 @@ Rows stop 14 um short of each macro's west and east edges, 4 um more than the ha
 Spare cells
 ~~~~~~~~~~~
 
-Revision 2.1 ran short of buffers, and three nets near the ring node's address decode were read 123 to 148 um from their drivers. Each of the 81 groups now holds two BUF2, and one group stands at the centre of the ring node's address registers, four rows above them. Each group's tie cells stand one row above the middle of the inputs they tie, where at the end of the row their nets had spanned the group. ``make eco-check`` runs the metal-only ECO stage on release 3.0's layout with a check change (a FULL bit in the end-of-frame record and ID 0x4E43_0301) and all its self-tests.
+Revision 2.1 ran short of buffers, and three nets near the ring node's address decode were read 123 to 148 um from their drivers. Each of the 81 groups now holds two BUF2, and one group stands at the centre of the ring node's address registers, four rows above them. Each group's tie cells stand one row above the middle of the inputs they tie, where at the end of the row their nets had spanned the group. ``make eco-check`` runs the metal-only ECO stage on release 3.0's layout with a check change (LOSS set also on a frame that ends with an error flag, and ID 0x4E43_0301) and all its self-tests. A first check change, a FULL bit for a saturated count of entered peaks, needed 19 A21OI near the peak store where the groups within reach hold 9, and the stage stopped on it, as it must.
 
 Power grid
 ~~~~~~~~~~

@@ -1,19 +1,20 @@
 --- a/rtl/peak_out.sv
 +++ b/rtl/peak_out.sv
-@@ -133,12 +133,13 @@
+@@ -132,13 +132,14 @@
+   assign merged_flags   = newest_flags | p0_flags;
  
    // Bit 2 of an end-of-frame record, LOSS, is set when the record counts
-   // dropped peaks or stands for more than one frame. A merged record
+-  // dropped peaks or stands for more than one frame. A merged record
 -  // stands for at least two frames, so its LOSS is always set.
-+  // stands for at least two frames, so its LOSS is always set. Bit 3, FULL,
-+  // is set when the count of entered peaks has saturated.
++  // dropped peaks, stands for more than one frame or ends a frame with an
++  // error flag. A merged record stands for at least two frames, so its
++  // LOSS is always set.
    always_comb begin
      if (merge) begin
--      record = {p0_frame, merged_entered, merged_dropped, merged_frames, 5'd0, 1'b1, merged_flags};
-+      record = {p0_frame, merged_entered, merged_dropped, merged_frames, 4'd0, &merged_entered, 1'b1, merged_flags};
+       record = {p0_frame, merged_entered, merged_dropped, merged_frames, 5'd0, 1'b1, merged_flags};
      end else if (p0_end_of_frame) begin
 -      record = {p0_frame, entered, dropped, 8'd1, 5'd0, dropped != 16'd0, p0_flags};
-+      record = {p0_frame, entered, dropped, 8'd1, 4'd0, &entered, dropped != 16'd0, p0_flags};
++      record = {p0_frame, entered, dropped, 8'd1, 5'd0, dropped != 16'd0 || p0_flags != 2'd0, p0_flags};
      end else begin
        record = {p0_frame, p0_x_position, p0_y_position, p0_score};
      end
