@@ -1165,7 +1165,7 @@ Rows stop 14 um short of each macro's west and east edges, 4 um more than the ha
 Spare cells
 ~~~~~~~~~~~
 
-Revision 2.1 ran short of buffers, and three nets near the ring node's address decode were read 123 to 148 um from their drivers. Each of the 81 groups now holds two BUF2, and one group stands at the centre of the ring node's address registers, four rows above them. Each group's tie cells stand one row above the middle of the inputs they tie, where at the end of the row their nets had spanned the group. ``make eco-check`` runs the metal-only ECO stage on release 3.0's layout with a check change (LOSS set also on a frame that ends with an error flag, and ID 0x4E43_0301) and all its self-tests. A first check change, a FULL bit for a saturated count of entered peaks, needed 19 A21OI near the peak store where the groups within reach hold 9, and the stage stopped on it, as it must.
+Revision 2.1 ran short of buffers, and three nets near the ring node's address decode were read 123 to 148 um from their drivers. Each of the 81 groups now holds two BUF2, and one group stands at the centre of the ring node's address registers, four rows above them. Each group's tie cells stand one row above the middle of the inputs they tie, where at the end of the row their nets had spanned the group. ``make eco-check`` runs the metal-only ECO stage on release 3.0's layout with a check change (LOSS set also on a frame that ends with an error flag, and ID 0x4E43_0301) and all its self-tests. A first check change, a FULL bit for a saturated count of entered peaks, needed 19 A21OI near the peak store where the groups within reach hold 9, and the stage stopped on it, as it must. The change that replaced it binds 68 spares (4 rectified nets) and routes 131 nets again, with no cell added, removed, moved or resized (``make eco-check`` on this layout).
 
 The merge map is rebuilt from release 3.0's synthesis (views/assabet_ncc_merge_map.tsv). It counts 64 register bits as constant where synthesis's note FLOW-050 counts 56. The 8 more are the pad nibbles of u_row0.word (bits 15 to 12 and 31 to 28), which the RTL itself assigns the constant 0, so synthesis never finds them constant. The other 56 are bits that logic makes constant, such as bit 1 of each square and the leading quotient bits of the subpixel fit. The note gives only its count and one example, so the two lists were compared by count, not name by name.
 
