@@ -3,19 +3,36 @@ assabet_ncc,bench_cycles,49152
 assabet_ncc,bench_pixels_per_kcycle,2000
 assabet_ncc,bench_stream_end_ns,311894
 assabet_ncc,bench_stream_start_ns,4700
-assabet_ncc,cell_area_um2,1.95816e+06
-assabet_ncc,core_area_um2,4.7946e+06
-assabet_ncc,die_area_um2,4.88606e+06
-assabet_ncc,excepted_endpoints,4420
+assabet_ncc,cell_area_um2,1.99665e+06
+assabet_ncc,core_area_um2,4.83281e+06
+assabet_ncc,die_area_um2,4.92468e+06
+assabet_ncc,excepted_endpoints,4466
 assabet_ncc,exceptions,9
-assabet_ncc,hold_slack_ns,0.108387
+assabet_ncc,hold_slack_ns,0.107671
 assabet_ncc,max_delays_ns,6.25
 assabet_ncc,period_ns,6.25
-assabet_ncc,power_mw,443.54
-assabet_ncc,setup_slack_ns,0.146098
-assabet_ncc,synth_cells,82403
-assabet_ncc,timed_endpoints,119987
-assabet_ncc,wire_length_um,5.25948e+06
+assabet_ncc,power_mw,445.768
+assabet_ncc,setup_slack_ns,0.808273
+assabet_ncc,synth_cells,84280
+assabet_ncc,timed_endpoints,121340
+assabet_ncc,wire_length_um,5.38343e+06
+assabet_ncc_180,bench_cycles,49152
+assabet_ncc_180,bench_pixels_per_kcycle,2000
+assabet_ncc_180,bench_stream_end_ns,311894
+assabet_ncc_180,bench_stream_start_ns,4700
+assabet_ncc_180,cell_area_um2,1.99665e+06
+assabet_ncc_180,core_area_um2,4.83281e+06
+assabet_ncc_180,die_area_um2,4.92468e+06
+assabet_ncc_180,excepted_endpoints,4466
+assabet_ncc_180,exceptions,9
+assabet_ncc_180,hold_slack_ns,0.107671
+assabet_ncc_180,max_delays_ns,5.555
+assabet_ncc_180,period_ns,5.555
+assabet_ncc_180,power_mw,500.197
+assabet_ncc_180,setup_slack_ns,0.113273
+assabet_ncc_180,synth_cells,84280
+assabet_ncc_180,timed_endpoints,121340
+assabet_ncc_180,wire_length_um,5.38343e+06
 assabet_ncc_r12,bench_cycles,49152
 assabet_ncc_r12,bench_pixels_per_kcycle,2000
 assabet_ncc_r12,bench_stream_end_ns,311894
