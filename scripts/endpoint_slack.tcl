@@ -15,11 +15,14 @@ foreach lib $corner_libs(slow) {
     read_liberty $lib
 }
 read_def $::env(LAYOUT_DEF)
+# Read the parasitics before the constraints: the port budgets take their
+# reference pin from the mean clock arrival when the constraints are read.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : 1}]
-read_sdc $::env(SDC_FILE)
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
+    read_sdc $::env(SDC_FILE)
 } else {
+    read_sdc $::env(SDC_FILE)
     source $rc_script
     estimate_parasitics -placement
 }
