@@ -553,7 +553,7 @@ The plan's section "Revision 2.1 ECO" was reviewed against the requirements alon
 Release 3.0
 -----------
 
-The plan's section "Release 3.0" was reviewed against the requirements alone, by a reviewer who did not see the scripts, the layouts or the reports. Findings R30-1 to R30-13 and their answers are below. Where a finding is answered by a run, the run is named; release run I is the run that signed off release 3.0 under both configurations from a clean checkout.
+The plan's section "Release 3.0" was reviewed against the requirements alone, by a reviewer who did not see the scripts, the layouts or the reports. Findings R30-1 to R30-13 and their answers are below. Where a finding is answered by a run, the run is named; release run J is the run that signed off release 3.0 under both configurations from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +568,7 @@ The plan's section "Release 3.0" was reviewed against the requirements alone, by
      - The 0.70 ns floor of the macro lead leaves about 0.10 ns once release 2.0's gap between model and layout is counted, and the worst of the table needs 0.84 ns.
      - high
      - Sign-off times every read path with its own lead, clock slew and derate at every corner, so the model only sizes the target. The final tree gives leads of 0.73 to 1.61 ns and clock slews of 0.047 to 0.085 ns at the macros (the flow's report cts/macro_clocks.rpt), and sign-off's slack check passes in func and bist at 5.555 ns.
-     - sign-off slack and clocks under signoff/assabet_ncc_180.toml (release run I)
+     - sign-off slack and clocks under signoff/assabet_ncc_180.toml (release run J)
    * - R30-2
      - The macro's minimum cycle and pulse width at 5.555 ns are not checked.
      - high
@@ -578,7 +578,7 @@ The plan's section "Release 3.0" was reviewed against the requirements alone, by
      - Paths into the macros lose up to 0.71 ns of lead, the BIST bus class would start at -0.63 to -0.94 ns, and the write-back paths are not charged.
      - high
      - Every macro input is a timed endpoint in func and bist, so sign-off charges each path its own macro's lead. The routed layout was timed before the wrapper stage was dropped: the trial of release 2.0's RTL with the new leads signed off at +0.105 ns of setup, and the final layout passes sign-off's slack check in both modes.
-     - sign-off slack in func and bist (release run I); run record "Release 3.0 layout"
+     - sign-off slack in func and bist (release run J); run record "Release 3.0 layout"
    * - R30-4
      - The wrapper stage's 500 registers (30,500 um2) would fit the cell-area goal and the die class, so area alone does not refuse it.
      - medium
@@ -588,12 +588,12 @@ The plan's section "Release 3.0" was reviewed against the requirements alone, by
      - Timing at the freeze rests on placement's estimate.
      - high
      - The frozen RTL was routed and signed off. The plan calls the placement figure an estimate and points to the routed results.
-     - sign-off slack (release run I); run record "Release 3.0 layout"
+     - sign-off slack (release run J); run record "Release 3.0 layout"
    * - R30-6
      - The row-start controls and the one-cycle loops have no fix and no budget of their own.
      - high
      - The controls are left to repair, and the loops to the layout; both are timed endpoints at 5.555 ns in sign-off. Keeping one control register a slice was tried only as part of a global keep of every equal register, which cost area; no per-slice trial was made.
-     - sign-off slack (release run I). Open: no trial with one kept control register a slice
+     - sign-off slack (release run J). Open: no trial with one kept control register a slice
    * - R30-7
      - The port budgets hold only if the delays count from the mean clock arrival.
      - medium
@@ -608,7 +608,7 @@ The plan's section "Release 3.0" was reviewed against the requirements alone, by
      - Hold out of the macros and in scan shift at the fast corner is not assessed.
      - high
      - Sign-off times hold at the fast corner in func, bist and shift, paths out of the macros included. The alignment bench runs without delays, so a hold miss would show in the hold check, not in that bench.
-     - sign-off slack, hold items at the fast corner (release run I)
+     - sign-off slack, hold items at the fast corner (release run J)
    * - R30-10
      - The core is 8,018 um2 short of the 66% rule.
      - medium
@@ -618,7 +618,7 @@ The plan's section "Release 3.0" was reviewed against the requirements alone, by
      - The current-density margin depends on the basis of the 77.7% figure.
      - high
      - 77.7% was measured at 1.25 times the 160 MHz workload power. The project's check is run on release 3.0's layout at 1.25 times the 180 MHz workload power measured by sign-off, with each tap's current.
-     - ``make power-grid`` on the 180 MHz sign-off run (release run I); "Assabet-NCC power hand-off"
+     - ``make power-grid`` on the 180 MHz sign-off run (release run J); "Assabet-NCC power hand-off"
    * - R30-12
      - The static drop is not judged at 1.25 times the 180 MHz power.
      - high
@@ -628,4 +628,4 @@ The plan's section "Release 3.0" was reviewed against the requirements alone, by
      - The 160 MHz configuration would fail on a frozen outline target.
      - medium
      - The 160 MHz limits hold the die class of 5,000,000 um2, not release 2.0's outline, and the project's configuration sets release 3.0's cell-area and die goals; the power goal at 180 MHz is judged in the 180 MHz configuration. Both configurations judge the same layout in the same release run.
-     - release run I, both configurations
+     - release run J, both configurations

@@ -70,3 +70,5 @@ release_3_layout,release 2.0's RTL with macro leads of 0.9 to 1.6 ns and repeate
 release_3_layout,first front-end fixes with two more normalizer stages and one more divider stage (placement only),0.343,0.000,,,,2021409
 release_3_layout,frozen RTL at release 2.0's width with rows 10 um from the macros' sides (flow ECO; one gcell beside CS3 over),0.076,0.000,0.111,1,0,2000438
 release_3_layout,commit 9031e52: frozen RTL at the new outline with rows 14 um from the macros' sides (flow ECO),0.092,0.000,0.112,0,0,1996646
+signoff_7,release run J: SIGNOFF PASS --release under the 160 MHz limits (commit 1ce6970),0.808,0.000,0.108,0,0,1996646
+signoff_7,release run J: SIGNOFF PASS --release under the 180 MHz grade (commit 1ce6970),0.113,0.000,0.108,0,0,1996646
