@@ -1172,7 +1172,7 @@ The merge map is rebuilt from release 3.0's synthesis (views/assabet_ncc_merge_m
 Power grid
 ~~~~~~~~~~
 
-The grid keeps release 2.0's pitches, widths and taps. The workload's power rises with the clock, by about an eighth, and the grid is judged at the 180 MHz workload: sign-off's static drop under the 180 MHz configuration and the project's current-density check at 1.25 times that power. Release 2.0's worst layer, Metal4 under the north VSS bar, stood at 77.7% of the allowance at 160 MHz, which scales to about 87% at 180 MHz.
+The grid keeps release 2.0's pitches, widths and taps. The workload's power rises with the clock, by about an eighth, and the grid is judged at the 180 MHz workload: sign-off's static drop under the 180 MHz configuration and the project's current-density check at 1.25 times that power. Release 2.0's worst layer, Metal4 under the north VSS bar, stood at 77.7% of the allowance at 160 MHz, which scales to about 87% at 180 MHz. Release run J measured 500.2 mW at the 180 MHz workload and a static drop of 0.73% on VDD (0.91% at 1.25 times), and at 1.25 times that power Metal4 stands at 87.2% of the allowance, TopMetal1 at 80.4% and the tap landings at 79.6%, so no layer passes the allowance and the grid is unchanged (``make power-grid`` on the 180 MHz run; run record "Sign-off 7").
 
 Goals
 ~~~~~
