@@ -2,7 +2,7 @@
 
 Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-STEM detector processor, built as one flat block in IHP SG13G2. Frames of 12-bit pixels arrive two a cycle on an AXI4-Stream port. Fifteen line buffers hold the window rows, and a masked adder tree forms the disk sum at every position from running row prefixes. Column sums give the mean and energy of the 15 x 15 box, a pipelined divider forms the normalized score without a square root, and 3 x 3 suppression with a threshold and a subpixel fit turns the local maxima into 64-bit peak records on a second AXI4-Stream port. Configuration comes over a daisy-chained register ring.
 
-The block holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains, a memory BIST of all 20 macros and groups of spare cells for metal-only changes. Release 3.0 is a 180 MHz grade (core_clk 5.555 ns), and its one layout is signed off both at 180 MHz and under the 160 MHz limits of release 2.0 (6.25 ns), at the slow corner. The sources hold the function of revision 2.1, folded in. Earlier releases are described in "Assabet-NCC releases".
+The block holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains, a memory BIST of all 20 macros and groups of spare cells for metal-only changes. Release 3.0 is a 180 MHz grade (core_clk 5.555 ns), and its one layout is signed off both at 180 MHz and under the specification's 160 MHz limits (6.25 ns), at the slow corner. The sources hold the function of revision 2.1, folded in. Earlier releases are described in "Assabet-NCC releases".
 
 ![Routed layout](doc/layout.png)
 
@@ -10,7 +10,7 @@ The picture shows release 3.0's routed layout and is made by `make readme-pictur
 
 ## Targets and results
 
-One layout is judged by two sign-off configurations: signoff/assabet_ncc_180.toml at 5.555 ns and signoff/assabet_ncc.toml under the 160 MHz limits at 6.25 ns. The core clock has 0.19 ns of setup uncertainty in both, and the slow corner is 1.08 V and 125 C. Every figure below comes from one release run, release run J, on a clean checkout of commit 1ce6970. Slack is the worst of func and bist at the corner named.
+One layout is judged by two sign-off configurations: signoff/assabet_ncc_180.toml at 5.555 ns and signoff/assabet_ncc.toml under the 160 MHz limits at 6.25 ns. The core clock has 0.19 ns of setup uncertainty in both, and the slow corner is 1.08 V and 125 C. Every figure below comes from one release run, release run J, on a clean checkout of commit 1ce6970, but the spare-cell row, which `scripts/spare_reach.py` gave on the same final DEF (SHA-256 571697e0...) in the working tree. Slack is the worst of func and bist at the corner named.
 
 | Target | 180 MHz grade | 160 MHz limits | Source |
 |---|---|---|---|
