@@ -38,7 +38,7 @@ Every release of Assabet-NCC is a layout of the block that a whole sign-off run 
      - A (6ec1bae), SIGNOFF PASS with the project's current-density check failed; B (63dd483), SIGNOFF PASS
      - 63dd483
 
-Release 2.0 and revision 2.1 stay buildable and signed off from a clean checkout of commit 5e090f6. Run ``git checkout 5e090f6`` and then ``make signoff SIGNOFF_FLAGS=--release``, which rebuilds and signs off both, as release run H did. Release 1.1 and revision 1.2 are rebuilt in the same way from commit 5c295f9, as release run D did. The locked testbench and cases were later replaced by revision 1.2's and then by revision 2.1's, each folded into the sources, so they no longer match the testbench of commit 5c295f9. Commit 5e090f6 holds revision 2.1's testbench as a patch and release 2.0's in tb/, and the locked limits now include the 180 MHz grade's file, which that commit does not carry. The lock check of either run therefore fails when the checkout stands beside the current locked files, and passes only beside the locked files of its time; no run of either commit was made beside today's.
+Release 2.0 and revision 2.1 stay buildable and signed off from a clean checkout of commit 5e090f6. Run ``git checkout 5e090f6`` and then ``make signoff SIGNOFF_FLAGS=--release``, which rebuilds and signs off both, as release run H did. Release 1.1 and revision 1.2 are rebuilt in the same way from commit 5c295f9, as release run D did. The locked testbench and cases were later replaced by revision 1.2's and then by revision 2.1's, each folded into the sources, so they no longer match the testbench of commit 5c295f9. Commit 5e090f6 holds revision 2.1's testbench as a patch and release 2.0's in tb/, and the locked limits now include the 180 MHz grade's file, which that commit does not carry. Both commits therefore differ from the current locked files in those files, so their lock check is expected to fail beside them; no run of either commit was made beside today's locked files.
 
 Revision 2.1
 ------------
