@@ -38,7 +38,7 @@ One layout is judged by two sign-off configurations: signoff/assabet_ncc_180.tom
 
 ## Status
 
-Closed: release 3.0 is signed off by release run J at commit 1ce6970, with SIGNOFF PASS under the 180 MHz grade and under the 160 MHz limits (31 checks passed in each; frozen, levels and faults not applicable), and its three goals met. The project's own checks passed on the same layout in that run, each with its self-test: the column-alignment bench, the core reset in the middle of a merge, the metal-only ECO check on this layout, scan shift, the memory fault run, the reset check, the equivalence proof, the merge map, the hand-off views and the power-grid checks at both grades. CI: a clean clone of commit 1ce6970 passed `.ci/run` with an empty environment in 25 minutes, beside release run J. Release 2.0 and revision 2.1 stay signed off and can be rebuilt from commit 5e090f6, as "Assabet-NCC releases" describes.
+Closed: release 3.0 is signed off by release run J at commit 1ce6970, with SIGNOFF PASS under the 180 MHz grade and under the 160 MHz limits (31 checks passed in each; frozen, levels and faults not applicable), and its three goals met. The project's own checks passed on the same layout in that run, each with its self-test: the column-alignment bench, the core reset in the middle of a merge, the metal-only ECO check on this layout, scan shift, the memory fault run, the reset check, the equivalence proof, the merge map, the hand-off views and the power-grid checks at both grades. CI: a clean clone of commit 1ce6970 passed `.ci/run` with an empty environment in 25 minutes, beside release run J, and one of commit a255095 in 22 minutes alone on the machine; the later commits change documents only. Release 2.0 and revision 2.1 stay signed off and can be rebuilt from commit 5e090f6, as "Assabet-NCC releases" describes.
 
 Open, none of them a sign-off check:
 
