@@ -28,7 +28,11 @@ if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES)} {
 }
 
 # read the design
-read_rtl -top $top {*}$::env(RTL_FILES)
+set rtl_options {}
+foreach define $::env(RTL_DEFINES) {
+    lappend rtl_options -define $define
+}
+read_rtl -top $top {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Clock the macros ahead of their capture flops by the layout's lead. Without
