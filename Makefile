@@ -2,7 +2,23 @@
 
 DESIGN := assabet_ncc
 THREADS := 8
+
+# The two-lane block builds under build/, and the one-lane derivative
+# (PART=1l) under build/1l with its own settings, at the 160 MHz period.
+PART := 2l
+ifeq ($(PART),1l)
+BUILD := build/1l
+RTL_DEFINES := ASSABET_ONE_LANE
+CORE_PERIOD := 6.25
+SIGNOFF_NAME := $(DESIGN)_1l
+export CORE_PERIOD
+else ifeq ($(PART),2l)
 BUILD := build
+RTL_DEFINES :=
+SIGNOFF_NAME := $(DESIGN)
+else
+$(error PART is 2l or 1l, not $(PART))
+endif
 
 RTL_FILES := rtl/assabet_pkg.sv $(filter-out rtl/assabet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE := constraints/$(DESIGN).sdc
@@ -20,7 +36,7 @@ ROUTE_SELFTEST_DIR := $(BUILD)/check_route
 # a Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
 
-export DESIGN THREADS RTL_FILES SDC_FILE
+export DESIGN THREADS RTL_FILES SDC_FILE PART RTL_DEFINES
 export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/floorplan.tcl flow/macros.tcl \
@@ -46,7 +62,7 @@ define update_stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILE) flow/settings.tcl tools/synth.tcl tools/tools.mk FORCE
-	$(call update_stamp,$(RTL_FILES))
+	$(call update_stamp,$(RTL_FILES) $(RTL_DEFINES) $(CORE_PERIOD))
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILE) $(FLOORPLAN_SCRIPTS) tools/tools.mk tools/layout_hook.tcl FORCE
 	$(call update_stamp)
@@ -129,7 +145,7 @@ check-route-selftest: $(ECO_DIR)/$(DESIGN).def
 
 # constraints and taps before routing
 early: $(PLACE_DIR)/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff-early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $< --out $(BUILD)/signoff-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) \

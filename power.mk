@@ -22,7 +22,7 @@ POWER_GRID := $(PYTHON) scripts/power_grid.py --signoff $(POWER_SIGNOFF_DIR) --d
 
 # power and static IR of the final layout, in a sign-off folder of their own
 power-signoff: $(POWER_DEF)
-	signoff run signoff/$(DESIGN).toml -j 4 --only power,ir --out $(BUILD)/so-power
+	signoff run signoff/$(SIGNOFF_NAME).toml -j 4 --only power,ir --out $(BUILD)/so-power
 
 # tap currents, current density, IR drop and utilization
 power-grid: $(POWER_DEF)

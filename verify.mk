@@ -5,7 +5,7 @@ PYTHON ?= python3
 include tools/sim.mk
 include tools/equiv.mk
 include power.mk
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CONFIG_180 := signoff/$(DESIGN)_180.toml
 
 .PHONY: test ci model-test cases cases-check bench bench-ci signoff alignment-sim alignment-selftest \

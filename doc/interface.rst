@@ -1,7 +1,7 @@
 Assabet-NCC interface
 =====================
 
-Assabet-NCC takes frames of 12-bit pixels on an AXI4-Stream port, scores every position of the frame by the normalized correlation of a disk template with its 15 x 15 surroundings, and sends the local maxima that pass a threshold as 64-bit peak records on a second AXI4-Stream port. Software configures it over a daisy-chained register ring. This document specifies what is seen at the ports and in the registers, exactly enough to verify the block from it. It covers release 1.1, revision 1.2, release 2.0, revision 2.1 and release 3.0. Revision 1.2 changes the threshold rule of section "Peaks" and the value of the ID register, release 2.0 has revision 1.2's function, and revision 2.1 adds the LOSS bit of the end-of-frame record (section "Records") and changes the ID register again. Release 3.0, the 180 MHz grade, has revision 2.1's function and ID, with a register slice at the peak port (section "Records").
+Assabet-NCC takes frames of 12-bit pixels on an AXI4-Stream port, scores every position of the frame by the normalized correlation of a disk template with its 15 x 15 surroundings, and sends the local maxima that pass a threshold as 64-bit peak records on a second AXI4-Stream port. Software configures it over a daisy-chained register ring. This document specifies what is seen at the ports and in the registers, exactly enough to verify the block from it. It covers release 1.1, revision 1.2, release 2.0, revision 2.1 and release 3.0. Revision 1.2 changes the threshold rule of section "Peaks" and the value of the ID register, release 2.0 has revision 1.2's function, and revision 2.1 adds the LOSS bit of the end-of-frame record (section "Records") and changes the ID register again. Release 3.0, the 180 MHz grade, has revision 2.1's function and ID, with a register slice at the peak port (section "Records"). Release 3.1 adds the one-lane derivative, the same block built with one pixel lane. It has release 3.0's function, ports and registers, and differs only in the acceptance pattern of the pixel port (section "Frames and pixels") and in its ID.
 
 Ports
 -----
@@ -107,6 +107,8 @@ A frame is W x H pixels in raster order, where W is even, from 32 to 512, and H 
 The block counts beats and rows itself. A frame starts with an accepted beat whose pix_tuser is 1 while no frame is in progress, and ends with its (W/2 x H)th accepted beat. Beats accepted while no frame is in progress and whose pix_tuser is 0 are discarded. pix_tlast is not needed to delimit rows. It is compared with the count, and a frame in which pix_tlast was 1 on a beat that is not the last of its row, or 0 on the last beat of a row, has its line error flag set. A beat with pix_tuser = 1 inside a frame is taken as an ordinary pixel beat of that frame, and the frame's frame error flag is set. Both flags appear in the frame's end-of-frame record and as sticky bits of STATUS.
 
 pix_tready is low while core_rst_n is low, after a core reset until the configuration has been loaded (see Resets), and from a BIST request until BIST ends or the request is refused (see Memory BIST). At all other times it is high, and the pixel port never waits on the peak port. At full rate a 512 x 64 frame takes 16,384 cycles, and frames may follow each other with no idle cycle.
+
+The one-lane derivative scores one column a cycle, so its pixel port accepts at most one beat every two cycles. Beats keep their width and packing. pix_tready is also low in the cycle after each cycle in which a beat is accepted, and at all other times follows the rules above. A source that holds pix_tvalid high therefore has a beat accepted in every second cycle, and a beat that is not accepted in the cycle in which pix_tready is high waits for the next cycle with pix_tready high. At full rate a 512 x 64 frame takes 32,768 cycles in the derivative, and the port sustains one pixel a cycle.
 
 Scores
 ------
@@ -261,7 +263,7 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x4E43_0100 (release 1.1), 0x4E43_0101 (revision 1.2 and release 2.0), 0x4E43_0102 (revision 2.1)
+     - 0x4E43_0100 (release 1.1), 0x4E43_0101 (revision 1.2 and release 2.0), 0x4E43_0102 (revision 2.1, release 3.0 and the two-lane block of release 3.1), 0x4E43_1102 (one-lane derivative of release 3.1)
      - block identifier and revision
    * - 0x01
      - CONTROL

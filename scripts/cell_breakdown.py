@@ -24,8 +24,8 @@ POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "t
 # are named after their first load, so they carry a hierarchical name.
 LAYOUT_NAME = re.compile(r"(hold|clkload|rebuffer|split|wire|max_cap|max_length|input|output|place|load_slew"
                          r"|fanout|remap|ANTENNA_|scan_in_gate_|scan_out_gate_|scan_out_buffer_|tie_hi_|tie_lo_)\d+$"
-                         r"|(clkbuf_|macro_clock_buffer_)")
-LAYOUT_CLASSES = {"hold*": 6, "clkbuf_*": 5, "clkload*": 5, "macro_clock_buffer_*": 5, "ANTENNA_*": 8, "<load>_N": 7,
+                         r"|(clkbuf_|macro_clock_buffer_|macro_clock_repeater_)")
+LAYOUT_CLASSES = {"hold*": 6, "clkbuf_*": 5, "clkload*": 5, "macro_clock_buffer_*": 5, "macro_clock_repeater_*": 5, "ANTENNA_*": 8, "<load>_N": 7,
                   "tie_hi_*": 7, "tie_lo_*": 7}
 
 
