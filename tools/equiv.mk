@@ -4,7 +4,7 @@ EQUIV := eqcheck
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_INPUTS = $(EQUIV_DIR)/in
 EQUIV_NETLIST = $(FINAL_DIR)/$(DESIGN).v
-EQUIV_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # The scan chains take over these outputs after synthesis and the RTL ties
 # them low, so they are taken off both sides.
@@ -33,9 +33,9 @@ $(EQUIV_INPUTS)/stages/hints.lec: $(RTL_FILES) $(SDC_FILE) flow/settings.tcl too
 	fi
 
 # reference
-$(EQUIV_INPUTS)/ref.v: $(EQUIV_RTL_FILES) design.json flow/settings.tcl
+$(EQUIV_INPUTS)/ref.v: $(EQUIV_RTL_FILES) $(DESIGN_FILE) flow/settings.tcl
 	@mkdir -p $(EQUIV_INPUTS)
-	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	gatesyn ref --top $(DESIGN) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
 	    --threads $(THREADS) --findings $@.findings -o $@ $(EQUIV_RTL_FILES) > $(EQUIV_INPUTS)/ref.log 2>&1 \
 	    || { cat $(EQUIV_INPUTS)/ref.log; exit 1; }
 	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $@.findings || true

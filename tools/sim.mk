@@ -2,8 +2,12 @@
 
 SIM_THREADS := 4
 SIM_SEED := 1
-SIMULATOR := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
-             --timescale 1ns/1ps -nospecify +define+FUNCTIONAL
+
+# The part's defines (ASSABET_ONE_LANE at PART=1l) reach the RTL, a netlist
+# and the bench alike, because each run compiles them in one command.
+SIM_DEFINES = $(addprefix +define+,$(RTL_DEFINES))
+SIMULATOR = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+            --timescale 1ns/1ps -nospecify +define+FUNCTIONAL $(SIM_DEFINES)
 
 # kit models of the cells and the SRAM macro
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,7 +24,7 @@ SIM_RTL_FILES = $(RTL_FILES)
 endif
 
 XCHECK_DIR = $(BUILD)/xcheck
-XCHECK_BENCH := $(SIM_KIT_MODELS) tb/xcheck_tb.sv --top xcheck_tb
+XCHECK_BENCH := $(SIM_KIT_MODELS) tb/assabet_tb_pkg.sv tb/xcheck_tb.sv --top xcheck_tb
 SCAN_SIM_DIR = $(BUILD)/scan_sim
 SCAN_BENCH := $(SIM_KIT_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb
 SCAN_NETLIST = $(FINAL_DIR)/$(DESIGN).v
@@ -47,16 +51,16 @@ endef
 # four-state reset check
 xcheck: xcheck-rtl xcheck-synth
 
-xcheck-rtl: $(SIM_RTL_FILES) tb/xcheck_tb.sv
+xcheck-rtl: $(SIM_RTL_FILES) tb/xcheck_tb.sv tb/assabet_tb_pkg.sv
 	$(call run_sim,$(SIM_RTL_FILES) $(XCHECK_BENCH),$(XCHECK_DIR)/rtl.log)
 	@grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/rtl.log
 
-xcheck-synth: $(SYNTH_DIR)/$(DESIGN).v tb/xcheck_tb.sv
+xcheck-synth: $(SYNTH_DIR)/$(DESIGN).v tb/xcheck_tb.sv tb/assabet_tb_pkg.sv
 	$(call run_sim,$< $(XCHECK_BENCH),$(XCHECK_DIR)/synth.log)
 	@grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/synth.log
 
 # The same bench without a core reset must report FAIL.
-xcheck-selftest: $(SIM_RTL_FILES) tb/xcheck_tb.sv
+xcheck-selftest: $(SIM_RTL_FILES) tb/xcheck_tb.sv tb/assabet_tb_pkg.sv
 	@mkdir -p $(XCHECK_DIR)
 	-$(SIMULATOR) $(SIM_RTL_FILES) $(XCHECK_BENCH) +no_core_reset > $(XCHECK_DIR)/selftest.log 2>&1
 	@grep -E '^(xcheck|XCHECK)' $(XCHECK_DIR)/selftest.log
