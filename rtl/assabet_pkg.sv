@@ -3,7 +3,14 @@
 package assabet_pkg;
 
   // sizing
+  // A beat always carries two pixels. The one-lane derivative scores them one
+  // column a cycle and so takes a beat at most every second cycle.
+`ifdef ASSABET_ONE_LANE
+  localparam int LANES = 1;
+`else
   localparam int LANES = 2;
+`endif
+  localparam int BEAT_PIXELS = 2;
   localparam int PIXEL_BITS = 12;
   localparam int WINDOW_ROWS = 15;
   localparam int MACROS = 20;
@@ -43,19 +50,24 @@ package assabet_pkg;
 
   // one accepted in-frame beat, from pix_in onwards
   typedef struct packed {
-    logic                               valid;
-    tag_t                               tag;
-    logic [7:0]                         pair;
-    logic [10:0]                        row;
-    logic [LANES-1:0][PIXEL_BITS-1:0]   pixel;
+    logic                                   valid;
+    tag_t                                   tag;
+    logic [7:0]                             pair;
+    logic [10:0]                            row;
+    logic [BEAT_PIXELS-1:0][PIXEL_BITS-1:0] pixel;
   } beat_t;
 
   // disk and box sums of one beat; lane l is centred on (2*pair-7+l, row-7)
+  // At one lane the register carries one column a cycle, and column tells
+  // which of the pair it is (0 for 2*pair-7, then 1 a cycle later).
   typedef struct packed {
     logic                     valid;
     tag_t                     tag;
     logic [7:0]               pair;
     logic [10:0]              row;
+`ifdef ASSABET_ONE_LANE
+    logic                     column;
+`endif
     logic [LANES-1:0]         scored;
     logic [LANES-1:0][19:0]   disk_sum;
     logic [LANES-1:0][19:0]   box_sum;
@@ -64,12 +76,12 @@ package assabet_pkg;
 
   // signed scores of one beat, same positions as box_t
   typedef struct packed {
-    logic                     valid;
-    tag_t                     tag;
-    logic [7:0]               pair;
-    logic [10:0]              row;
-    logic [LANES-1:0]         scored;
-    logic [LANES-1:0][15:0]   score;
+    logic                         valid;
+    tag_t                         tag;
+    logic [7:0]                   pair;
+    logic [10:0]                  row;
+    logic [BEAT_PIXELS-1:0]       scored;
+    logic [BEAT_PIXELS-1:0][15:0] score;
   } score_t;
 
   // memory BIST bus, broadcast to every SRAM wrapper

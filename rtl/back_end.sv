@@ -55,6 +55,9 @@ module back_end
   logic [LANES-1:0][19:0] input_disk_sum;
   logic [LANES-1:0][19:0] input_box_sum;
   logic [LANES-1:0][31:0] input_box_square_sum;
+`ifdef ASSABET_ONE_LANE
+  logic                   input_column;
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,6 +76,12 @@ module back_end
     input_box_sum        <= box.box_sum;
     input_box_square_sum <= box.box_square_sum;
   end
+`ifdef ASSABET_ONE_LANE
+
+  always_ff @(posedge clk) begin
+    input_column <= box.column;
+  end
+`endif
 
   // Select the area ratio by the bank of the arriving beat, a cycle before
   // the normalizer's s1 products use it, to take the bank's mux off them.
@@ -146,6 +155,40 @@ module back_end
       beat_row[i]  <= beat_row[i-1];
     end
   end
+`ifdef ASSABET_ONE_LANE
+
+  logic [SCORE_STAGES-1:0] beat_column;
+
+  always_ff @(posedge clk) begin
+    beat_column <= {beat_column[SCORE_STAGES-2:0], input_column};
+  end
+
+  // join the two columns of a pair again
+  // Lane A's score is held for a cycle and both go to the score rows with
+  // lane B, so the stages from the score rows on see whole pairs.
+  logic                         pair_valid;
+  logic [15:0]                  lane_a_score;
+  logic [BEAT_PIXELS-1:0][15:0] pair_score;
+
+  always_ff @(posedge clk) begin
+    lane_a_score <= score[0];
+  end
+
+  assign pair_valid = beat_valid[SCORE_STAGES-1] && beat_column[SCORE_STAGES-1];
+  assign pair_score = {score[0], lane_a_score};
+
+  // check that the lanes of each pair come in adjacent cycles
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!pair_valid || ($past(beat_valid[SCORE_STAGES-1]) && !$past(beat_column[SCORE_STAGES-1])
+                              && ($past(beat_pair[SCORE_STAGES-1]) == beat_pair[SCORE_STAGES-1])))
+        else $error("back_end: lane B of pair %0d came without its lane A", beat_pair[SCORE_STAGES-1]);
+      assert (!(($past(beat_valid[SCORE_STAGES-1]) === 1'b1) && ($past(beat_column[SCORE_STAGES-1]) === 1'b0))
+              || pair_valid)
+        else $error("back_end: lane A of pair %0d came without its lane B", $past(beat_pair[SCORE_STAGES-1]));
+    end
+  end
+`endif
 
   // Select the variance floor and the gain by bank one stage before the
   // stage that uses them, to take the bank's mux off the compare and the
@@ -170,11 +213,16 @@ module back_end
     .clk       (clk),
     .rst_n     (rst_n),
     .threshold (threshold),
+`ifdef ASSABET_ONE_LANE
+    .in_valid  (pair_valid),
+    .in_score  (pair_score),
+`else
     .in_valid  (beat_valid[SCORE_STAGES-1]),
+    .in_score  (score),
+`endif
     .in_tag    (beat_tag[SCORE_STAGES-1]),
     .in_pair   (beat_pair[SCORE_STAGES-1]),
     .in_row    (beat_row[SCORE_STAGES-1]),
-    .in_score  (score),
     .valid     (rows_valid),
     .tag       (rows_tag),
     .pair      (rows_pair),

@@ -3,22 +3,22 @@
 module col_sum
   import assabet_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
 
   // beat two edges after acceptance, with row 0 and LB15 pixels
-  input  logic                              valid,
-  input  logic [7:0]                        pair,
-  input  logic [10:0]                       row,
-  input  logic [LANES-1:0][PIXEL_BITS-1:0]  newest,
-  input  logic [LANES-1:0][PIXEL_BITS-1:0]  oldest,
+  input  logic                                    valid,
+  input  logic [7:0]                              pair,
+  input  logic [10:0]                             row,
+  input  logic [BEAT_PIXELS-1:0][PIXEL_BITS-1:0]  newest,
+  input  logic [BEAT_PIXELS-1:0][PIXEL_BITS-1:0]  oldest,
 
-  // box sums eight edges later
-  output logic [LANES-1:0][19:0]            box_sum,
-  output logic [LANES-1:0][31:0]            box_square_sum,
+  // box sums eight edges later, at one lane lane A's and then lane B's
+  output logic [LANES-1:0][19:0]                  box_sum,
+  output logic [LANES-1:0][31:0]                  box_square_sum,
 
-  input  bist_bus_t                         bist,
-  output logic [2:0]                        bist_fail
+  input  bist_bus_t                               bist,
+  output logic [2:0]                              bist_fail
 );
 
   // control steps, numbered by edges after the inputs
@@ -36,18 +36,18 @@ module col_sum
   logic [31:0] write_data [3];
 
   // column update
-  logic [LANES-1:0][PIXEL_BITS-1:0] newest_q;
-  logic [LANES-1:0][PIXEL_BITS-1:0] oldest_q;
-  logic [LANES-1:0][23:0]           newest_square;
-  logic [LANES-1:0][23:0]           oldest_square;
-  logic [LANES-1:0][15:0]           delta [2:4];
-  logic [LANES-1:0][27:0]           square_delta;
-  logic [LANES-1:0][15:0]           column_old;
-  logic [LANES-1:0][27:0]           column_square_old;
-  logic [LANES-1:0][15:0]           column_new;
-  logic [LANES-1:0][27:0]           column_square_new;
-  logic [LANES-1:0][15:0]           column;
-  logic [LANES-1:0][27:0]           column_square;
+  logic [BEAT_PIXELS-1:0][PIXEL_BITS-1:0] newest_q;
+  logic [BEAT_PIXELS-1:0][PIXEL_BITS-1:0] oldest_q;
+  logic [BEAT_PIXELS-1:0][23:0]           newest_square;
+  logic [BEAT_PIXELS-1:0][23:0]           oldest_square;
+  logic [BEAT_PIXELS-1:0][15:0]           delta [2:4];
+  logic [BEAT_PIXELS-1:0][27:0]           square_delta;
+  logic [BEAT_PIXELS-1:0][15:0]           column_old;
+  logic [BEAT_PIXELS-1:0][27:0]           column_square_old;
+  logic [BEAT_PIXELS-1:0][15:0]           column_new;
+  logic [BEAT_PIXELS-1:0][27:0]           column_square_new;
+  logic [BEAT_PIXELS-1:0][15:0]           column;
+  logic [BEAT_PIXELS-1:0][27:0]           column_square;
 
   // sliding box sums
   logic [15:0] even_sum;
@@ -90,7 +90,7 @@ module col_sum
   end
 
   // form the changes of C1 and C2
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
+  for (genvar l = 0; l < BEAT_PIXELS; l++) begin : g_lane
     pixel_square u_newest_square (
       .clk    (clk),
       .pixel  (newest_q[l]),
@@ -105,7 +105,7 @@ module col_sum
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+    for (int l = 0; l < BEAT_PIXELS; l++) begin
       delta[2][l]     <= {4'd0, newest_q[l]} - {4'd0, oldest_q[l]};
       delta[3][l]     <= delta[2][l];
       delta[4][l]     <= delta[3][l];
@@ -139,7 +139,7 @@ module col_sum
   // Frame row 0 ignores the read, which rebuilds the sums whatever the memories held.
   // The choice follows the adders, so first_row_step stays off the carry chains.
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
+    for (int l = 0; l < BEAT_PIXELS; l++) begin
       column_new[l]        = first_row_step[4] ? delta[4][l] : column_old[l] + delta[4][l];
       column_square_new[l] = first_row_step[4] ? square_delta[l] : column_square_old[l] + square_delta[l];
     end
@@ -183,12 +183,29 @@ module col_sum
   end
 
   // take the 15-column differences
+`ifdef ASSABET_ONE_LANE
+  // One lane takes lane A in the first cycle after the prefix update and lane
+  // B, one prefix further on, in the second. The next beat updates the
+  // prefixes no earlier than the edge that loads lane B.
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    phase <= !valid_step[6];
+  end
+
+  always_ff @(posedge clk) begin
+    box_sum[0]        <= (phase ? sum_prefix[16] : sum_prefix[15]) - (phase ? sum_prefix[1] : sum_prefix[0]);
+    box_square_sum[0] <= (phase ? square_prefix[16] : square_prefix[15])
+                       - (phase ? square_prefix[1] : square_prefix[0]);
+  end
+`else
   always_ff @(posedge clk) begin
     box_sum[0]        <= sum_prefix[15] - sum_prefix[0];
     box_sum[1]        <= sum_prefix[16] - sum_prefix[1];
     box_square_sum[0] <= square_prefix[15] - square_prefix[0];
     box_square_sum[1] <= square_prefix[16] - square_prefix[1];
   end
+`endif
 
   // check that a write never meets a read of its word
   always_ff @(posedge clk) begin

@@ -51,6 +51,9 @@ module front_end
   logic [10:0]                              box_row;
   logic [LANES-1:0]                         box_scored;
   logic [LANES-1:0][19:0]                   box_disk_sum;
+`ifdef ASSABET_ONE_LANE
+  logic                                     box_column;
+`endif
 
   logic                                     unused_config;
   logic                                     unused_oldest_pad;
@@ -154,8 +157,12 @@ module front_end
   // The bank select then leaves the masked adds of the chord tree. A bank
   // does not change while any beat that uses it is in flight, so the enables
   // of tag_step[4] still hold for the beat when it reaches tag_step[5].
+  // At one lane lane B uses them a cycle later, after a cycle whose tag
+  // belongs to no beat, so they load only with a beat and hold for lane B.
   always_ff @(posedge clk) begin
-    row_enable_step <= cfg[tag_step[4].bank].row_enable;
+    if ((LANES == 2) || valid_step[4]) begin
+      row_enable_step <= cfg[tag_step[4].bank].row_enable;
+    end
   end
 
   chord_tree u_chord_tree (
@@ -182,6 +189,45 @@ module front_end
   assign unused_oldest_pad = ^{chain[WINDOW_ROWS][31:28], chain[WINDOW_ROWS][15:12], slice_chord[WINDOW_ROWS]};
 
   // register the box for the long wires to the back end
+`ifdef ASSABET_ONE_LANE
+  // One lane sends lane A at step 10 and lane B at step 11. The beat's tag,
+  // pair and row load with lane A and hold for lane B, because the next beat
+  // reaches step 9 no earlier than lane B's cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      box_valid  <= 1'b0;
+      box_column <= 1'b0;
+      box_tag    <= '0;
+    end else begin
+      box_valid  <= valid_step[9] || (box_valid && !box_column);
+      box_column <= !valid_step[9];
+      if (valid_step[9]) begin
+        box_tag <= tag_step[9];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_step[9]) begin
+      box_pair   <= pair_step[9];
+      box_row    <= row_step[9];
+      box_scored <= {LANES{(pair_step[9] >= 8'd7) && (row_step[9] >= 11'd14)}};
+    end
+    box_disk_sum <= disk_sum;
+  end
+
+  assign box = '{
+    valid:          box_valid,
+    tag:            box_tag,
+    pair:           box_pair,
+    row:            box_row,
+    column:         box_column,
+    scored:         box_scored,
+    disk_sum:       box_disk_sum,
+    box_sum:        box_sum,
+    box_square_sum: box_square_sum
+  };
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       box_valid <= 1'b0;
@@ -209,6 +255,7 @@ module front_end
     box_sum:        box_sum,
     box_square_sum: box_square_sum
   };
+`endif
 
   // check that every macro reads the pair of each beat, and every line buffer writes it two edges later
   for (genvar k = 1; k <= WINDOW_ROWS; k++) begin : g_lb_check
@@ -231,6 +278,19 @@ module front_end
         else $error("front_end: bank %0d changed under frame %0d", tag_step[5].bank, tag_step[5].frame);
     end
   end
+`ifdef ASSABET_ONE_LANE
+
+  // check that beats come at least two cycles apart, and that lane B finds the enables of its beat
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(beat.valid && valid_step[1]))
+        else $error("front_end: pair %0d accepted in the cycle after pair %0d", beat.pair, pair_step[1]);
+      assert (!valid_step[6] || (row_enable_step == cfg[tag_step[6].bank].row_enable))
+        else $error("front_end: bank %0d changed under lane B of frame %0d", tag_step[6].bank,
+                    tag_step[6].frame);
+    end
+  end
+`endif
 
   for (genvar k = 1; k <= 3; k++) begin : g_cs_check
     always_ff @(posedge clk) begin

@@ -55,11 +55,11 @@ module pix_in
   logic        unused_tdata;
 
   // beat register
-  logic                             beat_valid;
-  tag_t                             beat_tag;
-  logic [7:0]                       beat_pair;
-  logic [10:0]                      beat_row;
-  logic [LANES-1:0][PIXEL_BITS-1:0] beat_pixel;
+  logic                                   beat_valid;
+  tag_t                                   beat_tag;
+  logic [7:0]                             beat_pair;
+  logic [10:0]                            beat_row;
+  logic [BEAT_PIXELS-1:0][PIXEL_BITS-1:0] beat_pixel;
 
   assign accepted      = pix_tvalid && pix_tready;
   assign starting      = accepted && !frame_active && pix_tuser;
@@ -86,12 +86,14 @@ module pix_in
   end
 
   // register the port handshake
+  // At one lane pix_tready drops for the cycle after each accepted beat, so
+  // that the two columns of a beat are scored before the next one arrives.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_tready    <= 1'b0;
       beat_accepted <= 1'b0;
     end else begin
-      pix_tready    <= accept_enable;
+      pix_tready    <= (LANES == 1) ? accept_enable && !accepted : accept_enable;
       beat_accepted <= accepted;
     end
   end

@@ -44,7 +44,8 @@ module ring_node
   localparam logic [7:0] ADDR_VAR_FLOOR     = 8'h15;
   localparam logic [7:0] ADDR_THRESHOLD     = 8'h16;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E43_0102;
+  // the one-lane derivative has an ID of its own
+  localparam logic [31:0] ID_VALUE = (LANES == 1) ? 32'h4E43_1102 : 32'h4E43_0102;
 
   logic [2:0]  byte_index;
   logic        served;

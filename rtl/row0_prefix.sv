@@ -3,30 +3,30 @@
 module row0_prefix
   import assabet_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
 
   // accepted beat, from flops loaded at acceptance
-  input  logic                              valid,
-  input  logic                              row_start,
-  input  logic                              bank,
-  input  logic [LANES-1:0][PIXEL_BITS-1:0]  pixel,
+  input  logic                                    valid,
+  input  logic                                    row_start,
+  input  logic                                    bank,
+  input  logic [BEAT_PIXELS-1:0][PIXEL_BITS-1:0]  pixel,
 
   // pixel word two edges after acceptance, written into LB1
-  output logic [31:0]                       word,
+  output logic [31:0]                             word,
 
-  input  logic [1:0][2:0]                   half_width,
-  output logic [LANES-1:0][15:0]            chord
+  input  logic [1:0][2:0]                         half_width,
+  output logic [LANES-1:0][15:0]                  chord
 );
 
-  logic                             valid_d1;
-  logic                             valid_d2;
-  logic                             row_start_d1;
-  logic                             row_start_d2;
-  logic                             bank_d1;
-  logic                             bank_d2;
-  logic [LANES-1:0][PIXEL_BITS-1:0] pixel_d1;
-  logic [PIXEL_BITS:0]              pixel_pair;
+  logic                                   valid_d1;
+  logic                                   valid_d2;
+  logic                                   row_start_d1;
+  logic                                   row_start_d2;
+  logic                                   bank_d1;
+  logic                                   bank_d2;
+  logic [BEAT_PIXELS-1:0][PIXEL_BITS-1:0] pixel_d1;
+  logic [PIXEL_BITS:0]                    pixel_pair;
 
   // delay the beat to the line buffer read data
   always_ff @(posedge clk or negedge rst_n) begin

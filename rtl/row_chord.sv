@@ -12,7 +12,7 @@ module row_chord
   input  logic [PIXEL_BITS:0]               pixel_pair,
   input  logic [2:0]                        half_width,
 
-  // chords two edges after the prefix
+  // chords two edges after the prefix, at one lane lane A's and then lane B's
   output logic [LANES-1:0][15:0]            chord
 );
 
@@ -51,6 +51,42 @@ module row_chord
   end
 
   // select chord ends by half-width
+`ifdef ASSABET_ONE_LANE
+  // One lane selects lane A in the first cycle after the prefix update and
+  // lane B in the second, one prefix further on. The next beat cannot update
+  // the prefix or the width before lane B is selected, because beats are
+  // accepted at least two cycles apart.
+  logic       phase;
+  logic [8:0] upper_select;
+  logic [8:0] lower_select;
+
+  always_ff @(posedge clk) begin
+    phase <= !valid;
+  end
+
+  // shift both selects by the phase
+  // upper_select[i] picks prefix[8 + i] and lower_select[i] picks prefix[i].
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      lower_select[w] = width_select[7 - w];
+    end
+    lower_select[8] = 1'b0;
+    upper_select    = {1'b0, width_select};
+    if (phase) begin
+      upper_select = {upper_select[7:0], 1'b0};
+      lower_select = {lower_select[7:0], 1'b0};
+    end
+  end
+
+  always_comb begin
+    upper_next[0] = '0;
+    lower_next[0] = '0;
+    for (int i = 0; i < 9; i++) begin
+      upper_next[0] = upper_next[0] | (prefix[8 + i] & {16{upper_select[i]}});
+      lower_next[0] = lower_next[0] | (prefix[i] & {16{lower_select[i]}});
+    end
+  end
+`else
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       upper_next[l] = '0;
@@ -61,6 +97,7 @@ module row_chord
       end
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     upper <= upper_next;
