@@ -125,14 +125,18 @@ module alignment_tb;
   logic [31:0] random_state;
   logic [31:0] peak_random;
 
+  // pixels of a beat: the left one enters prefix[15], the right one prefix[16]
+  localparam int LEFT = 0;
+  localparam int RIGHT = 1;
+
   // one expected prefix value, waiting for its row's register
   typedef struct {
     int beat;
-    logic [31:0] value;
+    logic [15:0] value;
     bit known;
   } expected_t;
 
-  expected_t pending [ROWS][$];
+  expected_t pending [ROWS][2][$];
   longint accepted_at [$];
   longint loaded_at [$];
   int beat_pair [$];
@@ -144,10 +148,10 @@ module alignment_tb;
   logic [15:0] row_sum [ROWS];
   bit row_known [ROWS];
 
-  // results
-  int largest [ROWS];
-  longint measured [ROWS];
-  longint skipped [ROWS];
+  // results by row and pixel
+  int largest [ROWS][2];
+  longint measured [ROWS][2];
+  longint skipped [ROWS][2];
   bit peak_hold;
   int peak_low_left;
 
@@ -181,6 +185,10 @@ module alignment_tb;
     return (row == 0) ? "arriving row" : $sformatf("LB%0d", row);
   endfunction
 
+  function automatic string side_name(input int side);
+    return (side == LEFT) ? "left" : "right";
+  endfunction
+
   function automatic int limit_of(input int row);
     return (row == 0) ? ARRIVING_LIMIT : BUFFER_LIMIT;
   endfunction
@@ -211,41 +219,46 @@ module alignment_tb;
     end
   end
 
-  // match each row's prefix registers against the values in order
+  // match each row's prefix registers against the values in order, the left
+  // and the right pixel of a beat each on its own
   always @(negedge core_clk) begin
     expected_t head;
     longint since;
     int latency;
+    logic [15:0] prefix;
     for (int row = 0; row < ROWS; row++) begin
-      while (pending[row].size() > 0 && !pending[row][0].known) begin
-        void'(pending[row].pop_front());
-        skipped[row]++;
-      end
-      if (pending[row].size() == 0) begin
-        continue;
-      end
-      head = pending[row][0];
-      since = (row == 0) ? accepted_at[head.beat] : loaded_at[head.beat];
-      if (since < 0) begin
-        continue;
-      end
-      if ({prefix_right[row], prefix_left[row]} === head.value) begin
-        latency = int'(edges - since);
-        measured[row]++;
-        if (latency > largest[row]) begin
-          largest[row] = latency;
+      for (int side = LEFT; side <= RIGHT; side++) begin
+        while (pending[row][side].size() > 0 && !pending[row][side][0].known) begin
+          void'(pending[row][side].pop_front());
+          skipped[row][side]++;
         end
-        if (latency > limit_of(row)) begin
-          fail($sformatf("%s: beat %0d (pair %0d) entered its prefix %0d cycles after its %s, limit %0d",
-                         row_name(row), head.beat, beat_pair[head.beat], latency,
-                         (row == 0) ? "acceptance" : "read address", limit_of(row)));
+        if (pending[row][side].size() == 0) begin
+          continue;
         end
-        void'(pending[row].pop_front());
-      end else if (edges - since > GIVE_UP) begin
-        fail($sformatf("%s: beat %0d (pair %0d) did not enter its prefix within %0d cycles, expected 0x%08h, prefix 0x%04h%04h",
-                       row_name(row), head.beat, beat_pair[head.beat], GIVE_UP, head.value,
-                       prefix_right[row], prefix_left[row]));
-        void'(pending[row].pop_front());
+        head = pending[row][side][0];
+        since = (row == 0) ? accepted_at[head.beat] : loaded_at[head.beat];
+        if (since < 0) begin
+          continue;
+        end
+        prefix = (side == LEFT) ? prefix_left[row] : prefix_right[row];
+        if (prefix === head.value) begin
+          latency = int'(edges - since);
+          measured[row][side]++;
+          if (latency > largest[row][side]) begin
+            largest[row][side] = latency;
+          end
+          if (latency > limit_of(row)) begin
+            fail($sformatf("%s: %s pixel of beat %0d (pair %0d) entered its prefix %0d cycles after its %s, limit %0d",
+                           row_name(row), side_name(side), head.beat, beat_pair[head.beat], latency,
+                           (row == 0) ? "acceptance" : "read address", limit_of(row)));
+          end
+          void'(pending[row][side].pop_front());
+        end else if (edges - since > GIVE_UP) begin
+          fail($sformatf("%s: %s pixel of beat %0d (pair %0d) did not enter its prefix within %0d cycles, expected 0x%04h, prefix 0x%04h",
+                         row_name(row), side_name(side), head.beat, beat_pair[head.beat], GIVE_UP,
+                         head.value, prefix));
+          void'(pending[row][side].pop_front());
+        end
       end
     end
   end
@@ -277,7 +290,8 @@ module alignment_tb;
       low = row_sum[row] + 16'(word[11:0]);
       high = low + 16'(word[23:12]);
       row_sum[row] = high;
-      pending[row].push_back('{beat: beat, value: {high, low}, known: row_known[row]});
+      pending[row][LEFT].push_back('{beat: beat, value: low, known: row_known[row]});
+      pending[row][RIGHT].push_back('{beat: beat, value: high, known: row_known[row]});
     end
     for (int k = HISTORY - 1; k > 0; k--) begin
       history[pair][k] = history[pair][k - 1];
@@ -357,13 +371,16 @@ module alignment_tb;
     end
   end
 
-  // stream one frame of random pixels from 1 to 4095, with gaps on pix_tvalid
+  // Stream one frame of random pixels from 1 to 4095, with gaps on
+  // pix_tvalid. An offered beat is held until it is accepted, which at one
+  // lane is in every second cycle.
   task automatic stream_frame(input int width, input int height, input int peak_low_at,
                               input int peak_low_cycles, input string name);
     int pairs;
     int beats;
     int beat;
     int gap;
+    bit offered;
     logic [11:0] left;
     logic [11:0] right;
     longint first;
@@ -372,34 +389,39 @@ module alignment_tb;
     beats = pairs * height;
     beat = 0;
     gap = 0;
+    offered = 0;
     while (beat < beats) begin
       @(negedge core_clk);
-      random_state = next_random(random_state);
-      if (gap > 0) begin
-        gap--;
-      end else if (random_state[9:0] == 10'd0) begin
-        gap = 20 + int'(random_state[16:10]) % 60;
-      end else if (random_state[12:10] == 3'd0) begin
-        gap = int'(random_state[14:13]);
+      if (!offered) begin
+        random_state = next_random(random_state);
+        if (gap > 0) begin
+          gap--;
+        end else if (random_state[9:0] == 10'd0) begin
+          gap = 20 + int'(random_state[16:10]) % 60;
+        end else if (random_state[12:10] == 3'd0) begin
+          gap = int'(random_state[14:13]);
+        end
+        if (beat == peak_low_at) begin
+          peak_low_left = peak_low_cycles;
+        end
+        if (gap > 0) begin
+          pix_tvalid = 1'b0;
+          pix_tdata = random_state;
+          pix_tuser = random_state[31];
+          pix_tlast = random_state[30];
+          continue;
+        end
+        random_state = next_random(random_state);
+        left = 12'(1 + random_state[15:0] % 4095);
+        right = 12'(1 + random_state[31:16] % 4095);
       end
-      if (beat == peak_low_at) begin
-        peak_low_left = peak_low_cycles;
-      end
-      if (gap > 0) begin
-        pix_tvalid = 1'b0;
-        pix_tdata = random_state;
-        pix_tuser = random_state[31];
-        pix_tlast = random_state[30];
-        continue;
-      end
-      random_state = next_random(random_state);
-      left = 12'(1 + random_state[15:0] % 4095);
-      right = 12'(1 + random_state[31:16] % 4095);
       pix_tvalid = 1'b1;
       pix_tdata = {4'd0, right, 4'd0, left};
       pix_tuser = (beat == 0);
       pix_tlast = ((beat % pairs) == pairs - 1);
+      offered = 1;
       if (pix_tready === 1'b1) begin
+        offered = 0;
         expect_beat(beat % pairs, left, right);
         if (beat == 0) begin
           first = edges + 1;
@@ -424,35 +446,42 @@ module alignment_tb;
       waited++;
       busy = address_waiting.size() > 0;
       for (int row = 0; row < ROWS; row++) begin
-        busy |= pending[row].size() > 0;
+        busy |= pending[row][LEFT].size() > 0 || pending[row][RIGHT].size() > 0;
       end
     end
   endtask
 
+  // print each row, then the largest latency of each rule for each pixel
   task automatic report();
-    int arriving;
-    int buffers;
-    longint buffer_count;
-    buffers = 0;
-    buffer_count = 0;
+    int buffers [2];
+    longint buffer_count [2];
+    for (int side = LEFT; side <= RIGHT; side++) begin
+      buffers[side] = 0;
+      buffer_count[side] = 0;
+    end
     for (int row = 0; row < ROWS; row++) begin
-      note($sformatf("%s: %0d pairs measured, %0d skipped, largest latency %0d", row_name(row),
-                     measured[row], skipped[row], largest[row]));
-      if (measured[row] == 0) begin
-        fail($sformatf("%s: no pixel pair was seen entering the prefix", row_name(row)));
-      end
-      if (row > 0) begin
-        buffer_count += measured[row];
-        if (largest[row] > buffers) begin
-          buffers = largest[row];
+      for (int side = LEFT; side <= RIGHT; side++) begin
+        note($sformatf("%s %s: %0d pixels measured, %0d skipped, largest latency %0d", row_name(row),
+                       side_name(side), measured[row][side], skipped[row][side], largest[row][side]));
+        if (measured[row][side] == 0) begin
+          fail($sformatf("%s: no %s pixel was seen entering the prefix", row_name(row), side_name(side)));
+        end
+        if (row > 0) begin
+          buffer_count[side] += measured[row][side];
+          if (largest[row][side] > buffers[side]) begin
+            buffers[side] = largest[row][side];
+          end
         end
       end
     end
-    arriving = largest[0];
-    $display("ALIGNMENT arriving row: %0d pairs, largest latency %0d cycles after acceptance, limit %0d",
-             measured[0], arriving, ARRIVING_LIMIT);
-    $display("ALIGNMENT line buffers: %0d reads, largest latency %0d cycles after the read address, limit %0d",
-             buffer_count, buffers, BUFFER_LIMIT);
+    for (int side = LEFT; side <= RIGHT; side++) begin
+      $display("ALIGNMENT arriving row %s: %0d pixels, largest latency %0d cycles after acceptance, limit %0d",
+               side_name(side), measured[0][side], largest[0][side], ARRIVING_LIMIT);
+    end
+    for (int side = LEFT; side <= RIGHT; side++) begin
+      $display("ALIGNMENT line buffers %s: %0d pixels, largest latency %0d cycles after the read address, limit %0d",
+               side_name(side), buffer_count[side], buffers[side], BUFFER_LIMIT);
+    end
   endtask
 
   initial begin
@@ -470,9 +499,11 @@ module alignment_tb;
     peak_hold = 0;
     peak_low_left = 0;
     for (int row = 0; row < ROWS; row++) begin
-      largest[row] = 0;
-      measured[row] = 0;
-      skipped[row] = 0;
+      for (int side = LEFT; side <= RIGHT; side++) begin
+        largest[row][side] = 0;
+        measured[row][side] = 0;
+        skipped[row][side] = 0;
+      end
       row_sum[row] = '0;
       row_known[row] = 0;
     end
@@ -495,7 +526,7 @@ module alignment_tb;
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
 
-    note($sformatf("alignment: core_clk %0.3f ns", core_period));
+    note($sformatf("alignment: core_clk %0.3f ns, %0d pixel lanes", core_period, PIXEL_LANES));
     fork
       forever begin
         #(core_period / 2.0);
@@ -510,8 +541,10 @@ module alignment_tb;
           #(ring_period / 2.0);
         end
       end
+
+      // the limit of two lanes, scaled by the cycles a beat takes
       begin
-        #(400_000.0);
+        #(400_000.0 * real'(BEAT_CYCLES));
         fail("watchdog: the run did not finish in time");
         finish_run();
       end

@@ -471,8 +471,10 @@ module reset_merge_tb;
           #(ring_period / 2.0);
         end
       end
+
+      // the limit of two lanes, scaled by the cycles a beat takes
       begin
-        #(1_500_000.0);
+        #(1_500_000.0 * real'(BEAT_CYCLES));
         fail("watchdog: the run did not finish in time");
         finish_run();
       end

@@ -19,7 +19,8 @@ module xcheck_tb;
   localparam int PACKET_DELAY = 10;
   localparam int REPORT_LIMIT = 10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E43_0102;
+  // ID of the lane count that the build selects
+  import assabet_tb_pkg::ID_VALUE;
 
   // ports
   logic        core_clk;
