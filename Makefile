@@ -11,11 +11,15 @@ BUILD := build/1l
 RTL_DEFINES := ASSABET_ONE_LANE
 CORE_PERIOD := 6.25
 SIGNOFF_NAME := $(DESIGN)_1l
+DESIGN_FILE := designs/$(DESIGN)_1l.json
+VIEWS_DIR := views/1l
 export CORE_PERIOD
 else ifeq ($(PART),2l)
 BUILD := build
 RTL_DEFINES :=
 SIGNOFF_NAME := $(DESIGN)
+DESIGN_FILE := design.json
+VIEWS_DIR := views
 else
 $(error PART is 2l or 1l, not $(PART))
 endif
@@ -36,16 +40,19 @@ ROUTE_SELFTEST_DIR := $(BUILD)/check_route
 # a Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
 
-export DESIGN THREADS RTL_FILES SDC_FILE PART RTL_DEFINES
+export DESIGN THREADS RTL_FILES SDC_FILE PART RTL_DEFINES DESIGN_FILE
 export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/floorplan.tcl flow/macros.tcl \
+# the derivative's settings, sourced by flow/settings.tcl
+PART_SETTINGS := $(if $(filter 1l,$(PART)),flow/settings_1l.tcl)
+
+FLOORPLAN_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/floorplan.tcl flow/macros.tcl \
                      flow/pins.tcl flow/pin_order.tcl flow/scan_swap.tcl flow/pdn.tcl flow/edge_bars.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/open.tcl flow/place.tcl flow/tie_cells.tcl flow/spare_cells.tcl flow/corner_blockages.tcl flow/capture_flops.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/place.tcl flow/tie_cells.tcl flow/spare_cells.tcl flow/corner_blockages.tcl flow/capture_flops.tcl flow/scan_stitch.tcl \
                  flow/reports.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/open.tcl flow/cts.tcl flow/macro_clocks.tcl flow/reports.tcl
-ROUTE_SCRIPTS := flow/settings.tcl flow/open.tcl flow/route.tcl flow/timing.tcl flow/reports.tcl flow/route_reports.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/open.tcl flow/eco.tcl flow/timing.tcl flow/reports.tcl flow/route_reports.tcl
+CTS_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/cts.tcl flow/macro_clocks.tcl flow/reports.tcl
+ROUTE_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/route.tcl flow/timing.tcl flow/reports.tcl flow/route_reports.tcl
+ECO_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/eco.tcl flow/timing.tcl flow/reports.tcl flow/route_reports.tcl
 
 .PHONY: all synth floorplan place cts route eco final picture check-floorplan check-floorplan-selftest \
         check-route check-route-selftest early clean FORCE
@@ -61,7 +68,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILE) flow/settings.tcl tools/synth.tcl tools/tools.mk FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILE) flow/settings.tcl $(PART_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(call update_stamp,$(RTL_FILES) $(RTL_DEFINES) $(CORE_PERIOD))
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILE) $(FLOORPLAN_SCRIPTS) tools/tools.mk tools/layout_hook.tcl FORCE
@@ -90,7 +97,7 @@ eco: $(ECO_DIR)/$(DESIGN).def
 final: $(FINAL_DIR)/$(DESIGN).gds
 
 # final views: the ECO's database, DEF and netlist, and the merged GDS
-$(FINAL_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).def flow/gds.py flow/settings.tcl
+$(FINAL_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).def flow/gds.py flow/settings.tcl $(PART_SETTINGS)
 	@mkdir -p $(FINAL_DIR)
 	cp $(ECO_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).v $(FINAL_DIR)/
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(DESIGN).def --settings flow/settings.tcl --out $@

@@ -18,7 +18,7 @@ SCAN_CHAINS = $(shell printf 'source flow/settings.tcl\nputs $$scan_chains\n' | 
 handoff: $(HANDOFF_VIEWS) handoff-timing
 
 # Sign-off compares the committed abstract with a fresh one.
-signoff: $(HANDOFF_DIR)/$(DESIGN).lef
+part-checks: $(HANDOFF_DIR)/$(DESIGN).lef
 
 # The views are read from the final folder, which the flow writes whole
 # with its GDS, so each view follows that GDS.
@@ -60,5 +60,5 @@ handoff-check-selftest: $(HANDOFF_LEF)
 
 # Renew the committed abstract from the built one.
 handoff-views: $(HANDOFF_DIR)/$(DESIGN).lef
-	@mkdir -p views
-	cp $< views/$(DESIGN).lef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $(VIEWS_DIR)/$(DESIGN).lef

@@ -6,10 +6,16 @@ TIMING_VIEWS_DIR ?= $(BUILD)/timing_views
 TIMING_VIEWS_THREADS := 4
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift bist
-VIEWS_DIR := views
-
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+# The two-lane block is handed over at 180 MHz and at 160 MHz, the one-lane
+# derivative at 160 MHz only.
+ifeq ($(PART),1l)
+VIEW_PERIOD := 6.25
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+else
+VIEW_PERIOD := 5.555
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc $(HANDOFF_DIR)/$(DESIGN)_160_$(mode).sdc)
+endif
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TIMING_VIEWS_DIR)/parasitics/$(DESIGN)_$(corner).spef)
 MODEL_SDC := $(TIMING_VIEWS_DIR)/model_func.sdc
 TIMING_VIEW_SCRIPTS := flow/settings.tcl flow/open.tcl flow/timing_model_settings.tcl flow/timing_model_open.tcl
@@ -25,7 +31,7 @@ export TIMING_VIEWS_DIR
 handoff-timing: $(VIEW_LIBS) $(VIEW_SDCS)
 
 # Sign-off compares the committed timing views with fresh ones.
-signoff: $(VIEW_LIBS) $(VIEW_SDCS)
+part-checks: $(VIEW_LIBS) $(VIEW_SDCS)
 
 # write the model's constraints, function mode without drivers or budgets
 $(MODEL_SDC): $(SDC_FILE) scripts/integration_sdc.tcl
@@ -33,13 +39,13 @@ $(MODEL_SDC): $(SDC_FILE) scripts/integration_sdc.tcl
 	$(INTEGRATION_SDC) --mode func --model --out $@
 
 # Write each mode's integration constraints with every corner's arrivals,
-# for the 180 MHz grade and, with the core period of the 160 MHz limits, for
-# the 160 MHz grade.
+# at the part's own period and, for the two-lane block, also with the core
+# period of the 160 MHz limits.
 define integration_sdc_rule
 $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(foreach corner,$(VIEW_CORNERS),$(TIMING_VIEWS_DIR)/arrivals/$(1)_$(corner).tsv) \
                                    $(SDC_FILE) scripts/integration_sdc.tcl
 	@mkdir -p $$(@D)
-	CORE_PERIOD=5.555 $(INTEGRATION_SDC) --mode $(1) $$(addprefix --arrivals ,$$(filter %.tsv,$$^)) --out $$@
+	CORE_PERIOD=$(VIEW_PERIOD) $(INTEGRATION_SDC) --mode $(1) $$(addprefix --arrivals ,$$(filter %.tsv,$$^)) --out $$@
 
 $(HANDOFF_DIR)/$(DESIGN)_160_$(1).sdc: $(foreach corner,$(VIEW_CORNERS),$(TIMING_VIEWS_DIR)/arrivals/$(1)_$(corner).tsv) \
                                        $(SDC_FILE) scripts/integration_sdc.tcl

@@ -42,7 +42,7 @@ ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci final check-floor
 
 test: ci
 
-# column alignment: every pixel pair must enter its row's prefix within three
+# column alignment: every pixel must enter its row's prefix within three
 # cycles of its acceptance, and within four of its line-buffer read address
 alignment-sim: alignment-sim-rtl alignment-sim-synth alignment-sim-final
 
@@ -67,13 +67,13 @@ $(RESET_MERGE_DIR)/selftest/%/patched: tests/mutants/%.patch $(SIM_RTL_FILES)
 alignment-selftest: $(ALIGNMENT_DIR)/selftest/row0_prefix_late/run.log $(ALIGNMENT_DIR)/selftest/line_slice_late/run.log
 	@grep -h '^ALIGNMENT' $^
 	@if grep -q '^BENCH FAIL [0-9]' $(word 1,$^) && \
-	    grep -q '^ALIGNMENT arriving row: .* largest latency [4-9] ' $(word 1,$^); then \
+	    grep -qE '^ALIGNMENT arriving row (left|right): .* largest latency [4-9] ' $(word 1,$^); then \
 	    echo "alignment-selftest: PASS, the late arriving row failed its limit"; \
 	else \
 	    echo "alignment-selftest: FAIL, the late arriving row passed"; exit 1; \
 	fi
 	@if grep -q '^BENCH FAIL [0-9]' $(word 2,$^) && \
-	    grep -q '^ALIGNMENT line buffers: .* largest latency [5-9] ' $(word 2,$^); then \
+	    grep -qE '^ALIGNMENT line buffers (left|right): .* largest latency [5-9] ' $(word 2,$^); then \
 	    echo "alignment-selftest: PASS, the late line buffers failed their limit"; \
 	else \
 	    echo "alignment-selftest: FAIL, the late line buffers passed"; exit 1; \
@@ -93,16 +93,42 @@ reset-merge-selftest: $(RESET_MERGE_DIR)/selftest/peak_out_merge_kept/run.log
 	    echo "reset-merge-selftest: FAIL, the kept merge state passed"; exit 1; \
 	fi
 
-# whole sign-off
-signoff: final merge-map scan-sim scan-sim-selftest bist-faults-sim bist-faults-selftest xcheck xcheck-selftest equiv equiv-selftest \
-         handoff handoff-check handoff-check-selftest handoff-timing-check handoff-timing-check-selftest \
-         alignment-sim alignment-selftest reset-merge-sim reset-merge-selftest eco-check
+# the project's checks of one part's layout, before its sign-off
+PART_CHECKS := final scan-sim scan-sim-selftest bist-faults-sim bist-faults-selftest xcheck xcheck-selftest \
+               equiv equiv-selftest handoff handoff-check handoff-check-selftest handoff-timing-check \
+               handoff-timing-check-selftest alignment-sim alignment-selftest reset-merge-sim reset-merge-selftest
+ifeq ($(PART),2l)
+PART_CHECKS += merge-map eco-check
+endif
+
+.PHONY: part-checks part-signoff
+
+part-checks: $(PART_CHECKS)
+
+# Sign the part's layout off under each of its configurations, and check its
+# power grid on each run.
+part-signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full || status=1; \
-	signoff run $(SIGNOFF_CONFIG_180) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-180 || status=1; \
-	$(MAKE) power-grid power-pictures power-grid-selftest POWER_SIGNOFF_DIR=$(BUILD)/signoff-180 \
-	    POWER_DIR=$(BUILD)/power_grid_180 POWER_SELFTEST_DIR=$(BUILD)/power_grid_selftest_180 || status=1; \
-	$(MAKE) power-grid power-pictures POWER_SIGNOFF_DIR=$(BUILD)/signoff-full || status=1; \
+	if [ "$(PART)" = 2l ]; then \
+	    signoff run $(SIGNOFF_CONFIG_180) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-180 || status=1; \
+	    $(MAKE) power-grid power-pictures power-grid-selftest POWER_SIGNOFF_DIR=$(BUILD)/signoff-180 \
+	        POWER_DIR=$(BUILD)/power_grid_180 POWER_SELFTEST_DIR=$(BUILD)/power_grid_selftest_180 || status=1; \
+	    $(MAKE) power-grid power-pictures POWER_SIGNOFF_DIR=$(BUILD)/signoff-full || status=1; \
+	else \
+	    $(MAKE) power-grid power-pictures power-grid-selftest POWER_SIGNOFF_DIR=$(BUILD)/signoff-full || status=1; \
+	fi; \
+	exit $$status
+
+# Whole sign-off of both parts: each part's layout and checks first, then
+# one sign-off run at a time, the two-lane block under both of its
+# configurations and the one-lane derivative under its own.
+signoff:
+	$(MAKE) PART=2l part-checks
+	$(MAKE) PART=1l part-checks
+	@status=0; \
+	$(MAKE) PART=2l part-signoff || status=1; \
+	$(MAKE) PART=1l part-signoff || status=1; \
 	exit $$status
 
 # Layout picture of the README, scaled down from the latest layout's picture

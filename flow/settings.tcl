@@ -246,3 +246,8 @@ set eco_setup_margin 0.05
 # 1 ps of sign-off in release runs C and D, so it keeps a smaller margin
 # than the stages before it.
 set eco_hold_margin 0.05
+
+# one-lane derivative
+if {[info exists ::env(PART)] && $::env(PART) eq "1l"} {
+    source flow/settings_1l.tcl
+}

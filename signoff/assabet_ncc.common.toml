@@ -1,5 +1,6 @@
-# Macros, scan, power sources and crossings. Each grade's configuration
-# names the modes, since the modes carry the grade's core period.
+# Macros, scan and crossings. Each configuration names the modes, since
+# the modes carry the core period, and the power sources, since each layout
+# has its own taps.
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -10,12 +11,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched into sixteen chains after the first global placement"
-
-# The chip's TopMetal2 straps land on five taps a rail, three north and two south.
-[power]
-mode = "func"
-sources.VDD = [["TopMetal1", 425.76, 1904.80], ["TopMetal1", 1277.28, 1904.80], ["TopMetal1", 2128.80, 1904.80], ["TopMetal1", 638.88, 95.00], ["TopMetal1", 1916.16, 95.00]]
-sources.VSS = [["TopMetal1", 425.76, 1856.80], ["TopMetal1", 1277.28, 1856.80], ["TopMetal1", 2128.80, 1856.80], ["TopMetal1", 638.88, 31.00], ["TopMetal1", 1916.16, 31.00]]
 
 # The pixel word carries twelve bits a lane in [11:0] and [27:16].
 [[allow]]

@@ -11,6 +11,12 @@ synth = "$synthesis/assabet_ncc.v"
 def = "$layout/assabet_ncc.def"
 gds = "$layout/assabet_ncc.gds"
 
+# The chip's TopMetal2 straps land on five taps a rail, three north and two south.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 425.76, 1904.80], ["TopMetal1", 1277.28, 1904.80], ["TopMetal1", 2128.80, 1904.80], ["TopMetal1", 638.88, 95.00], ["TopMetal1", 1916.16, 95.00]]
+sources.VSS = [["TopMetal1", 425.76, 1856.80], ["TopMetal1", 1277.28, 1856.80], ["TopMetal1", 2128.80, 1856.80], ["TopMetal1", 638.88, 31.00], ["TopMetal1", 1916.16, 31.00]]
+
 # Modes under the specification's 160 MHz limits: the constraints take the
 # core period from CORE_PERIOD.
 [[mode]]

@@ -13,9 +13,13 @@ def = "$layout/assabet_ncc.def"
 gds = "$layout/assabet_ncc.gds"
 
 # The workload's power is taken at the grade's own period: the bench runs
-# core_clk at design.json's 6.25 ns unless told otherwise.
+# core_clk at design.json's 6.25 ns unless told otherwise. The chip's
+# TopMetal2 straps land on five taps a rail, three north and two south.
 [power]
 workload = "test=workload +period_ns=5.555"
+mode = "func"
+sources.VDD = [["TopMetal1", 425.76, 1904.80], ["TopMetal1", 1277.28, 1904.80], ["TopMetal1", 2128.80, 1904.80], ["TopMetal1", 638.88, 95.00], ["TopMetal1", 1916.16, 95.00]]
+sources.VSS = [["TopMetal1", 425.76, 1856.80], ["TopMetal1", 1277.28, 1856.80], ["TopMetal1", 2128.80, 1856.80], ["TopMetal1", 638.88, 31.00], ["TopMetal1", 1916.16, 31.00]]
 
 # Modes of the 180 MHz grade: the constraints take the core period from
 # CORE_PERIOD.

@@ -12,6 +12,13 @@ synth = "$synthesis/assabet_ncc.v"
 def = "$layout/assabet_ncc.def"
 gds = "$layout/assabet_ncc.gds"
 
+# The chip's TopMetal2 straps land on five taps a rail, three north and two
+# south, at the derivative's own outline.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 399.36, 1768.72], ["TopMetal1", 1198.56, 1768.72], ["TopMetal1", 1997.76, 1768.72], ["TopMetal1", 599.52, 95.00], ["TopMetal1", 1798.08, 95.00]]
+sources.VSS = [["TopMetal1", 399.36, 1720.72], ["TopMetal1", 1198.56, 1720.72], ["TopMetal1", 1997.76, 1720.72], ["TopMetal1", 599.52, 31.00], ["TopMetal1", 1798.08, 31.00]]
+
 # Modes under the specification's 160 MHz limits: the constraints take the
 # core period from CORE_PERIOD.
 [[mode]]
