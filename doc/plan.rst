@@ -1178,3 +1178,174 @@ Goals
 ~~~~~
 
 The project's configuration judges release 3.0 by the die class of at most 5,000,000 um2 and a cell area of at most 2,040,000 um2 (release 2.0's 1,958,157 um2 and 4%, for the longer macro leads' repeaters, the tighter repair and the registers of the fixes). The 180 MHz configuration adds the workload's power at 180 MHz, at most 515 mW: release 2.0's 443.5 mW scaled to 180 MHz is 499 mW, and the goal leaves 16 mW for the added cells. Under the 160 MHz configuration the workload runs at 6.25 ns, so its power is not held to this goal.
+
+One-lane derivative
+-------------------
+
+Release 3.1 adds a second part built from the same sources: the one-lane derivative, the top module assabet_ncc built with the define ASSABET_ONE_LANE (LANES = 1 in the design package). It is for systems that need half the pixel rate at a lower die cost. The two-lane block of release 3.0 stays as it is, and at two lanes the sources synthesize to release 3.0's netlist byte for byte. The derivative keeps every rule of the specification: 160 MHz at the slow corner in func and bist, scan shift at 25 MHz, the ring at 20 MHz, the port budgets, the ports, pins and edges, the 20 macros, 16 scan chains, the memory BIST, the clock gates, both column-alignment rules, five taps a rail and the grid rules at its own workload. Its limits differ in three lines only: at most 120,000 cells, a throughput of at least 995 pixels per 1,000 cycles, and a die class of 4,300,000 um2. It reads ID 0x4E43_1102 ("Assabet-NCC interface", section "Registers").
+
+Units at one lane
+~~~~~~~~~~~~~~~~~
+
+The pixel port keeps its width and its packing of two pixels a beat, so a chip built for the two-lane block feeds the derivative with the same beats at half the beat rate. pix_tready falls for one cycle after each accepted beat, and beats are therefore at least two cycles apart ("Assabet-NCC interface", section "Frames and pixels"). Everything that works on the beat stays as it is: the line buffers and their chain, the row prefixes and their history, the column-sum read-modify-write and the box prefixes. From the chord selection on, the derivative scores one column a cycle. Column 2p (lane A) is scored in the cycle in which the two-lane block scores both columns of pair p, and column 2p + 1 (lane B) one cycle later. The prefix history and the box prefixes move only when a beat arrives, so in lane B's cycle they still hold the beat's values, and lane B reads them one entry further on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Unit
+     - At one lane
+     - Why
+   * - pix_in
+     - as at two lanes, with pix_tready low in the cycle after each accepted beat
+     - a beat is scored in two cycles
+   * - line_slice, row0_prefix
+     - the pair prefix and its 17-entry history stay; one chord-end select, one upper and lower register and one subtractor, with a phase bit that picks lane A or lane B
+     - the history of 17 prefixes covers both columns of a pair, and a column needs the same 16 of them at either lane count
+   * - chord_tree
+     - one tree of 15 chords
+     - one column a cycle
+   * - col_sum
+     - the C1 and C2 update and the box prefixes stay per pair; one pair of 15-column differences, lane A then lane B
+     - as the chord selection
+   * - normalizer, divider
+     - one of each
+     - one column a cycle
+   * - score_rows, nms, subpixel_fit, peak_out
+     - unchanged; a register joins lane A's score to lane B's before the score rows
+     - the score rows keep two scores a word, so their memory accesses and the suppression stay per pair
+   * - ring_node, cfg_cdc, mbist, clock gates
+     - unchanged except the ID
+     - they do not depend on the pixel rate
+
+The memories are read and written exactly as at two lanes: one read and one write of the pair's word per beat, two edges apart, with the bit mask unused. The column-sum read-modify-write closes in 8 cycles, and the narrowest row (W = 32) is 16 beats, 32 cycles at one lane, so a column never comes round before its update is written.
+
+Column alignment
+~~~~~~~~~~~~~~~~
+
+Both pixels of a beat enter their prefixes in the same cycle, because the prefix adds the pair. The schedule of section "Pipeline and column alignment" therefore holds unchanged for both pixels, counted from the edge t at which pix_tvalid and pix_tready accept the beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Edge
+     - Left pixel (column 2p)
+     - Right pixel (column 2p + 1)
+   * - t
+     - accepted; read address of pair p loaded
+     - accepted with it; same read address
+   * - t+1
+     - the SRAMs latch the address
+     - the same read
+   * - t+2
+     - read data captured at the SRAM pins
+     - the same word
+   * - t+3
+     - enters prefix[15] of its row, with the arriving left pixel
+     - enters prefix[16] of its row, with the arriving right pixel
+   * - t+5, t+6
+     - lane A's chord (t+5)
+     - lane B's chord (t+6)
+
+Each pixel enters its row's prefix three cycles after its beat is accepted, within the limit of three, and each line-buffer pixel three cycles after its read address, within the limit of four. Lane B leaves the prefix history a cycle after lane A, but that is after the prefix, where the rules do not apply, and every row's lane B leaves in the same cycle, so the rows stay column-aligned. A pixel in a later beat cannot overtake, because the next beat reaches the prefix two cycles later at the earliest, after lane B has read the history. The alignment bench measures both latencies for the left and the right pixel of every beat at both lane counts.
+
+Cells by module
+~~~~~~~~~~~~~~~
+
+The estimate below starts from the two-lane synthesis of release 3.0, counted module by module in a counting run that keeps the hierarchy (logic cells without buffers, inverters and ties, at 5.555 ns). A module that works per column halves. The slices lose one chord-end select (32 multiplexer bits of 8 inputs each become 32 bits of 9), one chord register and one subtractor, but keep the 272 bits of prefix history, which is most of their area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Module
+     - Two lanes
+     - One lane, estimate
+     - Rule
+   * - row_chord (15)
+     - 19,115
+     - 14,600
+     - history stays, selection and difference halve
+   * - divider
+     - 14,234
+     - 7,117
+     - halves
+   * - normalizer
+     - 10,232
+     - 5,116
+     - halves
+   * - chord_tree
+     - 3,090
+     - 1,550
+     - halves
+   * - col_sum
+     - 4,790
+     - 4,400
+     - differences halve
+   * - back_end
+     - 1,395
+     - 1,300
+     - input register halves, score join added
+   * - all others
+     - 15,929
+     - 15,929
+     - unchanged
+   * - total
+     - 68,785
+     - 50,012
+     -
+
+The derivative is estimated at 27% fewer logic cells than the two-lane block, not the specification's "about 40%". The difference is in what does not depend on the lane count: the prefixes and their 4,080 bits of history, the column sums, the score rows and suppression, the subpixel fit and the peak FIFO, the ring and the BIST keep about 36,000 of the two-lane block's 68,785 logic cells. By area the registers weigh more, and the same module rules take 22% off the synthesized cell area, which puts the placed standard cells at about 1.49 mm2, against 1.92 mm2 at two lanes. The estimate is checked against the derivative's first synthesis in section "Size at one lane".
+
+Floorplan at one lane
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the two-lane block's data flow, so its macros keep their roles and their order: the line-buffer chain runs down column A and up column B, the column-sum macros and the score rows stand in column C, pixels enter at the west edge and peaks leave at the east edge. What one lane changes is the logic along that flow, and each region is sized from the derivative's own synthesis rather than scaled from the two-lane outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Region
+     - What it holds at one lane
+     - Size
+   * - channels of columns A and B
+     - two slices each: capture flops, the pair prefix with its 17-entry history, one chord-end select and one subtractor a slice. A slice synthesizes to about 31,300 um2 (36,300 at two lanes), so a channel needs about 85% of the two-lane height
+     - 150 um high (180 at two lanes)
+   * - spine
+     - row0_prefix and a chord tree of 15 chords a column; one 16-bit chord leaves each slice for the spine, half the two-lane wiring; ring_node, cfg_cdc and mbist at the south end
+     - the share 120 of the width left by the three columns
+   * - band
+     - one disk sum and one pair of box sums cross it to a single normalizer, half the two-lane wiring
+     - the share 90 of that width
+   * - column B, south
+     - subpixel_fit and the peak FIFO, unchanged
+     - below LB14, as at two lanes
+   * - column C
+     - col_sum in the north, the single divider, nms and the peak output registers; CS3 stands level with the channel of LB13 and LB14, so that the stacks of columns B and C do not face each other across the band
+     - the gaps of column C
+
+The three columns take 2,108.5 um of the width, and with the two edge gaps of 10.08 um the spine and the band share the rest. The columns need the height of column A, four pairs of 2 x 136.97 + 150 um with three back-to-back gaps, which leaves about 40 um for the west pins and pix_in at mid-height. Every column still has a macro at its north and south end, so the supply bars lie over macro rows as at two lanes.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section "Floorplan": the placed standard cells fill 66% of the core outside the macros. At the derivative's freeze the first placement reads 1,507,574 um2 of standard cells with the spares (flow placement report, ``place: cell_area_um2``). At 66% they need 2,284,203 um2, and with the macros' 1,925,333 um2 the core is 4,209,536 um2. At 4:3 on the site and two-row grid that is 2,369.28 x 1,776.60 um (4,209,263 um2, the placed cells at 66.0%). With the same pin margins as the two-lane block, 13.92 um east and west and 7.56 um north and south, the die is 2,397.12 x 1,791.72 um, 4,294,985 um2, within the class of 4,300,000 um2. The flow's utilization check (``make check-floorplan PART=1l``) holds the placed design to this figure within 3 points.
+
+Pins keep the two-lane block's edges and order. The west pins enter at the gap of column A, the east pins at the gap of column C and the south pins along the south edge, each spaced at two tracks where the release positions no longer fit.
+
+Clocks
+~~~~~~
+
+The macro clocks keep the two-lane block's structure: each macro's clock is taken off the register tree and hangs from a tap chosen to lead its capture flops by 0.90 to 1.20 ns, at least 0.70 ns, with a repeater beside the macro where the tap is far. At 6.25 ns the read path needs only about 0.2 ns of lead (section "SRAM read path"), so the lead is kept for hold. Into the macros, an address or data flop on the later clock keeps 6.25 ns less the lead, the macro's setup and the uncertainty, about 4.6 ns at a lead of 1.2 ns. From the macros, the capture flop's hold at the fast corner is met by the macro's clock to output of about 1.91 ns there (fast Liberty, B_DOUT), against a lead that the fast corner shortens to about half. The port registers' clocks are discussed in section "Port register clocks".
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the two-lane block's layers, widths and pitches, and scales with the outline: TopMetal1 straps 10 um wide at 53 um a net, Metal5 straps over the cells and stubs over the macros, the bars over the north and south macro rows, and five taps a rail at 1/6, 1/2 and 5/6 of the die width on the north edge and at 1/4 and 3/4 on the south edge. The workload power falls at one lane: every macro reads and writes once a beat, which is every second cycle, and the logic carries half the columns of the two-lane block, while the clock tree still runs every cycle. The grid is judged at the derivative's own workload by sign-off's static drop and by the project's current-density check at 1.25 times that power.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative keeps release 3.0's group (six XNOR2, four NAND2, four NOR2, two inverters, an A21OI, a MUX2, two BUF2 and a scan flip-flop) and the group at the ring node's address decode. At about 1% of the placed cell area that is 48 groups (15,100 um2 of 1,507,574 um2).
