@@ -29,7 +29,7 @@ cases-check:
 
 # testbench on the RTL, with mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -39,6 +39,12 @@ ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci final check-floor
     handoff handoff-check handoff-check-selftest handoff-timing-check handoff-timing-check-selftest \
     bist-faults-sim bist-faults-selftest merge-map-selftest mutant-proof mutant-proof-selftest \
     alignment-sim alignment-selftest reset-merge-sim reset-merge-selftest eco-check
+	$(MAKE) PART=1l ci-1l
+
+# The one-lane derivative's bench and alignment bench, and its layout through
+# detailed routing with the flow's checks
+.PHONY: ci-1l
+ci-1l: xcheck-rtl bench final check-floorplan check-floorplan-selftest check-route alignment-sim alignment-selftest early
 
 test: ci
 

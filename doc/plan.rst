@@ -1296,7 +1296,7 @@ The estimate below starts from the two-lane synthesis of release 3.0, counted mo
      - 50,012
      -
 
-The derivative is estimated at 27% fewer logic cells than the two-lane block, not the specification's "about 40%". The difference is in what does not depend on the lane count: the prefixes and their 4,080 bits of history, the column sums, the score rows and suppression, the subpixel fit and the peak FIFO, the ring and the BIST keep about 36,000 of the two-lane block's 68,785 logic cells. By area the registers weigh more, and the same module rules take 22% off the synthesized cell area, which puts the placed standard cells at about 1.49 mm2, against 1.92 mm2 at two lanes. The estimate is checked against the derivative's first synthesis in section "Size at one lane".
+The derivative is estimated at 27% fewer logic cells than the two-lane block, not the specification's "about 40%". The difference is in what does not depend on the lane count: the prefixes and their 4,080 bits of history, the column sums, the score rows and suppression, the subpixel fit and the peak FIFO, the ring and the BIST. By the table's own rules the modules that work per column hold 37,546 of the two-lane block's 68,785 logic cells and the rest holds 31,239, so one lane can save at most 27%. By area the registers weigh more, and the same module rules take 22% off the synthesized cell area, which puts the placed standard cells at about 1.49 mm2, against 1.92 mm2 at two lanes. The estimate is checked against the derivative's first synthesis in section "Size at one lane".
 
 Floorplan at one lane
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1311,8 +1311,8 @@ The derivative has the two-lane block's data flow, so its macros keep their role
      - What it holds at one lane
      - Size
    * - channels of columns A and B
-     - two slices each: capture flops, the pair prefix with its 17-entry history, one chord-end select and one subtractor a slice. A slice synthesizes to about 31,300 um2 (36,300 at two lanes), so a channel needs about 85% of the two-lane height
-     - 150 um high (180 at two lanes)
+     - two slices each: capture flops, the pair prefix with its 17-entry history, one chord-end select and one subtractor a slice. A slice synthesizes to about 31,300 um2 (36,300 at two lanes), 86% of the two-lane area, which would make a channel 155 um high
+     - 150 um high (180 at two lanes), because column A's four pairs must leave a gap for the west pins; the slices' overflow goes to the spine, and the first placement fills column A to 63.0%
    * - spine
      - row0_prefix and a chord tree of 15 chords a column; one 16-bit chord leaves each slice for the spine, half the two-lane wiring; ring_node, cfg_cdc and mbist at the south end
      - the share 120 of the width left by the three columns
@@ -1331,7 +1331,7 @@ The three columns take 2,108.5 um of the width, and with the two edge gaps of 10
 Outline
 ~~~~~~~
 
-The outline follows the rule of section "Floorplan": the placed standard cells fill 66% of the core outside the macros. At the derivative's freeze the first placement reads 1,507,574 um2 of standard cells with the spares (flow placement report, ``place: cell_area_um2``). At 66% they need 2,284,203 um2, and with the macros' 1,925,333 um2 the core is 4,209,536 um2. At 4:3 on the site and two-row grid that is 2,369.28 x 1,776.60 um (4,209,263 um2, the placed cells at 66.0%). With the same pin margins as the two-lane block, 13.92 um east and west and 7.56 um north and south, the die is 2,397.12 x 1,791.72 um, 4,294,985 um2, within the class of 4,300,000 um2. The flow's utilization check (``make check-floorplan PART=1l``) holds the placed design to this figure within 3 points.
+The outline follows the rule of section "Floorplan": the placed standard cells fill 66% of the core outside the macros. At the derivative's freeze the first placement reads 1,507,574 um2 of standard cells with the spares (flow placement report, ``place: cell_area_um2``). At 66% they need 2,284,203 um2, and with the macros' 1,925,333 um2 the core is 4,209,536 um2. At 4:3 on the site and two-row grid that is 2,369.28 x 1,776.60 um (4,209,263 um2, the placed cells at 66.0%). With the same pin margins as the two-lane block, 13.92 um east and west and 7.56 um north and south, the die is 2,397.12 x 1,791.72 um, 4,294,968 um2, 5,032 um2 within the class of 4,300,000 um2. One more pair of rows would add 18,122 um2, so the outline has no room to grow, and the cells of later stages must fit in it. The flow's utilization check (``make check-floorplan PART=1l``) holds the placed design to this figure within 3 points.
 
 Pins keep the two-lane block's edges and order. The west pins enter at the gap of column A, the east pins at the gap of column C and the south pins along the south edge, each spaced at two tracks where the release positions no longer fit.
 
@@ -1349,3 +1349,109 @@ Spare cells
 ~~~~~~~~~~~
 
 The derivative keeps release 3.0's group (six XNOR2, four NAND2, four NOR2, two inverters, an A21OI, a MUX2, two BUF2 and a scan flip-flop) and the group at the ring node's address decode. At about 1% of the placed cell area that is 48 groups (15,100 um2 of 1,507,574 um2).
+
+Size at one lane
+~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis, counted by module in the same kind of counting run as the estimate but at its own period of 6.25 ns, is compared below with the two-lane block counted at 6.25 ns too (logic cells without buffers, inverters and ties).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Module
+     - Two lanes
+     - One lane
+     - Estimate
+     - Ratio
+   * - row_chord (15)
+     - 18,794
+     - 15,697
+     - 14,600
+     - 0.84
+   * - divider
+     - 14,110
+     - 7,011
+     - 7,117
+     - 0.50
+   * - normalizer
+     - 10,156
+     - 5,032
+     - 5,116
+     - 0.50
+   * - chord_tree
+     - 3,134
+     - 1,523
+     - 1,550
+     - 0.49
+   * - col_sum
+     - 4,611
+     - 4,253
+     - 4,400
+     - 0.92
+   * - back_end
+     - 1,395
+     - 1,368
+     - 1,300
+     - 0.98
+   * - all others
+     - 16,183
+     - 15,903
+     - 15,929
+     - 0.98
+   * - total
+     - 68,383
+     - 50,787
+     - 50,012
+     - 0.74
+
+The derivative has 25.7% fewer logic cells than the two-lane block, and its flat synthesis counts 63,665 cells against 83,237 (23.5% fewer) with 1,209,318 um2 of standard cells against 1,535,634 um2 (21.2% less). The cell limit of 120,000 is far off. The estimate was 1.5% low, almost all of it in the slices, whose one-lane chord-end select chooses among nine prefixes where the estimate counted eight. The estimate above is corrected to these figures. The specification's "about 40%" does not hold for this design, because 31,239 of the two-lane block's logic cells do not depend on the lane count (section "Cells by module"); the derivative is neither padded nor cut to meet it.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's first placement at 6.25 ns at the slow corner, with the scan flops, the clock gates, the derates, the uncertainty and the macro lead, read +0.538 ns in the flow's placement report, within 5% of the period without any RTL change, so its RTL froze with its first version (commit 3450a07). The outline above was sized from that placement. The latest path after routing is the row prefix of a slice: synthesis merges the slices' equal row-start registers into one, whose loads spread over every slice. It meets 6.25 ns (sign-off setup +0.121 ns, hold +0.087 ns, run record "Release 3.1 layout").
+
+Port register clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The spread of the port registers' clocks rose from 0.077 ns in release 2.0 to 0.361 ns in release 3.0 (run record "Sign-off 7"), and the derivative reads 0.361 ns too. Within each edge the registers are close: on the two-lane layout the pixel input registers' clocks arrive within 0.17 ns of each other and the peak port registers' within 0.02 ns (flow parasitics, estimated wires). The spread is between the edges. The peak port registers sit behind the back end's clock gate, and since release 3.0 the clocks of the score-row macros SR1 and SR2 hang on the root net of that gated branch, where the tree offers them enough lead. Their buffers and wires load that net, so every register behind the gate, the peak port registers included, is clocked about 0.2 to 0.3 ns after the ungated pixel input registers.
+
+The port budgets count from the mean arrival of the port registers' clocks, so each port path gains or loses its register's distance from the mean. The table gives the worst port paths at the slow corner with the flow's own parasitics, which read about 0.05 ns under sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Port path
+     - Two lanes at 5.555 ns
+     - Two lanes at 6.25 ns
+     - One lane at 6.25 ns
+   * - pixel inputs to their registers, setup (early clock, loses)
+     - 0.94
+     - 1.64
+     - 0.85
+   * - peak_tready to the peak port registers, setup (late clock, gains)
+     - 0.00
+     - 0.70
+     - 0.66
+   * - outputs, setup (pix_tready, early clock, gains)
+     - 0.50
+     - 1.20
+     - 1.58
+   * - inputs, hold
+     - 0.73
+     - 0.73
+     - 0.52
+   * - outputs, hold
+     - 0.46
+     - 0.46
+     - 0.54
+
+The paths that lose by the spread keep at least 0.46 ns, and the only port path that binds, peak_tready into the peak port registers at 5.555 ns, is captured by the late clock and gains from it. Pulling the gated branch early to shrink the spread would take that gain away from the path that needs it, so the spread is kept in both parts. It stays within sign-off's bound of 0.5 ns (3% of the period with macros).
+
+Goals
+~~~~~
+
+The project's configuration of the derivative carries three goals beside the specification's limits: the die of the frozen outline (at most 4,295,000 um2), a cell area of at most 1,600,000 um2 (the routed layout's 1,570,367 um2 with 2% for the repairs of later runs), and the workload's power at most 280 mW. The power goal comes from the two-lane block's 445.8 mW at 160 MHz: the macros' share, about 190 mW, halves because each macro is accessed once a beat, the clock tree scales with the 18% fewer registers, and the rest of the logic carries one column a cycle where the two-lane block carried two, which gives about 250 mW, with 30 mW of margin.
+

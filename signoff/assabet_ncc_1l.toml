@@ -60,3 +60,32 @@ top = "reset_merge_tb"
 files = ["tb/assabet_tb_pkg.sv", "tb/reset_merge_tb.sv"]
 defines = ["ASSABET_ONE_LANE"]
 plusargs = ["+test=reset_merge"]
+
+# Goals of the one-lane derivative (plan, section "One-lane derivative"): the
+# die of its frozen outline, its cell area with 2% for the repairs after the
+# first layout, and the power of its own workload.
+[[goal]]
+figure = "die_area_um2"
+max = 4295000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1600000
+
+[[goal]]
+figure = "power_mw"
+max = 280
+
+# Hand-off views, rebuilt from the derivative's final layout by
+# make handoff PART=1l
+[[rebuilt]]
+committed = "views/1l/assabet_ncc.lef"
+built = "build/1l/handoff/assabet_ncc.lef"
+
+[[rebuilt]]
+committed = "views/1l/assabet_ncc_*.lib"
+built = "build/1l/handoff/assabet_ncc_*.lib"
+
+[[rebuilt]]
+committed = "views/1l/assabet_ncc_*.sdc"
+built = "build/1l/handoff/assabet_ncc_*.sdc"
