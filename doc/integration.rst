@@ -3,6 +3,62 @@ Assabet-NCC integration notes
 
 Assabet-NCC is delivered as one hard block in IHP SG13G2 that sits behind the chip's frame buffer. Pixels come in on the west edge from the adjacent neighbour, peak records leave on the east edge, and the register ring, test, clock and reset ports are on the south edge. The block's behaviour is specified in "Assabet-NCC interface" and its construction in "Assabet-NCC plan". These notes give what you need to place, supply, time and test it in the chip.
 
+Release 3.1: the one-lane derivative
+------------------------------------
+
+Release 3.1 keeps the two-lane block of release 3.0 unchanged and adds the one-lane derivative, a second hard block built from the same sources with one pixel lane. Use it where half the pixel rate is enough and a smaller die pays. The derivative's views are committed in views/1l/ and built by ``make handoff PART=1l`` into build/1l/handoff/, with the same file names as the two-lane block's.
+
+The chip keeps everything that it sees of the two-lane block except what is listed below: the port names and widths, the edge of every pin and the order of the pins along each edge, the AXI4-Stream protocol of both ports with the same beat packing, the records, the register map and the ring protocol, the clocks (core_clk at 160 MHz in func and bist, 25 MHz in shift, ring_clk at 20 MHz), the resets and their minimum lengths, the test pins, the 16 scan chains and the memory BIST, the supply nets and layers with five taps a rail, and the port budgets in ns (west 2.5, east 3.1, south 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Two-lane block (release 3.0)
+     - One-lane derivative
+   * - die
+     - 2,554.56 x 1,927.80 um, 4,924,681 um2
+     - 2,397.12 x 1,791.72 um, 4,294,968 um2
+   * - core
+     - 13.92 to 2,540.64 um in x, 7.56 to 1,920.24 um in y
+     - 13.92 to 2,383.20 um in x, 7.56 to 1,784.16 um in y
+   * - west pins (pixel input)
+     - 944.90 to 983.54 um, 0.84 um apart
+     - 881.58 to 910.98 um, 0.84 um apart
+   * - east pins (peak output)
+     - 1,033.94 to 1,437.14 um, 3.36 um apart
+     - 1,031.10 to 1,086.54 um, 0.84 um apart
+   * - south pins
+     - release 2.0's places
+     - 1,172.16 to 1,224.96 um, 0.96 um apart
+   * - north taps (VDD at y, VSS at y)
+     - x = 425.76, 1,277.28, 2,128.80 um; VDD 1,904.80, VSS 1,856.80
+     - x = 399.36, 1,198.56, 1,997.76 um; VDD 1,768.72, VSS 1,720.72
+   * - south taps (VDD at y, VSS at y)
+     - x = 638.88, 1,916.16 um; VDD 95.00, VSS 31.00
+     - x = 599.52, 1,798.08 um; VDD 95.00, VSS 31.00
+   * - throughput
+     - two pixels a cycle
+     - one pixel a cycle
+   * - pixel port acceptance
+     - pix_tready high except in reset, configuration load and BIST
+     - also low in the cycle after each accepted beat, so a beat is taken at most every second cycle
+   * - ID register
+     - 0x4E43_0102
+     - 0x4E43_1102
+   * - latency, last beat to end-of-frame record
+     - 59 cycles
+     - 60 cycles
+   * - scan chains
+     - 16 of 1,180 to 1,195 flops
+     - 16 of 966 to 976 flops
+   * - integration constraints
+     - views/assabet_ncc_*.sdc (180 MHz) and _160_*.sdc
+     - views/1l/assabet_ncc_*.sdc (160 MHz)
+
+The derivative's workload power, tap currents and maps are given beside the two-lane block's in "Assabet-NCC power hand-off". Software tells the parts apart by the ID register. A source that holds pix_tvalid high has a beat taken in every second cycle, so the adjacent neighbour needs no change beyond honouring pix_tready as AXI4-Stream requires.
+
 Changes in release 3.0
 ----------------------
 

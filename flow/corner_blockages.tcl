@@ -84,6 +84,55 @@ foreach net_name {VDD VSS} {
         }
     }
 }
+# Keep one stack of a rail piece that has none outside the corners, the one
+# nearest the piece's middle. Where a strip between two macro columns is
+# narrow, both straps of a net can cross blocked corners, and the cells
+# between the corners hang on that piece.
+set kept_stacks 0
+foreach net_name {VDD VSS} {
+    set rails {}
+    set rail_stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
+            dict lappend rails [$box yCenter] [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            if {[[[$box getBlockVia] getBottomLayer] getName] ne "Metal1"} continue
+            set y [$box yCenter]
+            if {![dict exists $rails $y]} continue
+            foreach piece [dict get $rails $y] {
+                lassign $piece x1 x2
+                if {[$box xCenter] >= $x1 && [$box xCenter] <= $x2} {
+                    dict lappend rail_stacks "$y,$x1" "[$box xCenter],$y"
+                    break
+                }
+            }
+        }
+    }
+    dict for {piece centres} $rail_stacks {
+        set outside [lmap centre $centres {expr {[dict exists $stack_centres $centre] ? [continue] : $centre}}]
+        if {[llength $outside] == 0} {
+            lassign [split $piece ,] y x1
+            set x2 [lindex [lsearch -inline -index 0 [dict get $rails $y] $x1] 1]
+            set middle [expr {($x1 + $x2) / 2}]
+            set nearest [lindex $centres 0]
+            foreach centre $centres {
+                set x [lindex [split $centre ,] 0]
+                if {abs($x - $middle) < abs([lindex [split $nearest ,] 0] - $middle)} {
+                    set nearest $centre
+                }
+            }
+            dict unset stack_centres $nearest
+            incr kept_stacks
+        }
+    }
+}
+puts "placement: $kept_stacks via stacks kept in the corners, on rail pieces with no other stack"
+
 set removed_vias 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
