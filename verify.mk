@@ -142,3 +142,7 @@ LAYOUT_PICTURE ?= $(ROUTE_DIR)/$(DESIGN).png
 
 readme-picture: $(LAYOUT_PICTURE)
 	convert $< -resize 640x -strip -colors 64 doc/layout.png
+
+# Layout picture of the derivative in the plan, made with PART=1l
+plan-picture: $(LAYOUT_PICTURE)
+	convert $< -resize 640x -strip -colors 64 doc/layout_1l.png

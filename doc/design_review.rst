@@ -652,8 +652,8 @@ The plan's section "One-lane derivative" was reviewed against the requirements a
    * - R31-2
      - The memory BIST accesses every macro in every cycle, twice as often as the one-lane workload, so BIST could draw more current than the power the grid is judged at.
      - medium
-     - The grid rules are stated at the workload's power, and sign-off judges the drop there. BIST's power was measured as well, with sign-off's power and drop checks on a copy of the configuration whose workload is the bist run, and the project's current-density check was run at 1.25 times the larger of the two powers.
-     - run record "Release 3.1 layout"; ``make power-grid PART=1l``
+     - The finding holds: BIST draws more than the workload. Sign-off's power and drop checks on a copy of the configuration whose workload is the bist run, over the first BIST (11.5 to 29.5 us of that run), read 302.6 mW against 240.3 mW at the workload, with the macros at 141.6 mW against 49 mW. The grid was judged at both. At 1.25 times the BIST power the static drop is 0.67% on VDD and 0.68% on VSS, and the project's current-density check passes with Metal1 at 69.4% of its allowance, the worst layer.
+     - run record "Release 3.1 layout" (BIST power run); ``make power-grid PART=1l`` on both runs
    * - R31-3
      - The spine gets 45% less area than at two lanes while only the chord tree halves, so it could fill past 66%.
      - medium
@@ -682,7 +682,7 @@ The plan's section "One-lane derivative" was reviewed against the requirements a
    * - R31-8
      - The plan gives no power, tap current, drop or Metal5 budget over the macros at the new outline.
      - low
-     - The plan now estimates the workload power (about 250 mW, goal 280 mW). The grid's widths and pitches are the two-lane block's, sized for 1.8 times the derivative's current; sign-off measures the power and the drop, and the project's check gives every tap's current and the density of every layer at 1.25 times the power. Global routing over the macros ends without overflow.
+     - The plan now estimates the workload power (about 250 mW, goal 280 mW). The grid's widths and pitches are the two-lane block's, sized for the two-lane block's 500 mW at 180 MHz, about twice the derivative's power; sign-off measures the power and the drop, and the project's check gives every tap's current and the density of every layer at 1.25 times the power. Global routing over the macros ends without overflow.
      - sign-off power and ir; ``make power-grid PART=1l``; "Assabet-NCC power hand-off"
    * - R31-9
      - The one-lane row enables are loaded only with a beat, which no run at the ports can tell apart from loading them in every cycle, because the idle cycle between two beats carries the same frame's bank.

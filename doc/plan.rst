@@ -1326,6 +1326,10 @@ The derivative has the two-lane block's data flow, so its macros keep their role
      - col_sum in the north, the single divider, nms and the peak output registers; CS3 stands level with the channel of LB13 and LB14, so that the stacks of columns B and C do not face each other across the band
      - the gaps of column C
 
+.. figure:: layout_1l.png
+
+   The derivative's routed layout (``make plan-picture PART=1l``)
+
 The three columns take 2,108.5 um of the width, and with the two edge gaps of 10.08 um the spine and the band share the rest. The columns need the height of column A, four pairs of 2 x 136.97 + 150 um with three back-to-back gaps, which leaves about 40 um for the west pins and pix_in at mid-height. Every column still has a macro at its north and south end, so the supply bars lie over macro rows as at two lanes.
 
 Outline
@@ -1343,7 +1347,7 @@ The macro clocks keep the two-lane block's structure: each macro's clock is take
 Power grid
 ~~~~~~~~~~
 
-The grid keeps the two-lane block's layers, widths and pitches, and scales with the outline: TopMetal1 straps 10 um wide at 53 um a net, Metal5 straps over the cells and stubs over the macros, the bars over the north and south macro rows, and five taps a rail at 1/6, 1/2 and 5/6 of the die width on the north edge and at 1/4 and 3/4 on the south edge. The workload power falls at one lane: every macro reads and writes once a beat, which is every second cycle, and the logic carries half the columns of the two-lane block, while the clock tree still runs every cycle. The grid is judged at the derivative's own workload by sign-off's static drop and by the project's current-density check at 1.25 times that power.
+The grid keeps the two-lane block's layers, widths and pitches, and scales with the outline: TopMetal1 straps 10 um wide at 53 um a net, Metal5 straps over the cells and stubs over the macros, the bars over the north and south macro rows, and five taps a rail at 1/6, 1/2 and 5/6 of the die width on the north edge and at 1/4 and 3/4 on the south edge. The workload power falls at one lane: every macro reads and writes once a beat, which is every second cycle, and the logic carries half the columns of the two-lane block, while the clock tree still runs every cycle. The grid is judged at the derivative's own workload by sign-off's static drop and by the project's current-density check at 1.25 times that power. The memory BIST accesses every macro in every cycle, twice as often as the workload, so the grid is also judged at the power of a BIST run (run record "Release 3.1 layout").
 
 Spare cells
 ~~~~~~~~~~~

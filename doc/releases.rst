@@ -1,7 +1,7 @@
 Assabet-NCC releases
 ====================
 
-Every release of Assabet-NCC is a layout of the block that a whole sign-off run judged at the release bars on a clean checkout. Such a run is called a release run, and the runs are lettered A to H in the order they were made. A revision is an ECO on the routed database of the release before it and keeps that release's ports, pins, outline, grid and macros. Release 3.0, a 180 MHz grade judged at 180 MHz and under the 160 MHz limits on one layout, is described in the README. Every figure below is from the release run that the section names, and run records are cited by title.
+Every release of Assabet-NCC is a layout of the block that a whole sign-off run judged at the release bars on a clean checkout. Such a run is called a release run, and the runs are lettered A to K in the order they were made. A revision is an ECO on the routed database of the release before it and keeps that release's ports, pins, outline, grid and macros. Release 3.1, the two-lane block of release 3.0 with the one-lane derivative beside it, is described in the README. Every figure below is from the release run that the section names, and run records are cited by title.
 
 .. list-table::
    :header-rows: 1
@@ -12,6 +12,16 @@ Every release of Assabet-NCC is a layout of the block that a whole sign-off run 
      - Layout
      - Release runs
      - Rebuilt from commit
+   * - Release 3.1
+     - 0x4E43_0102 (two lanes), 0x4E43_1102 (one lane)
+     - release 3.0's layout and the one-lane derivative's, commit 1126b97
+     - K, see the README
+     - the README's commit
+   * - Release 3.0
+     - 0x4E43_0102
+     - commit 1ce6970, RTL frozen at 923ccd1
+     - I (9ad0163), SIGNOFF FAIL on the record alone; J (1ce6970), SIGNOFF PASS under both configurations
+     - 1ce6970
    * - Revision 2.1
      - 0x4E43_0102
      - metal-only ECO on release 2.0's routed database, in its spare cells
@@ -39,6 +49,115 @@ Every release of Assabet-NCC is a layout of the block that a whole sign-off run 
      - 63dd483
 
 Release 2.0 and revision 2.1 stay buildable and signed off from a clean checkout of commit 5e090f6. Run ``git checkout 5e090f6`` and then ``make signoff SIGNOFF_FLAGS=--release``, which rebuilds and signs off both, as release run H did. Release 1.1 and revision 1.2 are rebuilt in the same way from commit 5c295f9, as release run D did. The locked testbench and cases were later replaced by revision 1.2's and then by revision 2.1's, each folded into the sources, so they no longer match the testbench of commit 5c295f9. Commit 5e090f6 holds revision 2.1's testbench as a patch and release 2.0's in tb/, and the locked limits now include the 180 MHz grade's file, which that commit does not carry. Both commits therefore differ from the current locked files in those files, so their lock check is expected to fail beside them; no run of either commit was made beside today's locked files.
+
+Release 3.0
+-----------
+
+Release 3.0 is the two-lane block's 180 MHz grade, one layout signed off at 5.555 ns and under the 160 MHz limits at 6.25 ns (plan, section "Release 3.0"; run records "Release 3.0 layout" and "Sign-off 7"). ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 1ce6970, made beside the locked files, ended with **SIGNOFF PASS** under both configurations (release run J, 60 minutes, 31 checks passed in each), with its three goals met and the project's checks passed in the same run. Release 3.1 keeps this layout unchanged as its two-lane block: its sources synthesize to the same netlist and its flow to the same final DEF (SHA-256 571697e0...). Every figure below is from release run J, except the spare-cell row, which ``scripts/spare_reach.py`` gave on the same final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Target
+     - 180 MHz grade
+     - 160 MHz limits
+     - Check
+   * - Setup slack, slow corner, at least 0
+     - +0.113 ns
+     - +0.808 ns
+     - sign-off slack
+   * - Setup slack, fast corner, at least 0
+     - +1.360 ns
+     - +2.055 ns
+     - sign-off slack
+   * - Hold slack, slow corner, at least 0
+     - +0.327 ns
+     - +0.327 ns
+     - sign-off slack
+   * - Hold slack, fast corner, at least 0
+     - +0.108 ns
+     - +0.108 ns
+     - sign-off slack
+   * - Throughput, at least 1,990 pixels per 1,000 cycles
+     - 2,000
+     - 2,000
+     - sign-off bench, test=workload
+   * - Testbench, every run passes on the RTL and the synthesized and final netlists
+     - 12 of 12 runs on the RTL and on both netlists; the extra runs loss_flag, bist_faults, bist_back_clock and reset_merge on the RTL
+     - the same
+     - sign-off bench and gatesim
+   * - Equivalence, final netlist equal to the RTL
+     - proved (sign-off equiv and rtl)
+     - proved
+     - sign-off equiv and rtl; ``make equiv``
+   * - Cells, about 100,000 and at most 200,000
+     - 84,280 after synthesis (19,123 registers); 80,536 logic cells in the layout
+     - 84,280 after synthesis (19,123 registers); 80,536 logic cells in the layout
+     - sign-off size and placement
+   * - Cell area, goal at most 2,040,000 um2
+     - 1,996,646 um2
+     - 1,996,646 um2
+     - sign-off goals
+   * - Die area, at most 5,000,000 um2
+     - 4,924,681 um2 (2,554.56 x 1,927.80 um)
+     - 4,924,681 um2 (2,554.56 x 1,927.80 um)
+     - sign-off goals
+   * - Workload power, goal at most 515 mW at 180 MHz
+     - 500.2 mW
+     - 445.8 mW
+     - sign-off power and goals
+   * - Static IR drop, 1.6% at the workload power (2% at 1.25 times)
+     - 0.73% (VDD), 0.71% (VSS); 0.91% at 1.25 times
+     - 0.65%, 0.64%; 0.81% at 1.25 times
+     - sign-off ir; ``make power-grid``
+   * - Current density at 1.25 times the workload power, under 70% of the DC limits of "SG13G2 Process Specification", Rev. 1.2, section 2.15
+     - worst Metal4 at 87.2% of the allowance, TopMetal1 80.4%, tap landings 79.6%
+     - Metal4 77.7%, TopMetal1 71.7%, tap landings 71.0%
+     - ``make power-grid``
+   * - DRC, no marker
+     - 0
+     - 0
+     - sign-off drc
+   * - LVS, clean
+     - 10 of 10 matched
+     - 10 of 10 matched
+     - sign-off lvs
+   * - Antenna, no violation
+     - 0
+     - 0
+     - sign-off antenna
+   * - Hand-off views equal to a rebuild
+     - 11 of 11
+     - 11 of 11
+     - sign-off rebuilt; ``make handoff-check handoff-timing-check``
+   * - Scan, 16 balanced chains shifted on the final netlist
+     - 16 chains of 1,180 to 1,195 flops
+     - 16 chains of 1,180 to 1,195 flops
+     - ``make scan-sim``
+   * - Memory BIST of all 20 macros, planted faults found
+     - bist passes on the RTL and both netlists; all five planted faults found on the final netlist
+     - the same
+     - sign-off bench, test=bist; ``make bist-faults-sim``
+   * - Column alignment, at most 3 cycles from pixel acceptance and 4 from a line-buffer read address to the row prefix
+     - 3 and 3 cycles on the RTL and both netlists
+     - 3 and 3 cycles on the RTL and both netlists
+     - ``make alignment-sim``
+   * - Spare cells, about 1% of the cell area
+     - 81 groups, 1,701 cells and 567 ties, 25,572 um2 (1.3%); every register within 380 um of a group
+     - 81 groups, 1,701 cells and 567 ties, 25,572 um2 (1.3%); every register within 380 um of a group
+     - ``make check-floorplan``; ``scripts/spare_reach.py``
+
+Open items after release run J, none of them a sign-off check:
+
+* The equivalence proof treats the peak FIFO's reads past its 13-entry store as free values.
+* No run compares release 3.0's RTL cycle by cycle with revision 2.1's, whose function it keeps; the locked testbench and the proof of the netlist against the RTL stand in.
+* The alignment bench and the memory BIST run on netlists without cell delays; hold and pulse width are judged by sign-off's timing instead.
+* The row-start and valid controls of the fifteen row prefixes are left to repair; a synthesis that keeps one control register a slice was not tried on its own.
+* The register stage of the BIST bus in each SRAM wrapper was not built, because no path of the layout needs it.
+* At the release bars two mutants survive: rtl/assabet_ncc.sv:124, which the extra run bist_back_clock catches, and rtl/mbist.sv:158, proved equivalent at the outputs the design reads (``make mutant-proof``).
+
+Release 3.0 stays buildable and signed off from a clean checkout of commit 1ce6970 with ``make signoff SIGNOFF_FLAGS=--release``, as release run J did. Its configurations carried the power sources in the common file and had no one-lane derivative beside them, so beside today's locked files (which add the derivative's limits) its lock check is expected to fail; release 3.1's release run signs the same layout off again.
 
 Revision 2.1
 ------------

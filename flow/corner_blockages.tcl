@@ -84,40 +84,42 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-# Keep one stack of a rail piece that has none outside the corners, the one
-# nearest the piece's middle. Where a strip between two macro columns is
-# narrow, both straps of a net can cross blocked corners, and the cells
-# between the corners hang on that piece.
+# Keep one stack of a rail piece, or of a Metal5 strap piece, that has none
+# outside the corners, the one nearest the piece's middle. Where a strip
+# between two macro columns is narrow, both straps of a net can cross
+# blocked corners, and the cells and straps between the corners hang on
+# that piece.
 set kept_stacks 0
 foreach net_name {VDD VSS} {
-    set rails {}
-    set rail_stacks {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
-            dict lappend rails [$box yCenter] [list [$box xMin] [$box xMax]]
+    foreach layer_name {Metal1 Metal5} {
+        set pieces {}
+        set piece_stacks {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+                if {[$box getDX] < [$box getDY]} continue
+                dict lappend pieces [$box yCenter] [list [$box xMin] [$box xMax]]
+            }
         }
-    }
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
-            if {[[[$box getBlockVia] getBottomLayer] getName] ne "Metal1"} continue
-            set y [$box yCenter]
-            if {![dict exists $rails $y]} continue
-            foreach piece [dict get $rails $y] {
-                lassign $piece x1 x2
-                if {[$box xCenter] >= $x1 && [$box xCenter] <= $x2} {
-                    dict lappend rail_stacks "$y,$x1" "[$box xCenter],$y"
-                    break
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                if {[[[$box getBlockVia] getBottomLayer] getName] ne "Metal1"} continue
+                set y [$box yCenter]
+                if {![dict exists $pieces $y]} continue
+                foreach piece [dict get $pieces $y] {
+                    lassign $piece x1 x2
+                    if {[$box xCenter] >= $x1 && [$box xCenter] <= $x2} {
+                        dict lappend piece_stacks "$y,$x1,$x2" "[$box xCenter],$y"
+                        break
+                    }
                 }
             }
         }
-    }
-    dict for {piece centres} $rail_stacks {
-        set outside [lmap centre $centres {expr {[dict exists $stack_centres $centre] ? [continue] : $centre}}]
-        if {[llength $outside] == 0} {
-            lassign [split $piece ,] y x1
-            set x2 [lindex [lsearch -inline -index 0 [dict get $rails $y] $x1] 1]
+        dict for {piece centres} $piece_stacks {
+            set outside [lmap centre $centres {expr {[dict exists $stack_centres $centre] ? [continue] : $centre}}]
+            if {[llength $outside] > 0} continue
+            lassign [split $piece ,] y x1 x2
             set middle [expr {($x1 + $x2) / 2}]
             set nearest [lindex $centres 0]
             foreach centre $centres {

@@ -33,6 +33,23 @@ assabet_ncc_180,setup_slack_ns,0.113273
 assabet_ncc_180,synth_cells,84280
 assabet_ncc_180,timed_endpoints,121340
 assabet_ncc_180,wire_length_um,5.38343e+06
+assabet_ncc_1l,bench_cycles,98303
+assabet_ncc_1l,bench_pixels_per_kcycle,1000
+assabet_ncc_1l,bench_stream_end_ns,619088
+assabet_ncc_1l,bench_stream_start_ns,4700
+assabet_ncc_1l,cell_area_um2,1.57112e+06
+assabet_ncc_1l,core_area_um2,4.20926e+06
+assabet_ncc_1l,die_area_um2,4.29497e+06
+assabet_ncc_1l,excepted_endpoints,4762
+assabet_ncc_1l,exceptions,9
+assabet_ncc_1l,hold_slack_ns,0.072022
+assabet_ncc_1l,max_delays_ns,6.25
+assabet_ncc_1l,period_ns,6.25
+assabet_ncc_1l,power_mw,240.29
+assabet_ncc_1l,setup_slack_ns,0.2086
+assabet_ncc_1l,synth_cells,63645
+assabet_ncc_1l,timed_endpoints,100352
+assabet_ncc_1l,wire_length_um,4.46999e+06
 assabet_ncc_r12,bench_cycles,49152
 assabet_ncc_r12,bench_pixels_per_kcycle,2000
 assabet_ncc_r12,bench_stream_end_ns,311894

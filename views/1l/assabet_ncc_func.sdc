@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.5115
-        set ring_clk_arrival 1.6731
+        set core_clk_arrival 2.5036
+        set ring_clk_arrival 1.6590
     }
     typ - typical {
-        set core_clk_arrival 1.6200
-        set ring_clk_arrival 1.0519
+        set core_clk_arrival 1.6118
+        set ring_clk_arrival 1.0411
     }
     fast {
-        set core_clk_arrival 1.1044
-        set ring_clk_arrival 0.6975
+        set core_clk_arrival 1.0968
+        set ring_clk_arrival 0.6884
     }
     default {
         error "unknown corner $corner"

@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.5034
+        set core_clk_arrival 2.4955
     }
     typ - typical {
-        set core_clk_arrival 1.6149
+        set core_clk_arrival 1.6067
     }
     fast {
-        set core_clk_arrival 1.1011
+        set core_clk_arrival 1.0936
     }
     default {
         error "unknown corner $corner"
