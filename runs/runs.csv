@@ -72,3 +72,8 @@ release_3_layout,frozen RTL at release 2.0's width with rows 10 um from the macr
 release_3_layout,commit 9031e52: frozen RTL at the new outline with rows 14 um from the macros' sides (flow ECO),0.092,0.000,0.112,0,0,1996646
 signoff_7,release run J: SIGNOFF PASS --release under the 160 MHz limits (commit 1ce6970),0.808,0.000,0.108,0,0,1996646
 signoff_7,release run J: SIGNOFF PASS --release under the 180 MHz grade (commit 1ce6970),0.113,0.000,0.108,0,0,1996646
+release_3_1_layout,one-lane derivative at its frozen outline with release 3.0's stack space (flow ECO),0.057,0.000,0.112,10,0,1569621
+release_3_1_layout,one-lane derivative with CS3 level with the channel of LB13 and LB14 (flow ECO; sign-off grid lvs and ir failed on VDD in the band),0.027,0.000,0.086,0,0,1570367
+release_3_1_layout,one-lane derivative keeping every stack on rail pieces left without one (flow ECO; only overflow and router violations were read),,,,1,0,
+release_3_1_layout,one-lane derivative with the columns 5 um further from the core edges (flow ECO),0.340,0.000,0.109,1,8,1566069
+release_3_1_layout,one-lane derivative keeping one stack on each rail and Metal5 piece left without one (flow ECO),0.122,0.000,0.090,0,0,1571120

@@ -20,12 +20,12 @@
      end
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
-@@ -44,7 +44,7 @@
-   localparam logic [7:0] ADDR_VAR_FLOOR     = 8'h15;
+@@ -45,7 +45,7 @@
    localparam logic [7:0] ADDR_THRESHOLD     = 8'h16;
  
--  localparam logic [31:0] ID_VALUE = 32'h4E43_0102;
-+  localparam logic [31:0] ID_VALUE = 32'h4E43_0301;
+   // the one-lane derivative has an ID of its own
+-  localparam logic [31:0] ID_VALUE = (LANES == 1) ? 32'h4E43_1102 : 32'h4E43_0102;
++  localparam logic [31:0] ID_VALUE = (LANES == 1) ? 32'h4E43_1102 : 32'h4E43_0301;
  
    logic [2:0]  byte_index;
    logic        served;
