@@ -1,6 +1,8 @@
 # Hand-off views of Assabet-NCC
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+# Each part sets its own folders, so that the other part's make, which
+# exports them, cannot point a sub-make at its views.
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_SELFTEST_DIR ?= $(BUILD)/handoff_selftest
 PYTHON ?= python3

@@ -1,8 +1,10 @@
 # Timing views of Assabet-NCC for chip integration
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+# Each part sets its own folders, so that the other part's make, which
+# exports them, cannot point a sub-make at its views.
+HANDOFF_DIR := $(BUILD)/handoff
 PYTHON ?= python3
-TIMING_VIEWS_DIR ?= $(BUILD)/timing_views
+TIMING_VIEWS_DIR := $(BUILD)/timing_views
 TIMING_VIEWS_THREADS := 4
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift bist
