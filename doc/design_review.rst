@@ -633,7 +633,7 @@ The plan's section "Release 3.0" was reviewed against the requirements alone, by
 One-lane derivative
 -------------------
 
-The plan's section "One-lane derivative" was reviewed against the requirements alone, by a reviewer who did not see the RTL, the scripts, the layouts or the reports. Findings R31-1 to R31-8 and their answers are below, with R31-9 and R31-10 from the RTL and testbench work. Release run K is the run that signs release 3.1 off from a clean checkout.
+The plan's section "One-lane derivative" was reviewed against the requirements alone, by a reviewer who did not see the RTL, the scripts, the layouts or the reports. Findings R31-1 to R31-8 and their answers are below, with R31-9 and R31-10 from the RTL and testbench work. Release run M is the run that signed release 3.1 off from a clean checkout (commit 3885095).
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +648,7 @@ The plan's section "One-lane derivative" was reviewed against the requirements a
      - At one beat every two cycles the port can reach 1,000 pixels per 1,000 cycles at best, so the limit of 995 leaves 494 cycles over three 512 x 64 frames. A flush of four beats at each row end, or a gap of 165 cycles at each frame start, would miss it, and a full peak FIFO could stop the pixel port.
      - high
      - The specification names every cycle in which pix_tready is low: the cycle after each accepted beat, reset, the configuration load and BIST. Rows and frames follow each other with no flush, because each row's prefix restarts from zero at its first pair, and the pixel port never waits on the peak port (peaks are dropped and counted instead). The workload run measures 98,303 cycles from the first to the last accepted beat of the three frames, 1,000 pixels per 1,000 cycles, and the stalls and overflow runs stall the peak port.
-     - bench workload, stalls and overflow under signoff/assabet_ncc_1l.toml (release run K)
+     - bench workload, stalls and overflow under signoff/assabet_ncc_1l.toml (release run M)
    * - R31-2
      - The memory BIST accesses every macro in every cycle, twice as often as the one-lane workload, so BIST could draw more current than the power the grid is judged at.
      - medium
@@ -663,7 +663,7 @@ The plan's section "One-lane derivative" was reviewed against the requirements a
      - A slice at 86% of the two-lane area needs a 155 um channel, not 150 um, and 155 um leaves about 19 um of column A for the west pins.
      - low
      - The channel stays 150 um so that column A keeps a gap for the west pins and pix_in; the plan now gives the ratio as 86% and says where the slices' overflow goes. Column A fills to 63.0% and the slices' prefix paths meet timing.
-     - plan, section "Floorplan at one lane"; sign-off slack (release run K)
+     - plan, section "Floorplan at one lane"; sign-off slack (release run M)
    * - R31-5
      - The text says about 36,000 logic cells are kept, but the table's rules keep 31,239.
      - low
@@ -673,12 +673,12 @@ The plan's section "One-lane derivative" was reviewed against the requirements a
      - The new state (the flop that lowers pix_tready, the lane phase and the held lane A score) has no stated reset, and a reset between lane A and lane B could join a stale score.
      - low
      - pix_tready's flop is reset low. The phase registers load in every cycle from the beat's valid bit, so they are defined one cycle after reset and are read only with a valid beat. The held lane A score is data: the join's valid comes from the reset valid pipeline, so no pair is presented after a reset until a new lane A has been held. The resets and transfer_resets runs reset the core in mid-traffic at random cycles, and the X-check shows no control output unknown after reset at one lane.
-     - bench resets, transfer_resets; ``make xcheck PART=1l``; sign-off gatesim (release run K)
+     - bench resets, transfer_resets; ``make xcheck PART=1l``; sign-off gatesim (release run M)
    * - R31-7
      - The die is 4,294,968 um2, not 4,294,985, and the margin to the class is only 5,032 um2.
      - low
      - Corrected, with the margin; the outline is fixed and the goal is the die of that outline.
-     - sign-off goals (release run K)
+     - sign-off goals (release run M)
    * - R31-8
      - The plan gives no power, tap current, drop or Metal5 budget over the macros at the new outline.
      - low
@@ -693,4 +693,4 @@ The plan's section "One-lane derivative" was reviewed against the requirements a
      - The two bench files had fixed lengths in time that assumed two pixels a cycle (the workload watchdog and the ring run's COMMIT lead), so they failed at one lane for reasons other than the design.
      - low
      - Both now scale with the cycles that a beat takes at the part's full rate, and every other check stays as strict at both lane counts; the changes are listed in "Assabet-NCC verification".
-     - bench at both lane counts (release run K)
+     - bench at both lane counts (release run M)

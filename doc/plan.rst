@@ -1414,12 +1414,12 @@ The derivative has 25.7% fewer logic cells than the two-lane block, and its flat
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's first placement at 6.25 ns at the slow corner, with the scan flops, the clock gates, the derates, the uncertainty and the macro lead, read +0.538 ns in the flow's placement report, within 5% of the period without any RTL change, so its RTL froze with its first version (commit 3450a07). The outline above was sized from that placement. The latest path after routing is the row prefix of a slice: synthesis merges the slices' equal row-start registers into one, whose loads spread over every slice. It meets 6.25 ns (sign-off setup +0.121 ns, hold +0.087 ns, run record "Release 3.1 layout").
+The derivative's first placement at 6.25 ns at the slow corner, with the scan flops, the clock gates, the derates, the uncertainty and the macro lead, read +0.538 ns in the flow's placement report, within 5% of the period without any RTL change, so its RTL froze with its first version (commit 3450a07). The outline above was sized from that placement. The latest path after routing is the row prefix of a slice: synthesis merges the slices' equal row-start registers into one, whose loads spread over every slice. It meets 6.25 ns (release run M: setup +0.209 ns at the slow corner, hold +0.094 ns at the fast corner; run records "Release 3.1 layout" and "Sign-off 8").
 
 Port register clocks
 ~~~~~~~~~~~~~~~~~~~~
 
-The spread of the port registers' clocks rose from 0.077 ns in release 2.0 to 0.361 ns in release 3.0 (run record "Sign-off 7"), and the derivative reads 0.361 ns too. Within each edge the registers are close: on the two-lane layout the pixel input registers' clocks arrive within 0.17 ns of each other and the peak port registers' within 0.02 ns (flow parasitics, estimated wires). The spread is between the edges. The peak port registers sit behind the back end's clock gate, and since release 3.0 the clocks of the score-row macros SR1 and SR2 hang on the root net of that gated branch, where the tree offers them enough lead. Their buffers and wires load that net, so every register behind the gate, the peak port registers included, is clocked about 0.2 to 0.3 ns after the ungated pixel input registers.
+The spread of the port registers' clocks rose from 0.077 ns in release 2.0 to 0.361 ns in release 3.0 (run record "Sign-off 7"), and the derivative reads 0.363 ns (release run M). Within each edge the registers are close: on the two-lane layout the pixel input registers' clocks arrive within 0.17 ns of each other and the peak port registers' within 0.02 ns (flow parasitics, estimated wires). The spread is between the edges. The peak port registers sit behind the back end's clock gate, and since release 3.0 the clocks of the score-row macros SR1 and SR2 hang on the root net of that gated branch, where the tree offers them enough lead. Their buffers and wires load that net, so every register behind the gate, the peak port registers included, is clocked about 0.2 to 0.3 ns after the ungated pixel input registers.
 
 The port budgets count from the mean arrival of the port registers' clocks, so each port path gains or loses its register's distance from the mean. The table gives the worst port paths at the slow corner with the flow's own parasitics, which read about 0.05 ns under sign-off's.
 

@@ -1,7 +1,7 @@
 Assabet-NCC releases
 ====================
 
-Every release of Assabet-NCC is a layout of the block that a whole sign-off run judged at the release bars on a clean checkout. Such a run is called a release run, and the runs are lettered A to K in the order they were made. A revision is an ECO on the routed database of the release before it and keeps that release's ports, pins, outline, grid and macros. Release 3.1, the two-lane block of release 3.0 with the one-lane derivative beside it, is described in the README. Every figure below is from the release run that the section names, and run records are cited by title.
+Every release of Assabet-NCC is a layout of the block that a whole sign-off run judged at the release bars on a clean checkout. Such a run is called a release run, and the runs are lettered A to M in the order they were made. A revision is an ECO on the routed database of the release before it and keeps that release's ports, pins, outline, grid and macros. Release 3.1, the two-lane block of release 3.0 with the one-lane derivative beside it, is described in the README. Every figure below is from the release run that the section names, and run records are cited by title.
 
 .. list-table::
    :header-rows: 1
@@ -14,9 +14,9 @@ Every release of Assabet-NCC is a layout of the block that a whole sign-off run 
      - Rebuilt from commit
    * - Release 3.1
      - 0x4E43_0102 (two lanes), 0x4E43_1102 (one lane)
-     - release 3.0's layout and the one-lane derivative's, commit 1126b97
-     - K, see the README
-     - the README's commit
+     - release 3.0's layout and the one-lane derivative's, commit 3885095, the derivative's RTL frozen at 3450a07
+     - K (d15fb08), stopped at the ECO check; L (1255376), SIGNOFF FAIL on the two-lane views; M (3885095), SIGNOFF PASS under all three configurations
+     - 3885095
    * - Release 3.0
      - 0x4E43_0102
      - commit 1ce6970, RTL frozen at 923ccd1

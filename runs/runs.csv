@@ -77,3 +77,6 @@ release_3_1_layout,one-lane derivative with CS3 level with the channel of LB13 a
 release_3_1_layout,one-lane derivative keeping every stack on rail pieces left without one (flow ECO; only overflow and router violations were read),,,,1,0,
 release_3_1_layout,one-lane derivative with the columns 5 um further from the core edges (flow ECO),0.340,0.000,0.109,1,8,1566069
 release_3_1_layout,one-lane derivative keeping one stack on each rail and Metal5 piece left without one (flow ECO),0.122,0.000,0.090,0,0,1571120
+signoff_8,release run M: SIGNOFF PASS --release under the 160 MHz limits (commit 3885095),0.808,0.000,0.108,0,0,1996646
+signoff_8,release run M: SIGNOFF PASS --release under the 180 MHz grade (commit 3885095),0.113,0.000,0.108,0,0,1996646
+signoff_8,release run M: SIGNOFF PASS --release of the one-lane derivative (commit 3885095),0.209,0.000,0.094,0,0,1571120

@@ -1,81 +1,77 @@
 # Assabet-NCC
 
-Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-STEM detector processor, built as one flat block in IHP SG13G2. Frames of 12-bit pixels arrive two a cycle on an AXI4-Stream port. Fifteen line buffers hold the window rows, and a masked adder tree forms the disk sum at every position from running row prefixes. Column sums give the mean and energy of the 15 x 15 box, a pipelined divider forms the normalized score without a square root, and 3 x 3 suppression with a threshold and a subpixel fit turns the local maxima into 64-bit peak records on a second AXI4-Stream port. Configuration comes over a daisy-chained register ring.
+Assabet-NCC is a normalized disk-template correlator and peak finder for a 4D-STEM detector processor, built as a flat block in IHP SG13G2. Frames of 12-bit pixels arrive on an AXI4-Stream port, two pixels a beat. Fifteen line buffers hold the window rows, and a masked adder tree forms the disk sum at every position from running row prefixes. Column sums give the mean and energy of the 15 x 15 box, a pipelined divider forms the normalized score without a square root, and 3 x 3 suppression with a threshold and a subpixel fit turns the local maxima into 64-bit peak records on a second AXI4-Stream port. Configuration comes over a daisy-chained register ring.
 
-The block holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains, a memory BIST of all 20 macros and groups of spare cells for metal-only changes. Release 3.0 is a 180 MHz grade (core_clk 5.555 ns), and its one layout is signed off both at 180 MHz and under the specification's 160 MHz limits (6.25 ns), at the slow corner. The sources hold the function of revision 2.1, folded in. Earlier releases are described in "Assabet-NCC releases".
+Each part holds 20 two-port 256 x 32 SRAMs, its own power grid, 16 scan chains, a memory BIST of all 20 macros and groups of spare cells. Release 3.1 has two parts built from the same sources. The two-lane block (two pixels a cycle) is release 3.0's layout unchanged, signed off at 180 MHz (core_clk 5.555 ns) and under the specification's 160 MHz limits (6.25 ns). The one-lane derivative (one pixel a cycle, the define ASSABET_ONE_LANE) has a smaller layout of its own, signed off under the 160 MHz limits. Earlier releases are described in "Assabet-NCC releases".
 
 ![Routed layout](doc/layout.png)
 
-The picture shows release 3.0's routed layout and is made by `make readme-picture`.
+The picture shows the two-lane block's routed layout (`make readme-picture`); the derivative's is in the plan.
 
 ## Targets and results
 
-One layout is judged by two sign-off configurations: signoff/assabet_ncc_180.toml at 5.555 ns and signoff/assabet_ncc.toml under the 160 MHz limits at 6.25 ns. The core clock has 0.19 ns of setup uncertainty in both, and the slow corner is 1.08 V and 125 C. Every figure below comes from one release run, release run J, on a clean checkout of commit 1ce6970, but the spare-cell row, which `scripts/spare_reach.py` gave on the same final DEF (SHA-256 571697e0...) in the working tree. Slack is the worst of func and bist at the corner named.
+Three sign-off configurations judge two layouts: signoff/assabet_ncc_180.toml (two lanes, 5.555 ns) and signoff/assabet_ncc.toml (two lanes, the 160 MHz limits) judge the two-lane layout, and signoff/assabet_ncc_1l.toml (one lane, the 160 MHz limits) judges the derivative's. The core clock has 0.19 ns of setup uncertainty, and the slow corner is 1.08 V and 125 C. Every figure comes from release run M, on a clean checkout of commit 3885095, except the spare-cell row, which `scripts/spare_reach.py` and `scripts/cell_breakdown.py` gave on the same final DEFs. Slack is the worst of func and bist.
 
-| Target | 180 MHz grade | 160 MHz limits | Source |
-|---|---|---|---|
-| Setup slack, slow corner, at least 0 | +0.113 ns | +0.808 ns | sign-off slack |
-| Setup slack, fast corner, at least 0 | +1.360 ns | +2.055 ns | sign-off slack |
-| Hold slack, slow corner, at least 0 | +0.327 ns | +0.327 ns | sign-off slack |
-| Hold slack, fast corner, at least 0 | +0.108 ns | +0.108 ns | sign-off slack |
-| Throughput, at least 1,990 pixels per 1,000 cycles | 2,000 | 2,000 | sign-off bench, test=workload |
-| Testbench, every run passes on the RTL and the synthesized and final netlists | 12 of 12 runs on the RTL and on both netlists; the extra runs loss_flag, bist_faults, bist_back_clock and reset_merge on the RTL | the same | sign-off bench and gatesim |
-| Equivalence, final netlist equal to the RTL | proved (sign-off equiv and rtl) | proved | sign-off equiv and rtl; `make equiv` |
-| Cells, about 100,000 and at most 200,000 | 84,280 after synthesis (19,123 registers); 80,536 logic cells in the layout | 84,280 after synthesis (19,123 registers); 80,536 logic cells in the layout | sign-off size and placement |
-| Cell area, goal at most 2,040,000 um2 | 1,996,646 um2 | 1,996,646 um2 | sign-off goals |
-| Die area, at most 5,000,000 um2 | 4,924,681 um2 (2,554.56 x 1,927.80 um) | 4,924,681 um2 (2,554.56 x 1,927.80 um) | sign-off goals |
-| Workload power, goal at most 515 mW at 180 MHz | 500.2 mW | 445.8 mW | sign-off power and goals |
-| Static IR drop, 1.6% at the workload power (2% at 1.25 times) | 0.73% (VDD), 0.71% (VSS); 0.91% at 1.25 times | 0.65%, 0.64%; 0.81% at 1.25 times | sign-off ir; `make power-grid` |
-| Current density at 1.25 times the workload power, under 70% of the DC limits of "SG13G2 Process Specification", Rev. 1.2, section 2.15 | worst Metal4 at 87.2% of the allowance, TopMetal1 80.4%, tap landings 79.6% | Metal4 77.7%, TopMetal1 71.7%, tap landings 71.0% | `make power-grid` |
-| DRC, no marker | 0 | 0 | sign-off drc |
-| LVS, clean | 10 of 10 matched | 10 of 10 matched | sign-off lvs |
-| Antenna, no violation | 0 | 0 | sign-off antenna |
-| Hand-off views equal to a rebuild | 11 of 11 | 11 of 11 | sign-off rebuilt; `make handoff-check handoff-timing-check` |
-| Scan, 16 balanced chains shifted on the final netlist | 16 chains of 1,180 to 1,195 flops | 16 chains of 1,180 to 1,195 flops | `make scan-sim` |
-| Memory BIST of all 20 macros, planted faults found | bist passes on the RTL and both netlists; all five planted faults found on the final netlist | the same | sign-off bench, test=bist; `make bist-faults-sim` |
-| Column alignment, at most 3 cycles from pixel acceptance and 4 from a line-buffer read address to the row prefix | 3 and 3 cycles on the RTL and both netlists | 3 and 3 cycles on the RTL and both netlists | `make alignment-sim` |
-| Spare cells, about 1% of the cell area | 81 groups, 1,701 cells and 567 ties, 25,572 um2 (1.3%); every register within 380 um of a group | 81 groups, 1,701 cells and 567 ties, 25,572 um2 (1.3%); every register within 380 um of a group | `make check-floorplan`; `scripts/spare_reach.py` |
+| Target | Two lanes, 180 MHz | Two lanes, 160 MHz | One lane, 160 MHz | Source |
+|---|---|---|---|---|
+| Setup slack, slow corner, at least 0 | +0.113 ns | +0.808 ns | +0.209 ns | sign-off slack |
+| Setup slack, fast corner | +1.360 ns | +2.055 ns | +1.991 ns | sign-off slack |
+| Hold slack, slow and fast corners, at least 0 | +0.327, +0.108 ns | +0.327, +0.108 ns | +0.285, +0.094 ns | sign-off slack |
+| Throughput, at least 1,990 (two lanes) or 995 (one lane) pixels per 1,000 cycles | 2,000 | 2,000 | 1,000 | sign-off bench, test=workload |
+| Testbench on the RTL and the synthesized and final netlists | 12 of 12 runs and the extra runs | the same | 12 of 12 runs and the extra runs, at one lane | sign-off bench and gatesim |
+| Equivalence, final netlist to RTL | proved | proved | proved | sign-off equiv and rtl; `make equiv` |
+| Cells, at most 200,000 (120,000 at one lane) | 84,280 synthesized, 19,123 registers | the same | 63,645 synthesized, 15,624 registers | sign-off size |
+| Cell area, goal | 1,996,646 um2 (goal 2,040,000) | the same | 1,571,120 um2 (goal 1,600,000) | sign-off goals |
+| Die area, class 5,000,000 um2 (4,300,000 at one lane) | 4,924,681 um2, 2,554.56 x 1,927.80 um | the same | 4,294,968 um2, 2,397.12 x 1,791.72 um | sign-off goals |
+| Workload power, goal | 500.2 mW (goal 515) | 445.8 mW | 240.3 mW (goal 280) | sign-off power |
+| Static IR drop, 2% at 1.25 times the workload power | 0.91% (VDD) | 0.81% | 0.59% | sign-off ir; `make power-grid` |
+| Current density at 1.25 times the power, worst layer against 70% of the DC limits | Metal4 87.2% of the allowance | Metal4 77.7% | Metal1 70.6% | `make power-grid` |
+| DRC, LVS, antenna | 0, 10 of 10 matched, 0 | the same | 0, 10 of 10 matched, 0 | sign-off drc, lvs, antenna |
+| Hand-off views equal to a rebuild | 11 of 11 | 11 of 11 | 7 of 7 | sign-off rebuilt |
+| Scan, 16 chains shifted on the final netlist | 1,180 to 1,195 flops a chain | the same | 966 to 976 flops a chain | `make scan-sim` |
+| Memory BIST of all 20 macros, planted faults found | passes on the RTL and both netlists; 5 of 5 faults found | the same | the same | sign-off bench; `make bist-faults-sim` |
+| Column alignment, at most 3 cycles from acceptance and 4 from a read address, left and right pixel | 3 and 3 cycles on the RTL and both netlists | the same | 3 and 3 cycles | `make alignment-sim` |
+| Spare cells, about 1% of the cell area | 81 groups, 25,572 um2 (1.3%) | the same | 48 groups, 15,154 um2 (0.96%) | `scripts/spare_reach.py` |
+| Mutants killed; line and branch coverage | 96.7%; 99.4%, 98.2% | the same | 93.3%; 99.4%, 97.9% | sign-off mutants and coverage |
 
 ## Status
 
-Closed: release 3.0 is signed off by release run J at commit 1ce6970, with SIGNOFF PASS under the 180 MHz grade and under the 160 MHz limits (31 checks passed in each; frozen, levels and faults not applicable), and its three goals met. The project's own checks passed on the same layout in that run, each with its self-test: the column-alignment bench, the core reset in the middle of a merge, the metal-only ECO check on this layout, scan shift, the memory fault run, the reset check, the equivalence proof, the merge map, the hand-off views and the power-grid checks at both grades. CI: a clean clone of commit 1ce6970 passed `.ci/run` with an empty environment in 25 minutes, beside release run J, and one of commit a255095 in 22 minutes alone on the machine; the later commits change documents only. Release 2.0 and revision 2.1 stay signed off and can be rebuilt from commit 5e090f6, as "Assabet-NCC releases" describes.
+Closed: release 3.1 is signed off by release run M on a clean checkout of commit 3885095 (78 minutes): SIGNOFF PASS under signoff/assabet_ncc_180.toml, signoff/assabet_ncc.toml and signoff/assabet_ncc_1l.toml (31 checks passed in each; frozen, levels and faults not applicable), every goal met, and the project's checks of both parts passed in the same run with their self-tests: alignment and reset-in-merge benches, the metal-only ECO check, scan shift, memory faults, the reset check, equivalence, the merge map, the hand-off views and the power grid of each run. The two-lane block is release 3.0's layout, byte for byte (final DEF SHA-256 571697e0...), and its figures equal release run J's. Two earlier release runs stopped, K at the ECO check and L on the two-lane views (run record "Sign-off 8"). CI: a clean clone of commit 1255376 passed `.ci/run` with an empty environment in 27 minutes, beside release run L. Release 3.0 stays buildable from commit 1ce6970 ("Assabet-NCC releases").
 
 Open, none of them a sign-off check:
 
-- The equivalence proof treats the peak FIFO's reads past its 13-entry store as free values.
-- No run compares release 3.0's RTL cycle by cycle with revision 2.1's, whose function it keeps; the locked testbench and the proof of the netlist against the RTL stand in.
-- The alignment bench and the memory BIST run on netlists without cell delays; hold and pulse width are judged by sign-off's timing instead.
-- The row-start and valid controls of the fifteen row prefixes are left to repair; a synthesis that keeps one control register a slice was not tried on its own.
-- The register stage of the BIST bus in each SRAM wrapper was not built, because no path of the layout needs it.
-- At the release bars, which count the design's bench alone, two mutants survive: rtl/assabet_ncc.sv:124 (the BIST term of the back end's clock enable), which the extra run bist_back_clock catches, and rtl/mbist.sv:158, proved equivalent at the outputs the design reads (`make mutant-proof`).
+- The derivative has 24% fewer cells than the two-lane block, not the specification's "about 40%": the prefixes, column sums, peak path, ring and BIST do not depend on the lane count (plan, section "Size at one lane").
+- In the derivative the memory BIST draws 302.6 mW, more than the 240.3 mW workload that the specification's grid rules name; the grid was also judged at that power and holds (run record "Release 3.1 layout").
+- The port registers' clocks spread by 0.36 ns in both parts; the plan shows from the port paths why no margin is lost, and it was not reduced (plan, section "Port register clocks").
+- The equivalence proof treats the peak FIFO's reads past its 13-entry store as free values; the alignment bench and the memory BIST run on netlists without cell delays; no run compares the RTL cycle by cycle with revision 2.1's.
+- The row-start controls of the slices are left to repair, and the BIST register stage of the wrappers was not built.
+- At the release bars two mutants survive in the two-lane block: rtl/assabet_ncc.sv:124, caught by the extra run bist_back_clock, and rtl/mbist.sv:158, proved equivalent by `make mutant-proof`. The derivative's run drew four survivors, those two and two of its own that no better test was written for in this release: the one-lane box register without its reset (rtl/front_end.sv:196), which every specified reset clears one edge later through its valid pipeline, and an inverted load of a slice's width select (rtl/row_chord.sv:49), which the idle cycle between beats hides unless the bank changes.
 
 ## Using the repository
 
-You need the installed `signoff` command, which is the project's sign-off, and the IHP SG13G2 PDK in `$PDK_ROOT`. You also need the OpenROAD flow platforms in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Tcl and ImageMagick, and the team's synthesis, layout, simulation and equivalence tools, which [tools/README.rst](tools/README.rst) lists with their versions and the steps they run. The build folder `build/` may be a link to a scratch disk.
+You need the installed `signoff` command, which is the project's sign-off, and the IHP SG13G2 PDK in `$PDK_ROOT`. You also need the OpenROAD flow platforms in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Tcl and ImageMagick, and the team's synthesis, layout, simulation and equivalence tools, which [tools/README.rst](tools/README.rst) lists with their versions and the steps they run. The build folder `build/` may be a link to a scratch disk. Add `PART=1l` to build, check or hand off the one-lane derivative under build/1l/.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model, case and reset checks, the testbench with coverage and mutants, the flow to GDS, the floorplan, routing, scan, memory fault and equivalence checks, the hand-off views, the early sign-off run, the mutant proof, the column-alignment and reset-in-merge benches and the metal-only ECO check, each check with its self-test |
+| `make ci` | the test command: model, case and reset checks, the testbench with coverage and mutants, the flow to GDS with the floorplan, routing, scan, memory fault and equivalence checks, the hand-off views, the early sign-off run, the mutant proof, the alignment and reset-in-merge benches and the metal-only ECO check, each with its self-test; then the derivative's bench, alignment bench and flow to GDS with its checks |
 | `make all` | the flow from RTL to GDS, with pictures and the floorplan check |
-| `make signoff` | rebuilds to GDS, builds and checks the hand-off views, runs the project's own checks, signs off under both configurations (build/signoff-180 and build/signoff-full) and runs the power-grid checks on each; add `SIGNOFF_FLAGS=--release` for a release |
-| `make bench` | the testbench runs through sign-off |
-| `make cases` | regenerates tests/cases from model/gen_cases.py |
-| `make handoff` | the hand-off views in build/handoff/ |
+| `make signoff` | builds both layouts and runs the project's checks on each, then signs off under the three configurations one run at a time with the power-grid checks on each run; add `SIGNOFF_FLAGS=--release` for a release |
+| `make bench`, `make cases` | the testbench through sign-off; tests/cases from model/gen_cases.py |
+| `make handoff` | the hand-off views in build/handoff/ (build/1l/handoff/ with `PART=1l`) |
 | `make power-handoff POWER_SIGNOFF_DIR=DIR POWER_LAYOUT_COMMIT=COMMIT` | the tables and maps of the power hand-off from a whole sign-off run |
-| `make readme-picture` | doc/layout.png from the latest routed layout |
-| `make functional-eco FUNCTIONAL_ECO_PATCHES="PATCH ..."` | a functional ECO on this checkout's final layout, or with `FUNCTIONAL_ECO_MODE=metal` one made in the spare cells and the metal layers alone; `functional-eco-checks` and `functional-eco-signoff` check and sign it off |
+| `make readme-picture`, `make plan-picture PART=1l` | doc/layout.png and doc/layout_1l.png from the latest routed layouts |
+| `make functional-eco FUNCTIONAL_ECO_PATCHES="PATCH ..."` | a functional ECO on the two-lane final layout, with `FUNCTIONAL_ECO_MODE=metal` in the spare cells and metal alone |
 | `make alignment-sim`, `make reset-merge-sim` | the column-alignment bench on the RTL and both netlists, and the core reset in the middle of a merge |
-| `make eco-check` | the metal-only ECO stage with its check change (eco/check/rtl.patch) on this checkout's layout, with its self-tests |
-| `make merge-map`, `make mutant-proof` | the merge map of the synthesis, and the proof that the surviving mutant at rtl/mbist.sv:158 is equivalent at the outputs the design reads |
+| `make eco-check`, `make merge-map`, `make mutant-proof` | the metal-only ECO stage with its check change, the merge map, and the proof of the surviving mutant at rtl/mbist.sv:158 |
 
 ## Documents
 
-- [doc/interface.rst](doc/interface.rst): ports, registers, frames, scores, records, banks, BIST and resets
+- [doc/interface.rst](doc/interface.rst): ports, registers, frames, scores, records, banks, BIST and resets, for both parts
 - [doc/plan.rst](doc/plan.rst): the plan, with the pipeline, floorplan, clocking, power grid, budgets and each release's changes
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the runs that cover them
 - [doc/verification.rst](doc/verification.rst): the test plan
-- [doc/integration.rst](doc/integration.rst): notes for chip integration, with the hand-off views
-- [doc/power.rst](doc/power.rst): the power hand-off, with tap currents, IR drop and current-density maps
-- [doc/releases.rst](doc/releases.rst): releases 1.0 to 2.0 and revisions 1.2 and 2.1, with their figures, release runs and commits and how to rebuild them
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, with the hand-off views of both parts
+- [doc/power.rst](doc/power.rst): the power hand-off of both parts, with tap currents, IR drop and current-density maps
+- [doc/releases.rst](doc/releases.rst): releases 1.0 to 3.0 and revisions 1.2 and 2.1, with their release runs and commits
 - [tools/README.rst](tools/README.rst): the synthesis, layout, simulation and equivalence tools, their versions and the step each runs
-- [runs/](runs/): the run table (runs/runs.csv) and a record of each run that decided something; "Release 3.0 layout" and "Sign-off 7" for release 3.0
+- [runs/](runs/): the run table (runs/runs.csv) and run records; "Release 3.1 layout" and "Sign-off 8" for release 3.1
