@@ -67,4 +67,4 @@ The derivative's taps carry 28.6 to 56.1 mA on VDD at the workload, and their su
 
 The derivative's mutant run left four survivors. Two are the two-lane block's (rtl/assabet_ncc.sv:124 and rtl/mbist.sv:158). The other two are its own: the one-lane box register without its reset (rtl/front_end.sv:196), which its valid pipeline clears one edge into any reset of the specified length, and an inverted load of a slice's width select (rtl/row_chord.sv:49), which the idle cycle between two beats hides unless the bank changes between frames. No better test was written for them in this release.
 
-Not checked here: a CI run of commit 3885095 alone on the machine (a clean clone of commit 1255376 passed `.ci/run` in 27 minutes beside release run L).
+CI: a clean clone of commit 1255376 passed ``.ci/run`` in 27 minutes beside release run L, and one of commit d8800d0, whose sources are release run M's, in 28 minutes alone on the machine.

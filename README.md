@@ -36,7 +36,7 @@ Three sign-off configurations judge two layouts: signoff/assabet_ncc_180.toml (t
 
 ## Status
 
-Closed: release 3.1 is signed off by release run M on a clean checkout of commit 3885095 (78 minutes): SIGNOFF PASS under signoff/assabet_ncc_180.toml, signoff/assabet_ncc.toml and signoff/assabet_ncc_1l.toml (31 checks passed in each; frozen, levels and faults not applicable), every goal met, and the project's checks of both parts passed in the same run with their self-tests: alignment and reset-in-merge benches, the metal-only ECO check, scan shift, memory faults, the reset check, equivalence, the merge map, the hand-off views and the power grid of each run. The two-lane block is release 3.0's layout, byte for byte (final DEF SHA-256 571697e0...), and its figures equal release run J's. Two earlier release runs stopped, K at the ECO check and L on the two-lane views (run record "Sign-off 8"). CI: a clean clone of commit 1255376 passed `.ci/run` with an empty environment in 27 minutes, beside release run L. Release 3.0 stays buildable from commit 1ce6970 ("Assabet-NCC releases").
+Closed: release 3.1 is signed off by release run M on a clean checkout of commit 3885095 (78 minutes): SIGNOFF PASS under signoff/assabet_ncc_180.toml, signoff/assabet_ncc.toml and signoff/assabet_ncc_1l.toml (31 checks passed in each; frozen, levels and faults not applicable), every goal met, and the project's checks of both parts passed in the same run with their self-tests: alignment and reset-in-merge benches, the metal-only ECO check, scan shift, memory faults, the reset check, equivalence, the merge map, the hand-off views and the power grid of each run. The two-lane block is release 3.0's layout, byte for byte (final DEF SHA-256 571697e0...), and its figures equal release run J's. Two earlier release runs stopped, K at the ECO check and L on the two-lane views (run record "Sign-off 8"). CI: a clean clone of commit d8800d0 passed `.ci/run` with an empty environment in 28 minutes alone on the machine; the later commits change documents only. Release 3.0 stays buildable from commit 1ce6970 ("Assabet-NCC releases").
 
 Open, none of them a sign-off check:
 
