@@ -47,9 +47,9 @@ The chip keeps everything that it sees of the two-lane block except what is list
    * - ID register
      - 0x4E43_0102
      - 0x4E43_1102
-   * - latency, last beat to end-of-frame record
-     - 59 cycles
-     - 60 cycles
+   * - end-of-frame record taken, with the FIFO otherwise empty
+     - at the 59th core_clk edge after the last beat's
+     - at the 60th
    * - scan chains
      - 16 of 1,180 to 1,195 flops
      - 16 of 966 to 976 flops
@@ -220,7 +220,7 @@ Clocks and resets
 
 core_clk runs at 180 MHz (5.555 ns) in function and memory BIST in the 180 MHz grade, or at 160 MHz (6.25 ns) under the 160 MHz limits, and at 25 MHz in scan shift. ring_clk runs at 20 MHz and is asynchronous to core_clk, so no phase relation between them is needed. Both resets (core_rst_n and ring_rst_n) are active low. They may be asserted and released asynchronously, in either order, because the block synchronizes each release itself. Each reset must stay low for at least 4 ring_clk and 8 core_clk cycles (200 ns at the specified clocks), and both clocks must run while it is low, so that the other domain sees it and both ends of each crossing are cleared.
 
-After core_rst_n rises, the core loads the committed configuration from the ring domain, and pix_tready rises at most 12 core_clk and 6 ring_clk cycles later if ring_rst_n is high. After ring_rst_n rises, the first ring byte may be sampled at the fourth rising edge of ring_clk.
+After core_rst_n rises, the core loads the committed configuration from the ring domain, and pix_tready rises at most 12 core_clk cycles plus 6 ring_clk cycles later if ring_rst_n is high. After ring_rst_n rises, the first ring byte may be sampled at the fourth rising edge of ring_clk.
 
 Scan and BIST
 -------------

@@ -224,7 +224,7 @@ Peaks leave in raster order of (y, x). A frame's records are followed by exactly
 
 The first frame after a core reset is frame 0, and each later frame adds one, modulo 2^16.
 
-The peak FIFO has 16 entries, one of which is kept for end-of-frame records. A peak enters the FIFO when fewer than 15 entries are in use, and is otherwise dropped and counted. An end-of-frame record enters when fewer than 16 entries are in use. Entries are counted at the start of a cycle, and an entry whose record peak_tready takes is free again two cycles later. When all 16 are in use, the newest entry is always an end-of-frame record, and the new end-of-frame record is merged into it: the frame number becomes the new one, the counts add and the flags are ORed. The record at the output of the FIFO (peak_tvalid high) never changes before peak_tready takes it. peak_tdata and peak_tlast are stable while peak_tvalid is high and peak_tready is low, as AXI4-Stream requires.
+The peak FIFO has 16 entries, one of which is kept for end-of-frame records. A peak enters the FIFO when fewer than 15 entries are in use, and is otherwise dropped and counted. An end-of-frame record enters when fewer than 16 entries are in use. Entries are counted at the start of a cycle, and an entry whose record peak_tready takes is free again two cycles later. With the FIFO otherwise empty and peak_tready high, the end-of-frame record is taken at the 59th rising edge of core_clk after the edge that accepts the frame's last beat (the 60th at one lane). When all 16 are in use, the newest entry is always an end-of-frame record, and the new end-of-frame record is merged into it: the frame number becomes the new one, the counts add and the flags are ORed. The record at the output of the FIFO (peak_tvalid high) never changes before peak_tready takes it. peak_tdata and peak_tlast are stable while peak_tvalid is high and peak_tready is low, as AXI4-Stream requires.
 
 In release 3.0 the last three entries of the FIFO form a register slice at the peak port: a port register that drives peak_tdata, peak_tvalid and peak_tlast, and two skid entries behind it. peak_tready goes only to the port register and to the control of the slice. The slice keeps the protocol and the timing of release 2.0. A record can be taken in every cycle while peak_tready stays high, peak_tvalid never waits for peak_tready, and the latency, the entry count above, the drops and the merges are unchanged. peak_tlast is 0 while peak_tvalid is low.
 
@@ -309,14 +309,14 @@ Registers
      - VAR_FLOOR
      - RW
      - 0
-     - [31:0] variance floor
+     - [31:0] variance floor, unsigned
    * - 0x16
      - THRESHOLD
      - RW
      - 0x0000_7FFF
      - [15:0] peak threshold, signed
 
-Bits of the RW registers that no field uses read as 0. Values outside the stated ranges (W odd or outside 32 to 512, H outside 17 to 1024) give undefined scores and records, but never stop the pixel port.
+Bits that no field uses read as 0 in every register. Values outside the stated ranges (W odd or outside 32 to 512, H outside 17 to 1024) give undefined scores and records, but never stop the pixel port.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -363,14 +363,14 @@ Configuration banks
 
 FRAME_SIZE to THRESHOLD are the shadow registers, which software may write at any time without effect on any frame. A COMMIT copies them into the committed set of the ring domain and transfers that set into the core's free bank, where it waits. The next frame that starts after the transfer has landed uses the new bank, and every later frame uses it until another bank is committed and taken. Each beat carries the number of the bank that its frame uses through the whole pipeline, so a frame's tail is never scored or stamped with the next frame's settings.
 
-The core has two banks: the one that the latest frame took (live), and the other. The other bank is free when it holds no committed set waiting for a frame and no beat of an earlier frame that used it is still anywhere in the pipeline, up to and including its end-of-frame record entering the peak FIFO. COMMIT_READY is 1 when the core is ready, the other bank is free and no transfer is in flight. A COMMIT while COMMIT_READY is 0 is refused: nothing is copied or transferred, and COMMIT_REFUSED is set. A committed set therefore never changes between its commit and the end of the last frame that used it. A transfer takes at most 4 ring_clk and 4 core_clk cycles from the write of COMMIT.
+The core has two banks: the one that the latest frame took (live), and the other. The other bank is free when it holds no committed set waiting for a frame and no beat of an earlier frame that used it is still anywhere in the pipeline, up to and including its end-of-frame record entering the peak FIFO. COMMIT_READY is 1 when the core is ready, the other bank is free and no transfer is in flight. A COMMIT while COMMIT_READY is 0 is refused: nothing is copied or transferred, and COMMIT_REFUSED is set. A committed set therefore never changes between its commit and the end of the last frame that used it. A transfer takes at most 4 ring_clk cycles plus 4 core_clk cycles from the write of COMMIT.
 
 A frame whose first beat is accepted in the same core_clk cycle in which a transfer lands, or earlier, uses the bank that was live before. Writing COMMIT and any other register in one packet is not possible, and the order of packets is the order of their effects.
 
 Memory BIST
 -----------
 
-BIST_START requests a March C- test, with solid and checkerboard data, of both ports of all 20 SRAMs at once. The start is decided in the core clock domain in two steps. First the pixel port stops accepting beats. In the next decision the test starts only if no frame is in progress, no beat was accepted in the cycle before pix_tready fell, and no beat of any frame remains anywhere in the pipeline. Otherwise the start is refused, BIST_REFUSED is set, BIST_DONE and BIST_FAIL keep their values, and the pixel port accepts beats again. A refusal therefore never loses a beat. While BIST runs, BIST_RUNNING is 1 and pix_tready is 0. BIST takes at most 4,000 core_clk cycles. At its end BIST_DONE is set, BIST_FAIL_MAP shows each macro whose read data ever differed from the expected value, and the pixel port accepts beats again. A BIST_START while BIST runs is ignored.
+BIST_START requests a March C- test, with solid and checkerboard data, of both ports of all 20 SRAMs at once. The start is decided in the core clock domain in two steps. First the pixel port stops accepting beats. In the next decision the test starts only if no frame is in progress, no beat was accepted in the cycle before pix_tready fell, and no beat of any frame remains anywhere in the pipeline. Otherwise the start is refused, BIST_REFUSED is set, BIST_DONE and BIST_FAIL keep their values, and the pixel port accepts beats again. A refusal therefore never loses a beat. pix_tready falls at most 1 ring_clk cycle plus 8 core_clk cycles after byte 5 of the write of BIST_START arrives. A refused start keeps pix_tready low for 3 core_clk cycles, or for 4 at one lane when the low cycle after an accepted beat adjoins them. At one lane, a beat discarded outside a frame in the last two cycles before the port stops may or may not refuse the start. While BIST runs, BIST_RUNNING is 1 and pix_tready is 0. BIST takes at most 4,000 core_clk cycles. At its end BIST_DONE is set, BIST_FAIL_MAP shows each macro whose read data ever differed from the expected value, and the pixel port accepts beats again. A BIST_START while BIST runs is ignored. A BIST_START written while core_rst_n is low, or up to 4 ring_clk cycles after it rises, may be ignored. One that reaches the core during the configuration load is decided as usual, and pix_tready then stays low until both have ended.
 
 The SRAM contents after BIST are undefined. The first frame after BIST is scored exactly as any other frame, because the column sums are rebuilt from each frame's own first rows and no score uses a row from before the frame.
 
@@ -384,17 +384,17 @@ Resets
    * - Event
      - Outcome
    * - core_rst_n low
-     - The core pipeline, the frame in progress and the peak FIFO are lost, and no end-of-frame record is sent for that frame. pix_tready, peak_tvalid and peak_tlast are 0. The ring registers, including the committed set, keep their values, and the ring goes on serving packets. A transfer in flight is abandoned on both sides, and COMMIT_READY reads 0.
+     - The core pipeline, the frame in progress and the peak FIFO are lost, and no end-of-frame record is sent for that frame. pix_tready, peak_tvalid and peak_tlast are 0. The ring registers, including the committed set, keep their values, and the ring goes on serving packets. A transfer in flight is abandoned on both sides, and COMMIT_READY reads 0. BIST_DONE, BIST_FAIL and BIST_FAIL_MAP read 0.
    * - core_rst_n rises
-     - The core requests the committed set from the ring domain and loads it into bank 0 as the live bank. pix_tready rises only after that load, at most 12 core_clk and 6 ring_clk cycles after the core reset ends, if ring_rst_n is high. The next frame is frame 0 and uses the committed set, which is the configuration committed before the reset.
+     - The core requests the committed set from the ring domain and loads it into bank 0 as the live bank. pix_tready rises only after that load, at most 12 core_clk cycles plus 6 ring_clk cycles after the core reset ends, if ring_rst_n is high. The next frame is frame 0 and uses the committed set, which is the configuration committed before the reset.
    * - ring_rst_n low
      - Shadow and committed registers return to their reset values, sticky flags clear, and packets are neither served nor forwarded (ring_out_valid is 0). A transfer in flight is abandoned on both sides, and the core's banks keep their contents, so the frame in progress and any frame that starts meanwhile finish with their settings.
    * - ring_rst_n rises
-     - The ring domain commits its reset values as soon as the core's other bank is free, as a COMMIT would, so frames that start after that transfer use them.
+     - The ring domain commits its reset values as soon as the core's other bank is free, as a COMMIT would, unless the load after a core reset takes them first, so frames that start after that transfer use them. The event of a sticky flag that comes while ring_rst_n is low, or before the fourth rising edge of ring_clk after it rises, may be lost.
    * - both low together
-     - As both rows above; after both rise the core loads the reset values.
+     - As both rows above; after both rise the core loads the reset values, and no commit of them follows.
 
-A reset must stay low for at least 4 ring_clk cycles and 8 core_clk cycles, 200 ns at the specified clocks, so that the other domain sees it and both ends of every crossing are cleared. Each domain sees the other domain's reset through a synchronizer, so a reset of one domain never changes a flip-flop of the other domain asynchronously. The release of ring_rst_n passes through a two-flop synchronizer, so the first byte of the first ring packet may be sampled at the fourth rising edge of ring_clk after ring_rst_n rises, and earlier bytes are neither served nor forwarded. The first beat is accepted in the first cycle in which pix_tready is high.
+A reset must stay low for at least 4 ring_clk cycles and 8 core_clk cycles, 200 ns at the specified clocks, so that the other domain sees it and both ends of every crossing are cleared. Each domain sees the other domain's reset through a synchronizer, so a reset of one domain never changes a flip-flop of the other domain asynchronously. The release of ring_rst_n passes through a three-flop synchronizer, so the first byte of the first ring packet may be sampled at the fourth rising edge of ring_clk after ring_rst_n rises, and earlier bytes are neither served nor forwarded. The first beat is accepted in the first cycle in which pix_tready is high.
 
 In test mode (test_mode = 1) both resets act directly from their pins, and the ring domain runs on core_clk. Test mode is for scan only and is not combined with function or BIST.
 
