@@ -178,14 +178,26 @@ module back_end
   assign pair_score = {score[0], lane_a_score};
 
   // check that the lanes of each pair come in adjacent cycles
+  // The lane A of the last edge is kept in a register that the reset clears,
+  // because the gated clock stops through a reset and a sample from before
+  // it would meet the first beat after it.
+  logic       lane_a_seen;
+  logic [7:0] lane_a_pair;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!pair_valid || ($past(beat_valid[SCORE_STAGES-1]) && !$past(beat_column[SCORE_STAGES-1])
-                              && ($past(beat_pair[SCORE_STAGES-1]) == beat_pair[SCORE_STAGES-1])))
+    lane_a_pair <= beat_pair[SCORE_STAGES-1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_a_seen <= 1'b0;
+    end else begin
+      lane_a_seen <= beat_valid[SCORE_STAGES-1] && !beat_column[SCORE_STAGES-1];
+
+      assert (!pair_valid || (lane_a_seen && lane_a_pair == beat_pair[SCORE_STAGES-1]))
         else $error("back_end: lane B of pair %0d came without its lane A", beat_pair[SCORE_STAGES-1]);
-      assert (!(($past(beat_valid[SCORE_STAGES-1]) === 1'b1) && ($past(beat_column[SCORE_STAGES-1]) === 1'b0))
-              || pair_valid)
-        else $error("back_end: lane A of pair %0d came without its lane B", $past(beat_pair[SCORE_STAGES-1]));
+      assert (!lane_a_seen || pair_valid)
+        else $error("back_end: lane A of pair %0d came without its lane B", lane_a_pair);
     end
   end
 `endif

@@ -26,10 +26,12 @@ module peak_out (
   // The 16 entries are split into a store next to the fit and a short
   // queue at the east pins, so that peak_tready only reaches the queue.
   // The store sends records against credits, one for each queue entry,
-  // which return one cycle after a record is taken. With three entries
-  // the round trip still gives one record a cycle.
+  // which return one cycle after a record is taken. A credit goes round
+  // in four cycles (pop, hop, take, return), so four entries give one
+  // record a cycle.
   localparam int FIFO_ENTRIES  = 16;
-  localparam int QUEUE_ENTRIES = 3;
+  localparam int QUEUE_ENTRIES = 4;
+  localparam int SKID_ENTRIES  = QUEUE_ENTRIES - 1;
   localparam int STORE_ENTRIES = FIFO_ENTRIES - QUEUE_ENTRIES;
 
   // register the hop from the fit
@@ -65,8 +67,8 @@ module peak_out (
   // after the take.
   logic [3:0] store_count;
   logic [3:0] store_count_next;
-  logic [1:0] credits;
-  logic [1:0] credits_next;
+  logic [2:0] credits;
+  logic [2:0] credits_next;
   logic       taken;
   logic [4:0] used;
   logic       peak_enter;
@@ -82,10 +84,10 @@ module peak_out (
   assign end_enter   = p0_end_of_frame && (used < 5'(FIFO_ENTRIES));
   assign merge       = p0_end_of_frame && !(used < 5'(FIFO_ENTRIES));
   assign store_write = peak_enter || end_enter;
-  assign pop         = (store_count != 4'd0) && (credits != 2'd0);
+  assign pop         = (store_count != 4'd0) && (credits != 3'd0);
 
   assign store_count_next = store_count + 4'(store_write) - 4'(pop);
-  assign credits_next     = credits - 2'(pop) + 2'(taken);
+  assign credits_next     = credits - 3'(pop) + 3'(taken);
 
   // count the frame's peaks
   logic [15:0] entered;
@@ -178,7 +180,7 @@ module peak_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_count     <= '0;
-      credits         <= 2'(QUEUE_ENTRIES);
+      credits         <= 3'(QUEUE_ENTRIES);
       write_pointer   <= '0;
       read_pointer    <= '0;
       newest_pointer  <= '0;
@@ -225,17 +227,17 @@ module peak_out (
     hop_last <= store_last[read_pointer];
   end
 
-  // Keep the oldest queued record in the port register and up to two more in
-  // skid entries behind it. The skid entries load on hop_valid alone, so
+  // Keep the oldest queued record in the port register and up to three more
+  // in skid entries behind it. The skid entries load on hop_valid alone, so
   // peak_tready reaches only the port register, the skid pointers and taken.
   logic        port_valid;
   logic        port_last;
   logic [63:0] port_data;
-  logic [63:0] skid_data [2];
-  logic        skid_last [2];
+  logic [63:0] skid_data [SKID_ENTRIES];
+  logic        skid_last [SKID_ENTRIES];
   logic [1:0]  skid_count;
-  logic        skid_write_pointer;
-  logic        skid_read_pointer;
+  logic [1:0]  skid_write_pointer;
+  logic [1:0]  skid_read_pointer;
   logic        take;
   logic        port_free;
   logic        skid_pop;
@@ -246,6 +248,10 @@ module peak_out (
   logic        next_last;
   logic [63:0] next_data;
   logic [63:0] held_data;
+
+  function automatic logic [1:0] next_skid(input logic [1:0] pointer);
+    return (pointer == 2'(SKID_ENTRIES - 1)) ? 2'd0 : pointer + 2'd1;
+  endfunction
 
   assign take      = port_valid && peak_tready;
   assign port_free = take || !port_valid;
@@ -281,8 +287,8 @@ module peak_out (
       port_valid         <= 1'b0;
       port_last          <= 1'b0;
       skid_count         <= 2'd0;
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer  <= 1'b0;
+      skid_write_pointer <= 2'd0;
+      skid_read_pointer  <= 2'd0;
       taken              <= 1'b0;
     end else begin
       taken <= take;
@@ -294,15 +300,21 @@ module peak_out (
 
       // Work out both outcomes from registers and let peak_tready choose.
       if (peak_tready || !port_valid) begin
-        skid_count         <= skid_count + 2'(skid_push_free) - 2'(skid_not_empty);
-        skid_write_pointer <= skid_write_pointer ^ skid_push_free;
-        skid_read_pointer  <= skid_read_pointer ^ skid_not_empty;
+        skid_count <= skid_count + 2'(skid_push_free) - 2'(skid_not_empty);
+        if (skid_push_free) begin
+          skid_write_pointer <= next_skid(skid_write_pointer);
+        end
+        if (skid_not_empty) begin
+          skid_read_pointer <= next_skid(skid_read_pointer);
+        end
       end else begin
-        skid_count         <= skid_count + 2'(hop_valid);
-        skid_write_pointer <= skid_write_pointer ^ hop_valid;
+        skid_count <= skid_count + 2'(hop_valid);
+        if (hop_valid) begin
+          skid_write_pointer <= next_skid(skid_write_pointer);
+        end
       end
 
-      assert (!(skid_push && !skid_pop && skid_count == 2'd2))
+      assert (!(skid_push && !skid_pop && skid_count == 2'(SKID_ENTRIES)))
         else $error("peak_out: record sent to a full queue");
       assert (port_valid || skid_count == 2'd0)
         else $error("peak_out: skid entry held behind an empty port register");
@@ -317,7 +329,7 @@ module peak_out (
   assign busy_next = in_peak
                   || in_end_of_frame
                   || (store_count_next != 4'd0)
-                  || (credits_next != 2'(QUEUE_ENTRIES));
+                  || (credits_next != 3'(QUEUE_ENTRIES));
 
   // check the port record under backpressure
   logic        held;
