@@ -4,6 +4,7 @@ EQUIV := eqcheck
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_INPUTS = $(EQUIV_DIR)/in
 EQUIV_NETLIST = $(FINAL_DIR)/$(DESIGN).v
+EQUIV_SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 EQUIV_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # The scan chains take over these outputs after synthesis and the RTL ties
@@ -45,6 +46,10 @@ $(EQUIV_INPUTS)/$(DESIGN).v: $(FINAL_DIR)/$(DESIGN).gds $(EQUIV_NETLIST) scripts
 	@mkdir -p $(EQUIV_INPUTS)
 	python3 scripts/edit_netlist.py $(EQUIV_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS))
 
+$(EQUIV_INPUTS)/synth.v: $(EQUIV_SYNTH_NETLIST) scripts/edit_netlist.py
+	@mkdir -p $(EQUIV_INPUTS)
+	python3 scripts/edit_netlist.py $(EQUIV_SYNTH_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS))
+
 # The changed gate drives a ring output register, so that the fault shows at
 # a port within a few ticks. A fault before a divider register deep in the
 # datapath ended with no answer after 730 s, as no short run reaches it.
@@ -53,6 +58,11 @@ EQUIV_MUTANT_FLOP := u_ring_node.ring_out_data
 $(EQUIV_INPUTS)/mutant.v: $(FINAL_DIR)/$(DESIGN).gds $(EQUIV_NETLIST) scripts/edit_netlist.py
 	@mkdir -p $(EQUIV_INPUTS)
 	python3 scripts/edit_netlist.py $(EQUIV_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS)) \
+	    --mutate $(EQUIV_MUTANT_FLOP)
+
+$(EQUIV_INPUTS)/synth_mutant.v: $(EQUIV_SYNTH_NETLIST) scripts/edit_netlist.py
+	@mkdir -p $(EQUIV_INPUTS)
+	python3 scripts/edit_netlist.py $(EQUIV_SYNTH_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS)) \
 	    --mutate $(EQUIV_MUTANT_FLOP)
 
 # A wrong merge moves the loads of one ring output register to its
@@ -65,11 +75,11 @@ $(EQUIV_INPUTS)/merged.v: $(FINAL_DIR)/$(DESIGN).gds $(EQUIV_NETLIST) scripts/ed
 	python3 scripts/edit_netlist.py $(EQUIV_NETLIST) $@ $(addprefix --remove-output ,$(EQUIV_REMOVED_PORTS)) \
 	    --merge '$(EQUIV_MERGE_DROPPED)' '$(EQUIV_MERGE_KEPT)'
 
-# Write the job $(1) for the netlist $(2) of the inputs folder, and run it in
-# the real path of the equivalence folder with the exit code kept in
-# $(1).status.
+# Write the job $(1) for the netlist $(2) of the inputs folder against the
+# golden $(3) with the hints $(4), and run it in the real path of the
+# equivalence folder with the exit code kept in $(1).status.
 define run_equiv
-	@sed -e 's|@NETLIST@|$(2)|' -e 's|@NAME@|$(1)|' \
+	@sed -e 's|@NETLIST@|$(2)|' -e 's|@GOLDEN@|$(3)|' -e 's|@HINTS@|$(4)|' -e 's|@NAME@|$(1)|' \
 	    -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//')|" \
 	    tools/equiv.yaml > $(EQUIV_DIR)/$(1).yaml
 	@cd $$(realpath $(EQUIV_DIR)) && rm -f $(1).status $(1).json $(1).log && \
@@ -77,35 +87,47 @@ define run_equiv
 	  echo "$(1): $$(( $$(date +%s) - start )) s"; } 2>&1 | tee $(1).out
 endef
 
-# final netlist against the RTL
-equiv: $(EQUIV_INPUTS)/$(DESIGN).v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec tools/equiv.yaml
-	$(call run_equiv,equiv,$(DESIGN).v)
+# The proof runs in two steps, the synthesized netlist against the RTL with
+# the synthesis stages as hints, and the final netlist against the
+# synthesized one, whose registers the layout keeps. Each step claims that
+# every power-up state of its candidate acts as a state of its golden, so
+# the two together claim it of the final netlist against the RTL. A single
+# search from the RTL to the final netlist ran out of its 900 s on the
+# datapath registers, whose cones the layout's repairs had remapped.
+equiv: $(EQUIV_INPUTS)/$(DESIGN).v $(EQUIV_INPUTS)/synth.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec tools/equiv.yaml
+	$(call run_equiv,equiv-synth,synth.v,ref.v,in/stages)
+	@if [ "$$(cat $(EQUIV_DIR)/equiv-synth.status)" != 0 ]; then \
+	    echo "equiv: FAIL, exit code $$(cat $(EQUIV_DIR)/equiv-synth.status) of the synthesized netlist, see $(EQUIV_DIR)/equiv-synth.out"; exit 1; \
+	fi
+	$(call run_equiv,equiv,$(DESIGN).v,synth.v,)
 	@if [ "$$(cat $(EQUIV_DIR)/equiv.status)" = 0 ]; then \
-	    echo "equiv: PASS, $(EQUIV_NETLIST) is equivalent to the RTL"; \
+	    echo "equiv: PASS, $(EQUIV_SYNTH_NETLIST) is equivalent to the RTL and $(EQUIV_NETLIST) to it"; \
 	else \
-	    echo "equiv: FAIL, exit code $$(cat $(EQUIV_DIR)/equiv.status), see $(EQUIV_DIR)/equiv.out"; exit 1; \
+	    echo "equiv: FAIL, exit code $$(cat $(EQUIV_DIR)/equiv.status) of the final netlist, see $(EQUIV_DIR)/equiv.out"; exit 1; \
 	fi
 
-# The same check must find a difference in a copy of the netlist with one
-# gate changed, and in one with two registers wrongly merged. Only exit code
-# 1 counts, because 2 (no answer) and above show nothing about the check.
-equiv-selftest: $(EQUIV_INPUTS)/mutant.v $(EQUIV_INPUTS)/merged.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec \
-                tools/equiv.yaml
-	$(call run_equiv,equiv-selftest,mutant.v)
-	@status=$$(cat $(EQUIV_DIR)/equiv-selftest.status); \
+# Each step must find a difference: the RTL step in a copy of the
+# synthesized netlist with one gate changed, and the layout step in a copy
+# of the final netlist with one gate changed and in one with two registers
+# wrongly merged. Only exit code 1 counts, because 2 (no answer) and above
+# show nothing about the check.
+define expect_difference
+	@status=$$(cat $(EQUIV_DIR)/$(1).status); \
 	if [ "$$status" = 1 ]; then \
-	    echo "equiv-selftest: the changed gate was found"; \
+	    echo "equiv-selftest: $(2) was found"; \
 	elif [ "$$status" = 0 ]; then \
-	    echo "equiv-selftest: FAIL, the changed gate passed"; exit 1; \
+	    echo "equiv-selftest: FAIL, $(2) passed"; exit 1; \
 	else \
-	    echo "equiv-selftest: FAIL, exit code $$status and no difference, see $(EQUIV_DIR)/equiv-selftest.out"; exit 1; \
+	    echo "equiv-selftest: FAIL, exit code $$status and no difference, see $(EQUIV_DIR)/$(1).out"; exit 1; \
 	fi
-	$(call run_equiv,equiv-selftest-merge,merged.v)
-	@status=$$(cat $(EQUIV_DIR)/equiv-selftest-merge.status); \
-	if [ "$$status" = 1 ]; then \
-	    echo "equiv-selftest: PASS, the changed gate and the wrong merge were found"; \
-	elif [ "$$status" = 0 ]; then \
-	    echo "equiv-selftest: FAIL, the wrong merge passed"; exit 1; \
-	else \
-	    echo "equiv-selftest: FAIL, exit code $$status and no difference, see $(EQUIV_DIR)/equiv-selftest-merge.out"; exit 1; \
-	fi
+endef
+
+equiv-selftest: $(EQUIV_INPUTS)/mutant.v $(EQUIV_INPUTS)/merged.v $(EQUIV_INPUTS)/synth_mutant.v $(EQUIV_INPUTS)/synth.v \
+                $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/hints.lec tools/equiv.yaml
+	$(call run_equiv,equiv-selftest-synth,synth_mutant.v,ref.v,in/stages)
+	$(call expect_difference,equiv-selftest-synth,the changed gate of the synthesized netlist)
+	$(call run_equiv,equiv-selftest,mutant.v,synth.v,)
+	$(call expect_difference,equiv-selftest,the changed gate of the final netlist)
+	$(call run_equiv,equiv-selftest-merge,merged.v,synth.v,)
+	$(call expect_difference,equiv-selftest-merge,the wrong merge of the final netlist)
+	@echo "equiv-selftest: PASS, every changed copy was found"
