@@ -48,7 +48,7 @@ PART_SETTINGS := $(if $(filter 1l,$(PART)),flow/settings_1l.tcl)
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/floorplan.tcl flow/macros.tcl \
                      flow/pins.tcl flow/pin_order.tcl flow/scan_swap.tcl flow/pdn.tcl flow/edge_bars.tcl
-PLACE_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/place.tcl flow/tie_cells.tcl flow/spare_cells.tcl flow/corner_blockages.tcl flow/capture_flops.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/place.tcl flow/tie_cells.tcl flow/spare_cells.tcl flow/corner_blockages.tcl flow/capture_flops.tcl flow/port_flops.tcl flow/scan_stitch.tcl \
                  flow/reports.tcl
 CTS_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/cts.tcl flow/macro_clocks.tcl flow/reports.tcl
 ROUTE_SCRIPTS := flow/settings.tcl $(PART_SETTINGS) flow/open.tcl flow/route.tcl flow/timing.tcl flow/reports.tcl flow/route_reports.tcl

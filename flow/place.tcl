@@ -17,6 +17,10 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 source flow/corner_blockages.tcl
 source flow/capture_flops.tcl
+set port_flops {}
+if {$pixel_port_flops} {
+    source flow/port_flops.tcl
+}
 
 # first placement, which orders the scan chains
 global_placement -density $place_density -skip_io
@@ -27,7 +31,7 @@ source flow/tie_cells.tcl
 
 # timing-driven placement of the stitched netlist
 global_placement -density $place_density -skip_io -timing_driven -incremental
-foreach inst $capture_flops {
+foreach inst [concat $capture_flops $port_flops] {
     $inst setPlacementStatus PLACED
 }
 

@@ -170,6 +170,8 @@ set spare_high_pins {RESET_B}
 # logic of their tile
 set spare_gap 4
 set spare_clock core_clk
+# hold the pixel port's registers beside their pins (flow/port_flops.tcl)
+set pixel_port_flops 1
 # side of the placement blockages at the macros' channel corners, beyond the
 # halo, in um
 set corner_blockage_size 20.0

@@ -26,5 +26,10 @@ set band_width 90.0
 set stack_space 186.0
 
 # placement
+# The pixel port's registers are left to the placer at one lane. Holding
+# them in the six rows between LB4 and LB5 cost 0.13 ns on the derivative's
+# latest path and left one track of overflow beside LB14, and relieved no
+# overflow at the west edge, where the derivative's routes have none.
+set pixel_port_flops 0
 # about 1% of the placed cell area
 set spare_groups 48
