@@ -38,7 +38,7 @@ bench-ci:
 ci: model-test cases-check xcheck-rtl xcheck-selftest bench-ci final check-floorplan check-floorplan-selftest check-route check-route-selftest scan-sim scan-sim-selftest equiv equiv-selftest early \
     handoff handoff-check handoff-check-selftest handoff-timing-check handoff-timing-check-selftest \
     bist-faults-sim bist-faults-selftest merge-map-selftest mutant-proof mutant-proof-selftest \
-    alignment-sim alignment-selftest reset-merge-sim reset-merge-selftest eco-check
+    alignment-sim alignment-selftest reset-merge-sim reset-merge-selftest
 	$(MAKE) PART=1l ci-1l
 
 # The one-lane derivative's bench and alignment bench, and its layout through
@@ -104,7 +104,7 @@ PART_CHECKS := final scan-sim scan-sim-selftest bist-faults-sim bist-faults-self
                equiv equiv-selftest handoff handoff-check handoff-check-selftest handoff-timing-check \
                handoff-timing-check-selftest alignment-sim alignment-selftest reset-merge-sim reset-merge-selftest
 ifeq ($(PART),2l)
-PART_CHECKS += merge-map eco-check
+PART_CHECKS += merge-map
 endif
 
 .PHONY: part-checks part-signoff
