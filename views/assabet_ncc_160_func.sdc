@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.2593
-        set ring_clk_arrival 1.3308
+        set core_clk_arrival 2.6358
+        set ring_clk_arrival 1.2114
     }
     typ - typical {
-        set core_clk_arrival 1.4329
-        set ring_clk_arrival 0.8531
+        set core_clk_arrival 1.6969
+        set ring_clk_arrival 0.7677
     }
     fast {
-        set core_clk_arrival 0.9566
-        set ring_clk_arrival 0.5856
+        set core_clk_arrival 1.1555
+        set ring_clk_arrival 0.5180
     }
     default {
         error "unknown corner $corner"

@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.2528
+        set core_clk_arrival 2.6296
     }
     typ - typical {
-        set core_clk_arrival 1.4295
+        set core_clk_arrival 1.6934
     }
     fast {
-        set core_clk_arrival 0.9552
+        set core_clk_arrival 1.1537
     }
     default {
         error "unknown corner $corner"

@@ -18,16 +18,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.5036
-        set ring_clk_arrival 1.6590
+        set core_clk_arrival 2.4101
+        set ring_clk_arrival 1.6066
     }
     typ - typical {
-        set core_clk_arrival 1.6118
-        set ring_clk_arrival 1.0411
+        set core_clk_arrival 1.5500
+        set ring_clk_arrival 1.0144
     }
     fast {
-        set core_clk_arrival 1.0968
-        set ring_clk_arrival 0.6884
+        set core_clk_arrival 1.0499
+        set ring_clk_arrival 0.6812
     }
     default {
         error "unknown corner $corner"

@@ -18,13 +18,13 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # budgets count from it.
 switch -- $corner {
     slow {
-        set core_clk_arrival 2.4955
+        set core_clk_arrival 2.4078
     }
     typ - typical {
-        set core_clk_arrival 1.6067
+        set core_clk_arrival 1.5487
     }
     fast {
-        set core_clk_arrival 1.0936
+        set core_clk_arrival 1.0495
     }
     default {
         error "unknown corner $corner"
