@@ -3,6 +3,11 @@ Assabet-NCC integration notes
 
 Assabet-NCC is delivered as one hard block in IHP SG13G2 that sits behind the chip's frame buffer. Pixels come in on the west edge from the adjacent neighbour, peak records leave on the east edge, and the register ring, test, clock and reset ports are on the south edge. The block's behaviour is specified in "Assabet-NCC interface" and its construction in "Assabet-NCC plan". These notes give what you need to place, supply, time and test it in the chip.
 
+Changes in release 3.2
+----------------------
+
+Release 3.2 rebuilds both parts of release 3.1 and replaces them in the chip. The outlines, pins, taps, ports, port budgets, clocks, resets, register map and IDs stay as they are. The peak port now takes a record in every cycle while peak_tready stays high, as "Assabet-NCC interface", section "Records", states, with the same latency, entry count, drops and merges. The hand-off views of both parts, the scan chains and the power figures are renewed from the new layouts, and the table below gives the chain lengths of release 3.2.
+
 Release 3.1: the one-lane derivative
 ------------------------------------
 
@@ -15,7 +20,7 @@ The chip keeps everything that it sees of the two-lane block except what is list
    :widths: 26 37 37
 
    * - Item
-     - Two-lane block (release 3.0)
+     - Two-lane block
      - One-lane derivative
    * - die
      - 2,554.56 x 1,927.80 um, 4,924,681 um2
@@ -51,8 +56,8 @@ The chip keeps everything that it sees of the two-lane block except what is list
      - at the 59th core_clk edge after the last beat's
      - at the 60th
    * - scan chains
-     - 16 of 1,180 to 1,195 flops
-     - 16 of 966 to 976 flops
+     - 16 of 1,183 to 1,195 flops
+     - 16 of 969 to 976 flops
    * - integration constraints
      - views/assabet_ncc_*.sdc (180 MHz) and _160_*.sdc
      - views/1l/assabet_ncc_*.sdc (160 MHz)
@@ -225,7 +230,7 @@ After core_rst_n rises, the core loads the committed configuration from the ring
 Scan and BIST
 -------------
 
-Scan uses 16 chains of 1,180 to 1,195 flops, from scan_in[n] to scan_out[n]. Set test_mode to 1 and run core_clk at 25 MHz. In test mode the ring domain runs on core_clk, every clock gate is open and both resets act directly from their pins. scan_en selects shift (1) or capture (0). The chain list, with the order of the flops from scan_in to scan_out and the inversions, is a hand-off file. test_mode must be held at 0 in function and BIST.
+Scan uses 16 chains of 1,183 to 1,195 flops (969 to 976 in the one-lane derivative), from scan_in[n] to scan_out[n]. Set test_mode to 1 and run core_clk at 25 MHz. In test mode the ring domain runs on core_clk, every clock gate is open and both resets act directly from their pins. scan_en selects shift (1) or capture (0). The chain list, with the order of the flops from scan_in to scan_out and the inversions, is a hand-off file. test_mode must be held at 0 in function and BIST.
 
 Memory BIST tests both ports of all 20 SRAMs with March C- and solid and checkerboard data. You start it through the ring registers with BIST_START while no frame is in progress, and it takes at most 4,000 core_clk cycles. STATUS then shows BIST_DONE and BIST_FAIL, and BIST_FAIL_MAP has one bit for each macro whose read data ever differed. The register map and the rules for a start that meets a frame are in "Assabet-NCC interface", section "Memory BIST".
 

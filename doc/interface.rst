@@ -1,7 +1,7 @@
 Assabet-NCC interface
 =====================
 
-Assabet-NCC takes frames of 12-bit pixels on an AXI4-Stream port, scores every position of the frame by the normalized correlation of a disk template with its 15 x 15 surroundings, and sends the local maxima that pass a threshold as 64-bit peak records on a second AXI4-Stream port. Software configures it over a daisy-chained register ring. This document specifies what is seen at the ports and in the registers, exactly enough to verify the block from it. It covers release 1.1, revision 1.2, release 2.0, revision 2.1 and release 3.0. Revision 1.2 changes the threshold rule of section "Peaks" and the value of the ID register, release 2.0 has revision 1.2's function, and revision 2.1 adds the LOSS bit of the end-of-frame record (section "Records") and changes the ID register again. Release 3.0, the 180 MHz grade, has revision 2.1's function and ID, with a register slice at the peak port (section "Records"). Release 3.1 adds the one-lane derivative, the same block built with one pixel lane. It has release 3.0's function, ports and registers, and differs only in the acceptance pattern of the pixel port (section "Frames and pixels") and in its ID.
+Assabet-NCC takes frames of 12-bit pixels on an AXI4-Stream port, scores every position of the frame by the normalized correlation of a disk template with its 15 x 15 surroundings, and sends the local maxima that pass a threshold as 64-bit peak records on a second AXI4-Stream port. Software configures it over a daisy-chained register ring. This document specifies what is seen at the ports and in the registers, exactly enough to verify the block from it. It covers release 1.1, revision 1.2, release 2.0, revision 2.1 and release 3.0. Revision 1.2 changes the threshold rule of section "Peaks" and the value of the ID register, release 2.0 has revision 1.2's function, and revision 2.1 adds the LOSS bit of the end-of-frame record (section "Records") and changes the ID register again. Release 3.0, the 180 MHz grade, has revision 2.1's function and ID, with a register slice at the peak port (section "Records"). Release 3.1 adds the one-lane derivative, the same block built with one pixel lane. It has release 3.0's function, ports and registers, and differs only in the acceptance pattern of the pixel port (section "Frames and pixels") and in its ID. Release 3.2 rebuilds both parts with their ports, registers and IDs unchanged.
 
 Ports
 -----
@@ -226,7 +226,7 @@ The first frame after a core reset is frame 0, and each later frame adds one, mo
 
 The peak FIFO has 16 entries, one of which is kept for end-of-frame records. A peak enters the FIFO when fewer than 15 entries are in use, and is otherwise dropped and counted. An end-of-frame record enters when fewer than 16 entries are in use. Entries are counted at the start of a cycle, and an entry whose record peak_tready takes is free again two cycles later. With the FIFO otherwise empty and peak_tready high, the end-of-frame record is taken at the 59th rising edge of core_clk after the edge that accepts the frame's last beat (the 60th at one lane). When all 16 are in use, the newest entry is always an end-of-frame record, and the new end-of-frame record is merged into it: the frame number becomes the new one, the counts add and the flags are ORed. The record at the output of the FIFO (peak_tvalid high) never changes before peak_tready takes it. peak_tdata and peak_tlast are stable while peak_tvalid is high and peak_tready is low, as AXI4-Stream requires.
 
-In release 3.0 the last three entries of the FIFO form a register slice at the peak port: a port register that drives peak_tdata, peak_tvalid and peak_tlast, and two skid entries behind it. peak_tready goes only to the port register and to the control of the slice. The slice keeps the protocol and the timing of release 2.0. A record can be taken in every cycle while peak_tready stays high, peak_tvalid never waits for peak_tready, and the latency, the entry count above, the drops and the merges are unchanged. peak_tlast is 0 while peak_tvalid is low.
+The last four entries of the FIFO form a register slice at the peak port: a port register that drives peak_tdata, peak_tvalid and peak_tlast, and three skid entries behind it. peak_tready goes only to the port register and to the control of the slice. A record can be taken in every cycle while peak_tready stays high, peak_tvalid never waits for peak_tready, and the latency, the entry count above, the drops and the merges are unchanged. peak_tlast is 0 while peak_tvalid is low.
 
 Register ring
 -------------

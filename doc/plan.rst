@@ -1459,3 +1459,23 @@ Goals
 
 The project's configuration of the derivative carries three goals beside the specification's limits: the die of the frozen outline (at most 4,295,000 um2), a cell area of at most 1,600,000 um2 (the routed layout's 1,570,367 um2 with 2% for the repairs of later runs), and the workload's power at most 280 mW. The power goal comes from the two-lane block's 445.8 mW at 160 MHz: the macros' share, about 190 mW, halves because each macro is accessed once a beat, the clock tree scales with the 18% fewer registers, and the rest of the logic carries one column a cycle where the two-lane block carried two, which gives about 250 mW, with 30 mW of margin.
 
+
+Release 3.2
+-----------
+
+Release 3.2 rebuilds both parts of release 3.1 with a deeper register slice at the peak port, and holds the two-lane block's pixel port registers beside their pins. The ports, pins, outlines, grids, macros, clocks, budgets and IDs are release 3.1's.
+
+Peak port slice
+~~~~~~~~~~~~~~~
+
+The peak FIFO's store, next to the fit, sends records to the queue at the east pins against credits, one for each queue entry. A credit returns one cycle after its record is taken, from the registered take, so that peak_tready reaches neither the store nor the credit count. A credit goes round in four cycles: the pop from the store, the hop register to the east pins, the take from the port register, and the return. One record a cycle therefore needs four queue entries, the port register and three skid entries, and the store keeps the other 12 of the 16 entries. The entry count that decides drops and merges still frees an entry two cycles after its take ("Assabet-NCC interface", section "Records"), because it takes the returned credits as before. peak_tready reaches 73 endpoints: the port register's 64 data bits, peak_tvalid and peak_tlast, the slice's count and two pointers, and the registered take. Every choice behind them is worked out from registers, as in release 3.0.
+
+Pixel port registers
+~~~~~~~~~~~~~~~~~~~~
+
+Each port budget is held by a register at the port (section "Ports and recurrences"). The two-lane block's pixel pins face the channel between LB4 and LB5, and LB4 stands 10 um from the west core edge. When the placer put some of the 24 pixel input registers on the far side of LB4, their nets turned round the macro through that strip, together with row0's and LB4's slice nets, and the global route overflowed there. The flow therefore places every flop that a pix_ pin drives or is driven by in the row beside its pin, packed inward from the core edge, and holds it there through both global placements, as it holds the macros' capture flops (flow/port_flops.tcl). The derivative's channel between LB4 and LB5 holds six rows, and its routes had no overflow at the west edge, so its registers are left to the placer (flow/settings_1l.tcl).
+
+Results
+~~~~~~~
+
+At 5.555 ns the two-lane layout keeps +0.080 ns of setup at the slow corner, on the read of SR1 into its capture flop, and peak_tready into the port register keeps +0.260 ns. Its closest hold is the pixel input registers beside their pins, +0.058 ns at the fast corner. The derivative keeps +0.409 ns of setup at 6.25 ns and +0.105 ns of hold. The figures are sign-off's, from the record runs of run record "Release 3.2 layout" and from release run N (run record "Sign-off 9").

@@ -80,3 +80,7 @@ release_3_1_layout,one-lane derivative keeping one stack on each rail and Metal5
 signoff_8,release run M: SIGNOFF PASS --release under the 160 MHz limits (commit 3885095),0.808,0.000,0.108,0,0,1996646
 signoff_8,release run M: SIGNOFF PASS --release under the 180 MHz grade (commit 3885095),0.113,0.000,0.108,0,0,1996646
 signoff_8,release run M: SIGNOFF PASS --release of the one-lane derivative (commit 3885095),0.209,0.000,0.094,0,0,1571120
+release_3_2_layout,two-lane block with the four-entry peak slice (flow reports at 5.555 ns),0.113,0.000,0.109,3,0,1993646
+release_3_2_layout,one-lane derivative with the four-entry peak slice (flow reports at 6.25 ns),0.298,0.000,0.107,0,0,1566567
+release_3_2_layout,two-lane block with the pixel port registers at their pins (flow reports at 5.555 ns),0.064,0.000,0.054,0,0,1994597
+release_3_2_layout,one-lane derivative with the pixel port registers at their pins (flow reports at 6.25 ns),0.171,0.000,0.107,1,0,1565825

@@ -3,53 +3,53 @@ assabet_ncc,bench_cycles,49152
 assabet_ncc,bench_pixels_per_kcycle,2000
 assabet_ncc,bench_stream_end_ns,311894
 assabet_ncc,bench_stream_start_ns,4700
-assabet_ncc,cell_area_um2,1.99665e+06
+assabet_ncc,cell_area_um2,1.9946e+06
 assabet_ncc,core_area_um2,4.83281e+06
 assabet_ncc,die_area_um2,4.92468e+06
-assabet_ncc,excepted_endpoints,4466
+assabet_ncc,excepted_endpoints,4304
 assabet_ncc,exceptions,9
-assabet_ncc,hold_slack_ns,0.107671
+assabet_ncc,hold_slack_ns,0.058249
 assabet_ncc,max_delays_ns,6.25
 assabet_ncc,period_ns,6.25
-assabet_ncc,power_mw,445.768
-assabet_ncc,setup_slack_ns,0.808273
-assabet_ncc,synth_cells,84280
-assabet_ncc,timed_endpoints,121340
-assabet_ncc,wire_length_um,5.38343e+06
+assabet_ncc,power_mw,445.367
+assabet_ncc,setup_slack_ns,0.775067
+assabet_ncc,synth_cells,84183
+assabet_ncc,timed_endpoints,121367
+assabet_ncc,wire_length_um,5.29181e+06
 assabet_ncc_180,bench_cycles,49152
 assabet_ncc_180,bench_pixels_per_kcycle,2000
 assabet_ncc_180,bench_stream_end_ns,311894
 assabet_ncc_180,bench_stream_start_ns,4700
-assabet_ncc_180,cell_area_um2,1.99665e+06
+assabet_ncc_180,cell_area_um2,1.9946e+06
 assabet_ncc_180,core_area_um2,4.83281e+06
 assabet_ncc_180,die_area_um2,4.92468e+06
-assabet_ncc_180,excepted_endpoints,4466
+assabet_ncc_180,excepted_endpoints,4304
 assabet_ncc_180,exceptions,9
-assabet_ncc_180,hold_slack_ns,0.107671
+assabet_ncc_180,hold_slack_ns,0.058249
 assabet_ncc_180,max_delays_ns,5.555
 assabet_ncc_180,period_ns,5.555
-assabet_ncc_180,power_mw,500.197
-assabet_ncc_180,setup_slack_ns,0.113273
-assabet_ncc_180,synth_cells,84280
-assabet_ncc_180,timed_endpoints,121340
-assabet_ncc_180,wire_length_um,5.38343e+06
+assabet_ncc_180,power_mw,499.746
+assabet_ncc_180,setup_slack_ns,0.080068
+assabet_ncc_180,synth_cells,84183
+assabet_ncc_180,timed_endpoints,121367
+assabet_ncc_180,wire_length_um,5.29181e+06
 assabet_ncc_1l,bench_cycles,98303
 assabet_ncc_1l,bench_pixels_per_kcycle,1000
 assabet_ncc_1l,bench_stream_end_ns,619088
 assabet_ncc_1l,bench_stream_start_ns,4700
-assabet_ncc_1l,cell_area_um2,1.57112e+06
+assabet_ncc_1l,cell_area_um2,1.56657e+06
 assabet_ncc_1l,core_area_um2,4.20926e+06
 assabet_ncc_1l,die_area_um2,4.29497e+06
-assabet_ncc_1l,excepted_endpoints,4762
+assabet_ncc_1l,excepted_endpoints,4386
 assabet_ncc_1l,exceptions,9
-assabet_ncc_1l,hold_slack_ns,0.072022
+assabet_ncc_1l,hold_slack_ns,0.105319
 assabet_ncc_1l,max_delays_ns,6.25
 assabet_ncc_1l,period_ns,6.25
-assabet_ncc_1l,power_mw,240.29
-assabet_ncc_1l,setup_slack_ns,0.2086
-assabet_ncc_1l,synth_cells,63645
-assabet_ncc_1l,timed_endpoints,100352
-assabet_ncc_1l,wire_length_um,4.46999e+06
+assabet_ncc_1l,power_mw,239.997
+assabet_ncc_1l,setup_slack_ns,0.408943
+assabet_ncc_1l,synth_cells,63568
+assabet_ncc_1l,timed_endpoints,100376
+assabet_ncc_1l,wire_length_um,4.42519e+06
 assabet_ncc_r12,bench_cycles,49152
 assabet_ncc_r12,bench_pixels_per_kcycle,2000
 assabet_ncc_r12,bench_stream_end_ns,311894
