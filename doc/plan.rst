@@ -1475,7 +1475,12 @@ Pixel port registers
 
 Each port budget is held by a register at the port (section "Ports and recurrences"). The two-lane block's pixel pins face the channel between LB4 and LB5, and LB4 stands 10 um from the west core edge. When the placer put some of the 24 pixel input registers on the far side of LB4, their nets turned round the macro through that strip, together with row0's and LB4's slice nets, and the global route overflowed there. The flow therefore places every flop that a pix_ pin drives or is driven by in the row beside its pin, packed inward from the core edge, and holds it there through both global placements, as it holds the macros' capture flops (flow/port_flops.tcl). The derivative's channel between LB4 and LB5 holds six rows, and its routes had no overflow at the west edge, so its registers are left to the placer (flow/settings_1l.tcl).
 
+Spare cells
+~~~~~~~~~~~
+
+The spare groups keep their number, mix and rule in both parts, and sit among the new placement. The metal-only check change of section "Spare cells" under release 3.0 does not fit the new two-lane layout: it reads u_back.u_peak_out.p0_flags[1] 295 um from its driver, and no free buffer or inverter pair lies within 100 um of that driver. ``make eco-check`` therefore stays with release 3.0's layout (commit f22c08e), and no metal-only change has been tried on release 3.2's spares. The merge map that goes with the hand-off (views/assabet_ncc_merge_map.tsv) is rebuilt from release 3.2's synthesis: of the RTL's 19,722 register bits, 64 are constant, 19,049 kept, 73 kept inverted and 536 merged.
+
 Results
 ~~~~~~~
 
-At 5.555 ns the two-lane layout keeps +0.080 ns of setup at the slow corner, on the read of SR1 into its capture flop, and peak_tready into the port register keeps +0.260 ns. Its closest hold is the pixel input registers beside their pins, +0.058 ns at the fast corner. The derivative keeps +0.409 ns of setup at 6.25 ns and +0.105 ns of hold. The figures are sign-off's, from the record runs of run record "Release 3.2 layout" and from release run N (run record "Sign-off 9").
+At 5.555 ns the two-lane layout keeps +0.080 ns of setup at the slow corner, on the read of SR1 into its capture flop, and peak_tready into the port register keeps +0.260 ns. Its closest hold is the pixel input registers beside their pins, +0.058 ns at the fast corner. The derivative keeps +0.409 ns of setup at 6.25 ns and +0.105 ns of hold. The port registers' clocks now spread by 0.276 ns in the two-lane block and 0.177 ns in the derivative, less than in release 3.1 (section "Port register clocks"). The figures are sign-off's, from the record runs of run record "Release 3.2 layout" and from release run N (run record "Sign-off 9").

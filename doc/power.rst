@@ -19,7 +19,7 @@ A tap's current is the current that leaves the tap's landing into the block's gr
 
 .. include:: power/taps.rst
 
-The taps of each net sum to the supply current that the run's power draws (416.8 mA at 500.2 mW in release run J), which shows that every landing of the table is where the analysis fed the grid.
+The taps of each net sum to the supply current that the run's power draws (416.4 mA at 499.7 mW in release run N), which shows that every landing of the table is where the analysis fed the grid.
 
 The last column gives the fewest TopVia2 cuts that you must place on each 16 um landing. With that many cuts, the tap's current at 1.25 times the workload power stays under 70% of the 10 mA a cut that the process allows for TopVia2.
 
@@ -120,7 +120,7 @@ The one-lane derivative has its own layout, grid and taps ("Assabet-NCC integrat
      - .. image:: power/1l/density_Via4.png
      - .. image:: power/1l/density_TopVia1.png
 
-The memory BIST accesses every macro in every cycle, so in the derivative it draws more than the workload. A run of sign-off's power and drop checks with the bench's bist run as the workload, over the first BIST, read 302.6 mW (macros 141.6 mW), a static drop of 0.54% and, at 1.25 times that power, 0.67% on VDD and 0.68% on VSS, with Metal1 the worst layer at 69.4% of its allowance (run record "Release 3.1 layout"). Size your straps onto the derivative's taps for that power if your chip runs its BIST at 160 MHz.
+The memory BIST accesses every macro in every cycle, so in the derivative it draws more than the workload. A run of sign-off's power and drop checks with the bench's bist run as the workload, over the first BIST, read 302.1 mW (macros 141.6 mW), a static drop of 0.49% and, at 1.25 times that power, 0.61% on VDD and 0.56% on VSS, with Metal4 the worst layer at 55.7% of its allowance (run record "Release 3.2 layout"). Size your straps onto the derivative's taps for that power if your chip runs its BIST at 160 MHz.
 
 Making the figures
 ------------------

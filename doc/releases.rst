@@ -1,7 +1,7 @@
 Assabet-NCC releases
 ====================
 
-Every release of Assabet-NCC is a layout of the block that a whole sign-off run judged at the release bars on a clean checkout. Such a run is called a release run, and the runs are lettered A to M in the order they were made. A revision is an ECO on the routed database of the release before it and keeps that release's ports, pins, outline, grid and macros. Release 3.1, the two-lane block of release 3.0 with the one-lane derivative beside it, is described in the README. Every figure below is from the release run that the section names, and run records are cited by title.
+Every release of Assabet-NCC is a layout of the block that a whole sign-off run judged at the release bars on a clean checkout. Such a run is called a release run, and the runs are lettered A to N in the order they were made. A revision is an ECO on the routed database of the release before it and keeps that release's ports, pins, outline, grid and macros. Release 3.2, which lays out both parts of release 3.1 again, is described in the README. Every figure below is from the release run that the section names, and run records are cited by title.
 
 .. list-table::
    :header-rows: 1
@@ -12,6 +12,11 @@ Every release of Assabet-NCC is a layout of the block that a whole sign-off run 
      - Layout
      - Release runs
      - Rebuilt from commit
+   * - Release 3.2
+     - 0x4E43_0102 (two lanes), 0x4E43_1102 (one lane)
+     - both parts laid out again at commit 99a265a, RTL changed at 47d4cfb
+     - N (99a265a), SIGNOFF PASS under all three configurations
+     - 99a265a
    * - Release 3.1
      - 0x4E43_0102 (two lanes), 0x4E43_1102 (one lane)
      - release 3.0's layout and the one-lane derivative's, commit 3885095, the derivative's RTL frozen at 3450a07
@@ -49,6 +54,78 @@ Every release of Assabet-NCC is a layout of the block that a whole sign-off run 
      - 63dd483
 
 Release 2.0 and revision 2.1 stay buildable and signed off from a clean checkout of commit 5e090f6. Run ``git checkout 5e090f6`` and then ``make signoff SIGNOFF_FLAGS=--release``, which rebuilds and signs off both, as release run H did. Release 1.1 and revision 1.2 are rebuilt in the same way from commit 5c295f9, as release run D did. The locked testbench and cases were later replaced by revision 1.2's and then by revision 2.1's, each folded into the sources, so they no longer match the testbench of commit 5c295f9. Commit 5e090f6 holds revision 2.1's testbench as a patch and release 2.0's in tb/, and the locked limits now include the 180 MHz grade's file, which that commit does not carry. Both commits therefore differ from the current locked files in those files, so their lock check is expected to fail beside them; no run of either commit was made beside today's locked files.
+
+Release 3.1
+-----------
+
+Release 3.1 has two parts built from the same sources. The two-lane block is release 3.0's layout unchanged (final DEF SHA-256 571697e0...), signed off at 180 MHz and under the 160 MHz limits. The one-lane derivative (the define ASSABET_ONE_LANE) has a smaller layout of its own, signed off under the 160 MHz limits (plan, section "One-lane derivative"; run records "Release 3.1 layout" and "Sign-off 8"). ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of commit 3885095, made beside the locked files, ended with **SIGNOFF PASS** under signoff/assabet_ncc_180.toml, signoff/assabet_ncc.toml and signoff/assabet_ncc_1l.toml (release run M, 78 minutes, 31 checks passed in each), with every goal met and the project's checks of both parts passed in the same run. Every figure below is from release run M, except the spare-cell row, which ``scripts/spare_reach.py`` and ``scripts/cell_breakdown.py`` gave on the same final DEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Target
+     - Two lanes, 180 MHz
+     - Two lanes, 160 MHz
+     - One lane, 160 MHz
+   * - Setup slack, slow corner, at least 0
+     - +0.113 ns
+     - +0.808 ns
+     - +0.209 ns
+   * - Setup slack, fast corner
+     - +1.360 ns
+     - +2.055 ns
+     - +1.991 ns
+   * - Hold slack, slow and fast corners, at least 0
+     - +0.327, +0.108 ns
+     - +0.327, +0.108 ns
+     - +0.285, +0.094 ns
+   * - Throughput, at least 1,990 (two lanes) or 995 (one lane) pixels per 1,000 cycles
+     - 2,000
+     - 2,000
+     - 1,000
+   * - Cells, at most 200,000 (120,000 at one lane)
+     - 84,280 synthesized, 19,123 registers
+     - the same
+     - 63,645 synthesized, 15,624 registers
+   * - Cell area, goal
+     - 1,996,646 um2 (goal 2,040,000)
+     - the same
+     - 1,571,120 um2 (goal 1,600,000)
+   * - Die area
+     - 4,924,681 um2
+     - the same
+     - 4,294,968 um2
+   * - Workload power, goal
+     - 500.2 mW (goal 515)
+     - 445.8 mW
+     - 240.3 mW (goal 280)
+   * - Static IR drop at 1.25 times the workload power
+     - 0.91% (VDD)
+     - 0.81%
+     - 0.59%
+   * - Current density at 1.25 times the power, worst layer against 70% of the DC limits
+     - Metal4 87.2% of the allowance
+     - Metal4 77.7%
+     - Metal1 70.6%
+   * - DRC, LVS, antenna
+     - 0, 10 of 10 matched, 0
+     - the same
+     - the same
+   * - Scan, 16 chains
+     - 1,180 to 1,195 flops a chain
+     - the same
+     - 966 to 976 flops a chain
+   * - Spare cells
+     - 81 groups, 25,572 um2 (1.3%)
+     - the same
+     - 48 groups, 15,154 um2 (0.96%)
+   * - Mutants killed; line and branch coverage
+     - 96.7%; 99.4%, 98.2%
+     - the same
+     - 93.3%; 99.4%, 97.9%
+
+Release 3.2 replaces both parts (run record "Release 3.2 layout"). Release 3.1 stays buildable and signed off from a clean checkout of commit f22c08e with ``make signoff SIGNOFF_FLAGS=--release``, as release run M did on commit 3885095, whose build the later commits up to f22c08e leave unchanged. Its testbench lacks release 3.2's runs of the peak port rate and of core resets at consecutive cycles. The metal-only ECO check (``make eco-check``), whose base is release 3.0's final DEF, runs at that commit.
 
 Release 3.0
 -----------

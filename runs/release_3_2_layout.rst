@@ -145,3 +145,12 @@ Sign-off's figures of the kept layouts, from its record runs (``--only bench,siz
      - 240.0 mW
 
 The two-lane block's latest path is now the read of SR1 into its capture flop (+0.080 ns), and its closest hold the pixel input registers beside their pins (+0.058 ns at the fast corner, against the port's minimum input delay of 0). At 6.25 ns the two-lane block keeps +0.775 ns of setup and draws 445.4 mW.
+
+BIST power of the derivative
+----------------------------
+
+As for release 3.1, sign-off's power and drop checks were run on a copy of the derivative's configuration whose [power] section names the bench's bist run as the workload, from 11,500 to 29,500 ns, the first BIST (``--only power,ir``, build/1l/so-bistpower)::
+
+   power_mw=302.11  macro_power_mw=141.58  clock_power_mw=38.84  ir_drop_pct=0.49
+
+``make power-grid PART=1l POWER_SIGNOFF_DIR=build/1l/so-bistpower`` then judged the grid at 1.25 times the BIST power: static drop 0.61% on VDD and 0.56% on VSS, and the worst layer Metal4 at 55.7% of its allowance, so the derivative's grid holds at both powers. The copy of the configuration is not kept in the repository.

@@ -84,3 +84,6 @@ release_3_2_layout,two-lane block with the four-entry peak slice (flow reports a
 release_3_2_layout,one-lane derivative with the four-entry peak slice (flow reports at 6.25 ns),0.298,0.000,0.107,0,0,1566567
 release_3_2_layout,two-lane block with the pixel port registers at their pins (flow reports at 5.555 ns),0.064,0.000,0.054,0,0,1994597
 release_3_2_layout,one-lane derivative with the pixel port registers at their pins (flow reports at 6.25 ns),0.171,0.000,0.107,1,0,1565825
+signoff_9,release run N: SIGNOFF PASS --release under the 160 MHz limits (commit 99a265a),0.775,0.000,0.058,0,0,1994597
+signoff_9,release run N: SIGNOFF PASS --release under the 180 MHz grade (commit 99a265a),0.080,0.000,0.058,0,0,1994597
+signoff_9,release run N: SIGNOFF PASS --release of the one-lane derivative (commit 99a265a),0.409,0.000,0.105,0,0,1566567
